@@ -92,9 +92,12 @@ seed metric              8       -128 to 0                   normalized backward
 
 ``sat8(x)`` clamps an integer to -127 to +127.
 ``wrap10(x)`` is x modulo 1,024, read as a signed value in -512 to +511.
-State metrics are compared by the sign of ``wrap10(a - b)``, so the comparison is correct while the spread of
-a metric vector stays below 512, which the code's memory of three steps and the input ranges ensure in practice.
+Two candidates a and b are compared by the sign of ``wrap10(a - b)``: a is kept unless ``wrap10(a - b)`` is negative.
+The comparison is correct while the two candidates differ by less than 512, which the code's memory of three steps
+and the input ranges ensure in practice (the model records the largest difference met, 380 in the ``maxiter`` case).
 Metrics are never renormalized.
+In the forward recursion a is the candidate from the lower-numbered predecessor, and in the backward recursion it is
+the candidate from the successor for input 0.
 
 3.3 Branch Metrics
 ------------------
@@ -168,7 +171,8 @@ The seed is stored as
 
     seed(S) = max(-128, wrap10(beta(S) - beta(Smax)))
 
-where Smax is a state with the largest metric.
+clamped to at most 0, where Smax is found by a compare tree: states (0, 1), (2, 3), (4, 5) and (6, 7) first,
+then the winners in the same order, each compare keeping the lower-numbered state unless the other is larger.
 A seed is read back by sign extension to 10 bits.
 The first iteration reads no seed, so a block's result never depends on what the engine decoded before.
 
