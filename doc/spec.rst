@@ -259,7 +259,7 @@ Every write of an iteration is therefore issued before every read of the next on
 
 The forward recursion writes alpha_j and the branch inputs of step j into a circular buffer of 64 entries,
 slot j mod 64, and the backward recursion of window w reads them in reverse.
-The backward read of slot 32w is one step ahead of the forward write of slot 32(w + 2) that reuses it,
+The backward read of index 32w is one step ahead of the forward write of index 32(w + 2), which reuses its slot,
 so the buffer has no spare step.
 An assertion in the RTL checks that no slot is written before it has been read.
 
@@ -395,7 +395,9 @@ The checks, the frame formats and the register map are given in ``doc/interface.
 Each clock domain has one active-low reset, asserted asynchronously and released through a synchronizer of
 that domain.
 The synchronized reset forces every clock gate of its domain open, so synchronous resets always see clock edges.
-Every register except those of the reset synchronizers is reset synchronously.
+Control registers are reset synchronously, and datapath registers that are always written before they are read
+have no reset.
+Only the reset synchronizers have an asynchronous reset.
 No port accepts a transfer while the logic behind it is in reset, because every ready and acknowledge output
 is gated by the domain's synchronized reset, whose assertion is asynchronous.
 The effect of each reset alone is given in ``doc/interface.rst``, section 7.
@@ -471,7 +473,82 @@ Signal group                               Step                Meaning
 ``wr2_data[7:0]``
 =========================================  ==================  ====================================================
 
-Each SISO also receives the block parameters (K, W, L), ``first_iter``, ``last_iter``, an ``iter_start`` pulse before
-step 0 and its three tail pairs (section 7.1), all stable during an iteration.
+Each SISO also receives the block parameters (K, W, L), ``first_iter``, ``last_iter`` and its three tail pairs
+(section 7.1).
+They must be stable from step 0 to step T - 1 of an iteration and change only after the clock edge that ends step
+T - 1, because the SISO still uses them in the last steps.
+The read requests are driven by ``tdec_engine_ctrl`` (``rd1_*``) and ``tdec_qpp`` (``rd2_*``), not by the SISOs.
 During a load, ``tdec_extstore`` takes two word writes a cycle (``ld_wr_valid``, ``ld_wr_word[10:0]`` of the even
 word, ``ld_wr_data[127:0]`` for words 2b and 2b + 1), which lie in different banks.
+
+10.3 SISO Pipeline
+------------------
+
+Each SISO derives its own schedule from ``step_count`` and the block parameters, so it needs no start pulse.
+The block parameters, ``first_iter``, ``last_iter`` and the tail pairs must be stable from step 0 to step T - 1
+of every iteration.
+In the tables below, an operation listed at step s is computed in the cycle of step s and its result is held in
+registers from step s + 1.
+
+The forward pass of index j runs at the following steps.
+
+==========  ===========================================================================================
+Step        Operation
+==========  ===========================================================================================
+j + 6       channel triple, E2 or W1 and pi(j) at the ports, registered
+j + 7       A and P, branch metrics and branch metric differences
+j + 8       forward step alpha_j to alpha_(j+1), stack write of alpha_j and the branch inputs to slot j mod 64
+==========  ===========================================================================================
+
+The backward pass of index k runs at fixed offsets from its write step t_w(k) (section 4.1).
+
+===================  ==================================================================================
+Step                 Operation
+===================  ==================================================================================
+t_w(k) - 13          window sequence from ``step_count``, read address
+t_w(k) - 12          stack read of slot k mod 64, seed read at the first index of a window
+t_w(k) - 11          read data at the macro outputs, registered
+t_w(k) - 10          branch metrics, alpha_k referred to state 0, start metrics loaded at the first index
+t_w(k) - 9           backward step beta_(k+1) to beta_k, beta_(k+1) referred to state 0, parity added to alpha
+t_w(k) - 8           path sums and first maximum level
+t_w(k) - 7           second maximum level
+t_w(k) - 6           third maximum level and E
+t_w(k) - 5           scale(E) and hard decision
+t_w(k) - 4           Ls added (SISO1) and sat8
+t_w(k) - 3 to - 1    delay, SISO1 word and hard decisions shifted in at t_w(k) - 1
+t_w(k)               write request at the outputs (SISO1 only for k = 4m)
+===================  ==================================================================================
+
+The seed of window w - 1 comes from the backward step of index 32w.
+
+===================  ==================================================================================
+Step                 Operation
+===================  ==================================================================================
+t_w(32w) - 9         beta_(32w) captured
+t_w(32w) - 8, - 7    strongest state, pairwise modulo tree
+t_w(32w) - 6         seed normalized to -128 to 0
+t_w(32w) - 5         seed store write at address w - 1
+===================  ==================================================================================
+
+Window w reads its seed from address w at step t_w(32w + len_w - 1) - 12, except in the first iteration and in
+the last window.
+The read comes 6 steps before the write of the previous window's seed, and the next read follows at least 2
+steps after that write, so the single port never sees both in one step.
+The termination metrics are computed at steps 0, 1 and 2 of every iteration from the tail pairs of steps K + 2,
+K + 1 and K.
+
+A stack entry holds the following fields, and its remaining bits are written as zero.
+
+==============  ==========  ==========
+Field           SISO1       SISO2
+==============  ==========  ==========
+alpha_j         79:0        79:0
+Ls[j]           84:80
+Lp1[j]          89:85
+E2[j]           97:90
+W1[pi(j)]                   87:80
+Lp2[j]                      92:88
+pi(j)                       105:93
+==============  ==========  ==========
+
+State S of a metric vector lies at bits 10S + 9 to 10S.
