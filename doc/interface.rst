@@ -152,7 +152,10 @@ Address    Name          Type  Reset       Content
 ``CONTROL`` resets to one bit per present engine (0xFF for eight engines), and bits of absent engines read 0.
 A block is dispatched only to an idle engine whose enable bit is 1.
 Clearing a bit never stops a block in progress.
-``engine_busy`` bit e is 1 from the cycle engine e is chosen until its frame has been sent.
+``engine_busy`` bit e is 1 from the cycle engine e is chosen until the engine has sent the last word of its frame
+into the spine, which can be a few cycles before that word leaves the port.
+``STATUS`` bit 8 is 1 when no descriptor beat is held anywhere in the front end, and bit 9 is 1 when the output
+FIFO and the output register are both empty (it follows the port by up to 4 cycles).
 Reads of the status bits and counters are a snapshot taken in one ``core_clk`` cycle during the access.
 
 6.3 Accesses That Meet Core-side Updates
@@ -162,7 +165,8 @@ A register access and a core-side event can meet on one register in one cycle.
 The outcomes are fixed:
 
 * ``CLEAR`` of a counter in the cycle in which a frame leaves: the counter becomes 1, so no event is lost.
-* ``CLEAR`` of ``ITER_MAX`` in the cycle in which an iteration ends: the register holds that iteration's length.
+* ``CLEAR`` of ``ITER_MAX``: the clear reaches the engines a few cycles after the write, and an iteration that ends
+  in the cycle in which it arrives at an engine is kept, so ``ITER_MAX`` then holds that iteration's length.
 * A write of ``CONTROL`` in the cycle in which the dispatcher chooses an engine: the choice uses the old value.
 
 7. Resets
@@ -175,9 +179,12 @@ While ``core_rst_n`` is low, ``s_axis_cb_tready``, ``s_axis_desc_tready`` and ``
 from the asserting edge of ``core_rst_n`` without waiting for a clock edge.
 The reset clears every engine, both FIFOs, the counters and ``ITER_MAX``, and sets ``CONTROL`` to its reset value.
 A block in progress is lost without a frame, and a frame that was being sent ends without ``tlast``.
-A register access that is in progress, or that starts while the core is in reset, is completed after the core
-reset ends, and then acts on the reset values.
-The ports accept transfers again a few cycles after ``core_rst_n`` rises, once the synchronized reset has ended.
+A register access that starts while the core is in reset, or that has not reached the core when the reset is
+asserted, is completed after the core reset ends and acts on the reset values.
+An access whose acknowledge was already on its way back completes with its result from before the reset.
+The top logic is held in reset for 16 cycles after its synchronized reset ends, so that no request from before the
+reset is left in the spine pipeline, and the ports accept transfers again within 20 cycles of the rise of
+``core_rst_n``.
 
 7.2 Register Reset Alone
 ------------------------
@@ -224,19 +231,22 @@ Port                  Dir    Width  Function
 ---------------
 
 The top logic sends a block only to an idle engine, at most one beat a cycle, without flow control.
+``ld_desc``, ``ld_last``, ``ld_err`` and ``ld_data`` are shared by all engines along the spine and mean something
+only in a cycle in which that engine's own ``ld_valid`` is high.
 The first beat has ``ld_desc`` set and carries descriptor beat 0 in ``ld_data[31:0]`` and beat 1 in
 ``ld_data[63:32]``.
 The data beats and the tail beat follow, and the tail beat has ``ld_last`` set.
 A descriptor beat with ``ld_err`` and ``ld_last`` set is a malformed block of one beat.
 A data or tail beat with ``ld_err`` and ``ld_last`` set ends a malformed block early.
 In both cases the engine sends an error frame with the descriptor's tag.
-``ctl_busy`` rises within two cycles of the descriptor beat at the pin, and the top logic counts the engine as
-busy from the cycle it sends the descriptor.
+``ctl_busy`` rises within two cycles of the descriptor beat at the pin and stays high until after the frame's last
+word, error frames included, and the top logic counts the engine as busy from the cycle it sends the descriptor.
 
 8.2 Frame Stream
 ----------------
 
 The engine holds ``hd_req`` high from the end of its last iteration until ``hd_grant``.
 After a grant the engine sends one word in each cycle in which it holds a credit, and each word uses one credit.
-Credits are given by ``hd_credit`` pulses after the grant, and the engine holds none when it is granted.
+Credits are given by ``hd_credit`` pulses after the grant, only to the granted engine, and the engine holds none
+when it is granted.
 ``hd_last`` marks the frame's last word, after which unused credits are dropped.

@@ -43,7 +43,7 @@ The names below are used by the constraints, the sign-off configuration and the 
 Item                   Name                    Notes
 =====================  ======================  ===================================================
 top level              ``tdec_cluster``        one instance of the top logic, eight engine slots
-partition              ``tdec_engine``         one abstract, instances ``u_engine_0`` to ``_7``
+partition              ``tdec_engine``         one abstract, instances ``u_engine_0`` to ``u_engine_5``, ``g_engine_6.u_engine_6`` and ``g_engine_7.u_engine_7``
 core clock             ``core_clk``            1.111 ns in ``func``, 10 ns in ``shift``
 register clock         ``reg_clk``             5 ns in ``func``, 10 ns in ``shift``, asynchronous
 modes                  ``func``, ``shift``     ``shift``: ``test_mode`` = 1 and ``scan_en`` = 1
@@ -51,7 +51,7 @@ resets                 ``core_rst_n``          active low, per clock domain, sec
                        ``reg_rst_n``
 engine count           ``NUM_ENGINES``         parameter of ``tdec_cluster``, 6 to 8, default 8
 window length          32                      trellis steps
-write lag              20                      steps, section 4.3
+write lag              20                      steps, section 4.1
 =====================  ======================  ===================================================
 
 3. Decoding Algorithm
