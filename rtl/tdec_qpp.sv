@@ -1,0 +1,117 @@
+// ============================================================
+// tdec_qpp.sv  QPP interleaver address generator
+// ============================================================
+
+module tdec_qpp (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [12:0] k,
+  input  logic [8:0]  f1,
+  input  logic [9:0]  f2,
+
+  input  logic        restart,
+  input  logic        step,
+
+  output logic [12:0] pi,
+  output logic [12:0] pi_delayed
+);
+
+  // ============================================================
+  // Block constants
+  // ============================================================
+
+  // The constants are recomputed every cycle in three register stages from
+  // the block parameters, which are stable long before the first restart.
+  logic [13:0] k_ext;
+  logic [13:0] sum_f;
+  logic [13:0] twice_f2;
+  logic [13:0] sum_f_wrap;
+  logic [13:0] twice_f2_wrap;
+  logic [13:0] d_start;
+  logic [13:0] increment;
+  logic [13:0] d_start_less_k;
+  logic [13:0] increment_less_k;
+
+  assign k_ext         = {1'b0, k};
+  assign sum_f_wrap    = sum_f - k_ext;
+  assign twice_f2_wrap = twice_f2 - k_ext;
+
+  always_ff @(posedge clk) begin
+    sum_f    <= 14'(f1) + 14'(f2);
+    twice_f2 <= {3'b000, f2, 1'b0};
+
+    d_start   <= sum_f_wrap[13]    ? sum_f    : sum_f_wrap;
+    increment <= twice_f2_wrap[13] ? twice_f2 : twice_f2_wrap;
+
+    d_start_less_k   <= d_start - k_ext;
+    increment_less_k <= increment - k_ext;
+  end
+
+  // ============================================================
+  // Incremental pi(j) and d(j)
+  // ============================================================
+
+  // d_less_k tracks d - K beside d, so that every mod-K sum below is two
+  // adders in parallel and a select on the sign of the wrapped sum.
+  logic [12:0] pi_q;
+  logic [13:0] d_q;
+  logic [13:0] d_less_k;
+
+  logic [12:0] pi_sum;
+  logic [13:0] pi_wrap;
+  logic [13:0] d_sum;
+  logic [13:0] d_wrap;
+  logic [13:0] d_wrap_less_k;
+
+  assign pi_sum        = pi_q + d_q[12:0];
+  assign pi_wrap       = {1'b0, pi_q} + d_less_k;
+  assign d_sum         = d_q + increment;
+  assign d_wrap        = d_q + increment_less_k;
+  assign d_wrap_less_k = d_less_k + increment_less_k;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pi_q     <= '0;
+      d_q      <= '0;
+      d_less_k <= '0;
+    end else if (restart) begin
+      pi_q     <= '0;
+      d_q      <= d_start;
+      d_less_k <= d_start_less_k;
+    end else if (step) begin
+      pi_q <= pi_wrap[13] ? pi_sum : pi_wrap[12:0];
+      if (d_wrap[13]) begin
+        d_q      <= d_sum;
+        d_less_k <= d_wrap;
+      end else begin
+        d_q      <= d_wrap;
+        d_less_k <= d_wrap_less_k;
+      end
+    end
+  end
+
+  assign pi = pi_q;
+
+  // ============================================================
+  // Delay to step j + 6
+  // ============================================================
+
+  logic [6:1][12:0] pi_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= 6; i++) begin
+        pi_history[i] <= '0;
+      end
+    end else if (step) begin
+      pi_history[1] <= pi_q;
+      for (int i = 2; i <= 6; i++) begin
+        pi_history[i] <= pi_history[i-1];
+      end
+    end
+  end
+
+  assign pi_delayed = pi_history[6];
+
+endmodule
