@@ -467,8 +467,8 @@ Signal group                               Step                Meaning
 ``pi_delayed[12:0]``                       t = j + 6           pi(j) for SISO2's stack
 ``wr1_valid``, ``wr1_word[10:0]``,         t = t_w(4m)         SISO1 write of W1 word m, bits 8i + 7 to 8i
 ``wr1_data[31:0]``
-``hd_valid``, ``hd_word[10:0]``,           t = t_w(4m)         last iteration only: hard decisions of 4m to 4m + 3
-``hd_bits[3:0]``
+``siso1_hd_valid``, ``siso1_hd_word``,     t = t_w(4m)         last iteration only: hard decisions of 4m to 4m + 3
+``siso1_hd_bits[3:0]``
 ``wr2_valid``, ``wr2_index[12:0]``,        t = t_w(k)          SISO2 write of E2[pi(k)]
 ``wr2_data[7:0]``
 =========================================  ==================  ====================================================
@@ -477,9 +477,16 @@ Each SISO also receives the block parameters (K, W, L), ``first_iter``, ``last_i
 (section 7.1).
 They must be stable from step 0 to step T - 1 of an iteration and change only after the clock edge that ends step
 T - 1, because the SISO still uses them in the last steps.
-The read requests are driven by ``tdec_engine_ctrl`` (``rd1_*``) and ``tdec_qpp`` (``rd2_*``), not by the SISOs.
+The read requests are built in ``tdec_engine`` from the controller and the QPP generator, not by the SISOs.
 During a load, ``tdec_extstore`` takes two word writes a cycle (``ld_wr_valid``, ``ld_wr_word[10:0]`` of the even
 word, ``ld_wr_data[127:0]`` for words 2b and 2b + 1), which lie in different banks.
+``ld_wr_data`` holds finished store words, word 2b in bits 63:0 and word 2b + 1 in bits 127:64, each with W1 = Ls
+sign-extended and E2 = 0 (section 3.7).
+A ``clear`` pulse, given when a descriptor is accepted, empties the store's queues and read pipeline.
+
+``tdec_engine_ctrl`` gives one cycle without a step between iterations, in which it restarts ``tdec_qpp``.
+``rd2_valid`` and ``rd2_index`` come from ``read_active`` (steps 0 to K - 1) and the QPP output,
+and ``rd1_valid`` and ``rd1_word`` from ``read_active`` on steps divisible by 4 and ``step_count[12:2]``.
 
 10.3 SISO Pipeline
 ------------------
