@@ -205,7 +205,7 @@ Port                  Dir    Width  Function
 ====================  =====  =====  ================================================================
 ``core_clk``          in     1      core clock, pin at the middle of the spine edge
 ``core_rst_n``        in     1      synchronized core reset from the top, active low
-``test_mode``         in     1      test mode
+``test_mode``         in     1      test mode, makes the engine's reset follow its pin
 ``scan_en``           in     1      scan shift enable
 ``scan_in``           in     12     scan chain inputs
 ``scan_out``          out    12     scan chain outputs
@@ -213,7 +213,7 @@ Port                  Dir    Width  Function
 ``ld_desc``           in     1      the beat carries the descriptor
 ``ld_last``           in     1      last beat of the block
 ``ld_err``            in     1      the block is malformed, with ``ld_last``
-``ld_data``           in     128    descriptor or channel beat
+``ld_data``           in     120    descriptor or channel beat (bits 119:0 of the input beat)
 ``hd_req``            out    1      a frame is ready
 ``hd_grant``          in     1      one-cycle pulse, send the frame
 ``hd_credit``         in     1      one-cycle pulse, one more word may be sent

@@ -398,6 +398,8 @@ The synchronized reset forces every clock gate of its domain open, so synchronou
 Control registers are reset synchronously, and datapath registers that are always written before they are read
 have no reset.
 Only the reset synchronizers have an asynchronous reset.
+In test mode (``test_mode`` = 1) every synchronized reset follows its reset pin directly, so that a tester controls
+the resets, and the engine's reset pipeline is bypassed in the same way.
 No port accepts a transfer while the logic behind it is in reset, because every ready and acknowledge output
 is gated by the domain's synchronized reset, whose assertion is asynchronous.
 The effect of each reset alone is given in ``doc/interface.rst``, section 7.
@@ -428,7 +430,7 @@ Module                     Function
 ``tdec_ram256x64``         wrapper of ``fakeram_256x64``
 ``tdec_clock_gate``        wrapper of the kit's ICG (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``)
 ``tdec_sync``              two-stage synchronizer (``clk``, ``rst_n``, ``d``, ``q``)
-``tdec_reset_sync``        reset synchronizer, asynchronous assertion (``clk``, ``arst_n``, ``rst_n``)
+``tdec_reset_sync``        reset synchronizer, asynchronous assertion (``clk``, ``arst_n``, ``test_mode``, ``rst_n``)
 =========================  =====================================================================================
 
 Wrapper ports of the memories:

@@ -53,15 +53,17 @@ module tdec_cluster #(
   logic top_rst_n;
 
   tdec_reset_sync u_core_reset_sync (
-    .clk    (core_clk),
-    .arst_n (core_rst_n),
-    .rst_n  (core_rst_sync_n)
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_sync_n)
   );
 
   tdec_reset_sync u_reg_reset_sync (
-    .clk    (reg_clk),
-    .arst_n (reg_rst_n),
-    .rst_n  (reg_rst_sync_n)
+    .clk       (reg_clk),
+    .arst_n    (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (reg_rst_sync_n)
   );
 
   // ============================================================
@@ -189,7 +191,7 @@ module tdec_cluster #(
   logic [NUM_ENGINES-1:0]        engine_ld_desc;
   logic [NUM_ENGINES-1:0]        engine_ld_last;
   logic [NUM_ENGINES-1:0]        engine_ld_err;
-  logic [NUM_ENGINES-1:0][127:0] engine_ld_data;
+  logic [NUM_ENGINES-1:0][119:0] engine_ld_data;
   logic [NUM_ENGINES-1:0]        engine_hd_req;
   logic [NUM_ENGINES-1:0]        engine_hd_grant;
   logic [NUM_ENGINES-1:0]        engine_hd_credit;

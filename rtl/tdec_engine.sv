@@ -15,7 +15,7 @@ module tdec_engine (
   input  logic         ld_desc,
   input  logic         ld_last,
   input  logic         ld_err,
-  input  logic [127:0] ld_data,
+  input  logic [119:0] ld_data,
 
   output logic         hd_req,
   input  logic         hd_grant,
@@ -42,7 +42,8 @@ module tdec_engine (
     reset_pipe <= {reset_pipe[0], core_rst_n};
   end
 
-  assign rst_n = reset_pipe[1];
+  // Test mode bypasses the pipeline, so the tester controls the reset.
+  assign rst_n = test_mode ? core_rst_n : reset_pipe[1];
 
   // ============================================================
   // Input pin registers
@@ -75,7 +76,7 @@ module tdec_engine (
     ld_desc_q <= ld_desc;
     ld_last_q <= ld_last;
     ld_err_q  <= ld_err;
-    ld_data_q <= ld_data[119:0];
+    ld_data_q <= ld_data;
   end
 
   // ============================================================

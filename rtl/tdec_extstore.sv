@@ -513,9 +513,9 @@ module tdec_extstore (
   // Return slots and outputs
   // ============================================================
 
-  // Slot t mod 4 holds the read data of step t until step t + 6. The output
-  // registers load the slot of the next step and take data written at the
-  // same edge from the return stage.
+  // Slot t mod 4 holds the read data of step t until step t + 6, and the
+  // output registers load the slot of the next step. The stall rule leaves
+  // one cycle between the slot write and that load, so no bypass is needed.
   logic [7:0]  slot2 [4];
   logic [31:0] slot1 [4];
   logic [1:0]  read_pointer;
@@ -539,16 +539,8 @@ module tdec_extstore (
       rd1_data     <= '0;
     end else begin
       read_pointer <= read_pointer_next;
-      if (return2_valid && return2_tag == read_pointer_next) begin
-        rd2_data <= rd2_merged;
-      end else begin
-        rd2_data <= slot2[read_pointer_next];
-      end
-      if (return1_valid && return1_tag == read_pointer_next) begin
-        rd1_data <= rd1_pick;
-      end else begin
-        rd1_data <= slot1[read_pointer_next];
-      end
+      rd2_data     <= slot2[read_pointer_next];
+      rd1_data     <= slot1[read_pointer_next];
     end
   end
 

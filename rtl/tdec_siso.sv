@@ -508,8 +508,20 @@ module tdec_siso #(
   // Interface checks
   // ============================================================
 `ifndef SYNTHESIS
+  // A random-start simulation holds arbitrary state until the first reset,
+  // so nothing is checked before rst_n has been seen low.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && step) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && step) begin
       assert (ch_valid == forward_valid)
         else $error("tdec_siso: ch_valid disagrees with step %0d", step_count);
     end

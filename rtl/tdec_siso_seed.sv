@@ -154,8 +154,19 @@ module tdec_siso_seed (
   end
 
 `ifndef SYNTHESIS
+  // Nothing is checked before the first reset of a random-start simulation.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && step) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && step) begin
       assert (!(read_request && max_valid))
         else $error("tdec_siso_seed: seed read and write in one step");
     end

@@ -42,12 +42,17 @@ module tdec_siso_stack (
   // Slot ownership check
   // ------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Nothing is checked before the first reset of a random-start simulation.
   logic [63:0] unread;
+  logic        reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      unread <= '0;
-    end else begin
+      unread     <= '0;
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(wen && unread[waddr] && !(ren && raddr == waddr)))
         else $error("tdec_siso_stack: slot %0d written before its backward read", waddr);
       assert (!(ren && !unread[raddr]))

@@ -38,7 +38,7 @@ module tdec_spine_pipe #(
   output logic [NUM_ENGINES-1:0]        engine_ld_desc,
   output logic [NUM_ENGINES-1:0]        engine_ld_last,
   output logic [NUM_ENGINES-1:0]        engine_ld_err,
-  output logic [NUM_ENGINES-1:0][127:0] engine_ld_data,
+  output logic [NUM_ENGINES-1:0][119:0] engine_ld_data,
   input  logic [NUM_ENGINES-1:0]        engine_hd_req,
   output logic [NUM_ENGINES-1:0]        engine_hd_grant,
   output logic [NUM_ENGINES-1:0]        engine_hd_credit,
@@ -224,7 +224,7 @@ module tdec_spine_pipe #(
     assign engine_ld_desc[e]        = load_desc[e/2];
     assign engine_ld_last[e]        = load_last[e/2];
     assign engine_ld_err[e]         = load_err[e/2];
-    assign engine_ld_data[e]        = {8'd0, load_data[e/2]};
+    assign engine_ld_data[e]        = load_data[e/2];
     assign engine_ctl_stat_clear[e] = load_clear[e/2];
     assign engine_hd_grant[e]       = return_grant[e/2][e];
     assign engine_hd_credit[e]      = return_credit[e/2][e];

@@ -16,7 +16,7 @@ module engine_tb;
   logic         ld_desc = 1'b0;
   logic         ld_last = 1'b0;
   logic         ld_err = 1'b0;
-  logic [127:0] ld_data = '0;
+  logic [119:0] ld_data = '0;
   logic         hd_req;
   logic         hd_grant = 1'b0;
   logic         hd_credit = 1'b0;
@@ -135,14 +135,14 @@ module engine_tb;
     ld_desc  <= 1'b1;
     ld_last  <= !descriptor_valid(block);
     ld_err   <= !descriptor_valid(block);
-    ld_data  <= {64'd0, desc_memory[2*block+1], desc_memory[2*block]};
+    ld_data  <= {56'd0, desc_memory[2*block+1], desc_memory[2*block]};
     if (descriptor_valid(block)) begin
       for (int beat = 0; beat < beats_sent; beat++) begin
         @(posedge core_clk);
         ld_desc <= 1'b0;
         ld_last <= (beat == beats_sent - 1);
         ld_err  <= malformed && (beat == beats_sent - 1);
-        ld_data <= beat_memory[beat_base + beat];
+        ld_data <= beat_memory[beat_base + beat][119:0];
       end
     end
     @(posedge core_clk);
