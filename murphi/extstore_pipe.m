@@ -299,6 +299,16 @@ ruleset step: boolean; rd2: choice_t; rd1: choice_t; wr1: choice_t; wr2: choice_
       end;
     end;
 
+    -- Output registers load the slot of the next step as it stands before
+    -- this edge's writes
+    for s: siso_t do
+      if step then
+        read_data[s] := slot[s][LATENCY - 1];
+      else
+        read_data[s] := slot[s][LATENCY];
+      end;
+    end;
+
     -- Return pipeline into the slots
     for s: siso_t do
       if returning_valid[s] then
@@ -406,11 +416,6 @@ ruleset step: boolean; rd2: choice_t; rd1: choice_t; wr1: choice_t; wr2: choice_
       end;
     end;
 
-    -- Output registers load the slot of the next step, bypassing the slot
-    -- written at this edge
-    for s: siso_t do
-      read_data[s] := slot[s][LATENCY];
-    end;
 
     -- Registered stall
     if f_count + (stall ? 0 : 1) >= FDEPTH then

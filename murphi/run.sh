@@ -91,7 +91,7 @@ expect_fail() {
     grep -a -m3 -E 'error|deadlock' "$WORK/$name.log" >&2
     return 1
   fi
-  echo "PASS fault $name caught: $message"
+  echo "PASS fault $name caught: $(grep -a -o -m1 "$message" "$WORK/$name.log")"
   return 0
 }
 

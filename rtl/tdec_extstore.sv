@@ -38,8 +38,7 @@ module tdec_extstore (
   // ============================================================
 
   // Word n lies in bank n mod 12 at address n div 12. With q = n div 4 the
-  // bank is 4 (q mod 3) + n mod 4 and the address is q div 3, computed as
-  // (171 q) div 512, which is exact for every q below 384.
+  // bank is 4 (q mod 3) + n mod 4 and the address is q div 3.
   typedef struct packed {
     logic [3:0] number;
     logic [6:0] addr;
@@ -54,7 +53,7 @@ module tdec_extstore (
     digit_sum     = 4'(quad[1:0]) + 4'(quad[3:2]) + 4'(quad[5:4]) + 4'(quad[7:6]) + 4'(quad[8]);
     third         = 2'(digit_sum % 4'd3);
     result.number = {third, word[1:0]};
-    result.addr   = 7'((16'(quad) * 16'd171) >> 9);
+    result.addr   = 7'(quad / 9'd3);
     return result;
   endfunction
 
@@ -191,10 +190,10 @@ module tdec_extstore (
   // A queued write is held while the bundle that wrote it is in service,
   // so the SISO1 read of that bundle never sees its SISO2 write.
   typedef struct packed {
-    logic       held;
-    logic       w1;
-    logic [6:0] addr;
-    logic [3:0] lane;
+    logic        held;
+    logic        w1;
+    logic [6:0]  addr;
+    logic [3:0]  lane;
     logic [31:0] data;
   } entry_t;
 
@@ -391,11 +390,11 @@ module tdec_extstore (
   // Words 2b and 2b + 1 lie in an even bank and the odd bank above it, at
   // one address. The placement is decoded ahead of the register because the
   // load port is driven from registers of the controller.
-  place_t            load_place;
-  logic              load_valid;
-  logic [BANKS-1:0]  load_bank;
-  logic [6:0]        load_addr;
-  logic [127:0]      load_data;
+  place_t           load_place;
+  logic             load_valid;
+  logic [BANKS-1:0] load_bank;
+  logic [6:0]       load_addr;
+  logic [127:0]     load_data;
 
   assign load_place = place(ld_wr_word);
 

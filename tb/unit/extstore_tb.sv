@@ -75,8 +75,10 @@ module extstore_tb;
   logic run = 1'b0;
 
   always_ff @(posedge clk) begin
-    step <= run & ~stall & ($urandom_range(0, 15) != 0);
+    step <= run & ~stall & (decoder_traffic || $urandom_range(0, 15) != 0);
   end
+
+  int stall_run = 0;
 
   always_ff @(posedge clk) begin
     if (run) begin
@@ -85,7 +87,17 @@ module extstore_tb;
         stalls <= stalls + 1;
       end
     end
+    stall_run <= stall ? stall_run + 1 : 0;
+    if (stall_run > 64) begin
+      $display("FAIL stall does not end after %0d steps", steps);
+      $finish;
+    end
   end
+
+  // With +decoder the traffic follows the decoder schedule: a SISO2 read
+  // and write every step at random indices, and a SISO1 read and write of
+  // consecutive words every fourth step.
+  bit decoder_traffic = 1'b0;
 
   task automatic drive_step();
     int word;
@@ -112,22 +124,24 @@ module extstore_tb;
     end
 
     // Requests of step t, SISO1 write first
-    wr1_valid = ($urandom_range(0, 3) == 0);
+    wr1_valid = decoder_traffic ? (steps % 4 == 0) : ($urandom_range(0, 3) == 0);
     if (wr1_valid) begin
-      word = pick_word();
+      word = decoder_traffic ? (steps / 4 + WORDS / 2) % WORDS : pick_word();
       wr1_word = 11'(word);
       wr1_data = $urandom();
     end
 
-    wr2_valid = ($urandom_range(0, 3) != 0);
+    wr2_valid = decoder_traffic | ($urandom_range(0, 3) != 0);
     if (wr2_valid) begin
-      wr2_index = 13'(4 * pick_word() + $urandom_range(0, 3));
+      wr2_index = decoder_traffic ? 13'($urandom_range(0, 4 * WORDS - 1))
+                                  : 13'(4 * pick_word() + $urandom_range(0, 3));
       wr2_data = 8'($urandom());
     end
 
-    rd2_valid = ($urandom_range(0, 7) != 0);
+    rd2_valid = decoder_traffic | ($urandom_range(0, 7) != 0);
     if (rd2_valid) begin
-      rd2_index = 13'(4 * pick_word() + $urandom_range(0, 3));
+      rd2_index = decoder_traffic ? 13'($urandom_range(0, 4 * WORDS - 1))
+                                  : 13'(4 * pick_word() + $urandom_range(0, 3));
       lane = rd2_index[1:0];
       if (wr1_valid && wr1_word == rd2_index[12:2]) begin
         byte_value = wr1_data[8*lane +: 8];
@@ -137,9 +151,9 @@ module extstore_tb;
       expect2[steps] = byte_value;
     end
 
-    rd1_valid = ($urandom_range(0, 2) == 0);
+    rd1_valid = decoder_traffic ? (steps % 4 == 0) : ($urandom_range(0, 2) == 0);
     if (rd1_valid) begin
-      rd1_word = 11'(pick_word());
+      rd1_word = decoder_traffic ? 11'((steps / 4) % WORDS) : 11'(pick_word());
       for (int i = 0; i < 4; i++) begin
         word_value[8*i +: 8] = e2[4*rd1_word + i];
       end
@@ -164,6 +178,7 @@ module extstore_tb;
   // ============================================================
 
   initial begin
+    decoder_traffic = $test$plusargs("decoder");
     errors = 0;
     checks = 0;
     steps  = 0;
