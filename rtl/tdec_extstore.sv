@@ -201,13 +201,40 @@ module tdec_extstore (
   entry_t           entry1 [BANKS];
   logic [BANKS-1:0] entry0_valid;
   logic [BANKS-1:0] entry1_valid;
+  logic [BANKS-1:0] entry0_held;
+  logic [BANKS-1:0] entry1_held;
+  logic [BANKS-1:0] entry0_w1;
+  logic [BANKS-1:0] entry1_w1;
+  logic [6:0]       entry0_addr [BANKS];
+  logic [6:0]       entry1_addr [BANKS];
+  logic [3:0]       entry0_lane [BANKS];
+  logic [31:0]      entry0_data [BANKS];
   logic [BANKS-1:0] drain;
   logic [BANKS-1:0] room_one;
   logic [BANKS-1:0] room_two;
 
+  // Icarus Verilog fails on a field select of an element picked by a
+  // variable or generate index, so the fields are read from a copy of the
+  // whole element, and entries are written as whole elements.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      drain[b]    = entry0_valid[b] & ~entry0[b].held;
+      entry_t view;
+      view           = entry0[b];
+      entry0_held[b] = view.held;
+      entry0_w1[b]   = view.w1;
+      entry0_addr[b] = view.addr;
+      entry0_lane[b] = view.lane;
+      entry0_data[b] = view.data;
+      view           = entry1[b];
+      entry1_held[b] = view.held;
+      entry1_w1[b]   = view.w1;
+      entry1_addr[b] = view.addr;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      drain[b]    = entry0_valid[b] & ~entry0_held[b];
       room_one[b] = ~entry1_valid[b] | drain[b];
       room_two[b] = ~entry0_valid[b] | (drain[b] & ~entry1_valid[b]);
     end
@@ -236,19 +263,31 @@ module tdec_extstore (
   logic             wr2_enqueue;
   logic             complete;
 
+  // Head fields under a variable select are read as plain vectors, which
+  // Icarus Verilog needs inside procedural loops.
+  logic [BANKS-1:0] head_wr1_bank;
+  logic [BANKS-1:0] head_wr2_bank;
+  logic [3:0]       head_rd2_lane;
+  logic [31:0]      head_wr1_data;
+
   assign head     = pending[0];
   assign rd2_open = pending_valid[0] & head.rd2_valid & ~head_done[0];
   assign rd1_open = pending_valid[0] & head.rd1_valid & ~head_done[1];
   assign wr1_open = pending_valid[0] & head.wr1_valid & ~head_done[2];
   assign wr2_open = pending_valid[0] & head.wr2_valid & ~head_done[3];
 
+  assign head_wr1_bank = head.wr1_bank;
+  assign head_wr2_bank = head.wr2_bank;
+  assign head_rd2_lane = head.rd2_lane;
+  assign head_wr1_data = head.wr1_data;
+
   // Read after write: a read waits while an older write to its field is queued
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      rd2_hit[b] = (entry0_valid[b] & ~entry0[b].held & entry0[b].w1 & (entry0[b].addr == head.rd2_addr))
-                 | (entry1_valid[b] & ~entry1[b].held & entry1[b].w1 & (entry1[b].addr == head.rd2_addr));
-      rd1_hit[b] = (entry0_valid[b] & ~entry0[b].held & ~entry0[b].w1 & (entry0[b].addr == head.rd1_addr))
-                 | (entry1_valid[b] & ~entry1[b].held & ~entry1[b].w1 & (entry1[b].addr == head.rd1_addr));
+      rd2_hit[b] = (entry0_valid[b] & ~entry0_held[b] & entry0_w1[b] & (entry0_addr[b] == head.rd2_addr))
+                 | (entry1_valid[b] & ~entry1_held[b] & entry1_w1[b] & (entry1_addr[b] == head.rd2_addr));
+      rd1_hit[b] = (entry0_valid[b] & ~entry0_held[b] & ~entry0_w1[b] & (entry0_addr[b] == head.rd1_addr))
+                 | (entry1_valid[b] & ~entry1_held[b] & ~entry1_w1[b] & (entry1_addr[b] == head.rd1_addr));
     end
   end
 
@@ -349,31 +388,39 @@ module tdec_extstore (
       logic   stay1_valid;
       entry_t stay0;
       entry_t first_new;
-      add_w1      = wr1_enqueue & head.wr1_bank[b];
-      add_e2      = wr2_enqueue & head.wr2_bank[b];
+      entry_t next0;
+      entry_t next1;
+      add_w1      = wr1_enqueue & head_wr1_bank[b];
+      add_e2      = wr2_enqueue & head_wr2_bank[b];
       stay0_valid = drain[b] ? entry1_valid[b] : entry0_valid[b];
       stay1_valid = ~drain[b] & entry1_valid[b];
       stay0       = drain[b] ? entry1[b] : entry0[b];
       first_new   = add_w1 ? new_w1 : new_e2;
+      next0       = entry0[b];
+      next1       = entry1[b];
 
       if (!rst_n || clear) begin
         entry0_valid[b] <= 1'b0;
         entry1_valid[b] <= 1'b0;
-        entry0[b].held  <= 1'b0;
-        entry1[b].held  <= 1'b0;
+        next0.held      = 1'b0;
+        next1.held      = 1'b0;
+        entry0[b]       <= next0;
+        entry1[b]       <= next1;
       end else begin
         entry0_valid[b] <= stay0_valid | add_w1 | add_e2;
         entry1_valid[b] <= stay1_valid | (stay0_valid & (add_w1 | add_e2)) | (add_w1 & add_e2);
 
         if (stay0_valid) begin
-          entry0[b]      <= stay0;
-          entry0[b].held <= stay0.held & ~complete;
+          next0      = stay0;
+          next0.held = stay0.held & ~complete;
+          entry0[b]  <= next0;
         end else if (add_w1 || add_e2) begin
           entry0[b] <= first_new;
         end
 
         if (stay1_valid) begin
-          entry1[b].held <= entry1[b].held & ~complete;
+          next1.held = next1.held & ~complete;
+          entry1[b]  <= next1;
         end else if (stay0_valid && (add_w1 || add_e2)) begin
           entry1[b] <= first_new;
         end else if (add_w1 && add_e2) begin
@@ -433,8 +480,8 @@ module tdec_extstore (
 
     // Both fields of lane i sit in one 16-bit half-word, W1 in the low byte
     for (genvar i = 0; i < 4; i++) begin : g_lane
-      assign queue_wdata[16*i +: 16] = {2{entry0[b].data[8*i +: 8]}};
-      assign queue_wmask[16*i +: 16] = {{8{~entry0[b].w1 & entry0[b].lane[i]}}, {8{entry0[b].w1}}};
+      assign queue_wdata[16*i +: 16] = {2{entry0_data[b][8*i +: 8]}};
+      assign queue_wmask[16*i +: 16] = {{8{~entry0_w1[b] & entry0_lane[b][i]}}, {8{entry0_w1[b]}}};
     end
 
     tdec_rf128x64 u_bank (
@@ -443,7 +490,7 @@ module tdec_extstore (
       .raddr (rd2_here ? head.rd2_addr : head.rd1_addr),
       .rdata (bank_rdata[b]),
       .wen   (load_here | drain[b]),
-      .waddr (load_here ? load_addr : entry0[b].addr),
+      .waddr (load_here ? load_addr : entry0_addr[b]),
       .wdata (load_here ? load_data[64*(b%2) +: 64] : queue_wdata),
       .wmask (load_here ? 64'hFFFF_FFFF_FFFF_FFFF : queue_wmask)
     );
@@ -480,8 +527,8 @@ module tdec_extstore (
       return2_forward <= head.rd2_forward;
       return2_tag     <= head.tag;
       for (int i = 0; i < 4; i++) begin
-        if (head.rd2_lane[i]) begin
-          return2_byte <= head.wr1_data[8*i +: 8];
+        if (head_rd2_lane[i]) begin
+          return2_byte <= head_wr1_data[8*i +: 8];
         end
       end
     end
@@ -548,8 +595,19 @@ module tdec_extstore (
   // ============================================================
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+  // Nothing is checked before the first reset of a random-start simulation.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && !clear) begin
       assert (!(push && (&shifted_valid[2:0])))
         else $error("tdec_extstore: service queue overflow");
       assert (!(load_valid && (|(load_bank & drain))))
