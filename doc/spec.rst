@@ -457,6 +457,8 @@ In test mode (``test_mode`` = 1) every synchronized reset follows its reset pin 
 the resets, and the engine's reset pipeline is bypassed in the same way.
 No port accepts a transfer while the logic behind it is in reset, because every ready and acknowledge output
 is gated by the domain's synchronized reset, whose assertion is asynchronous.
+The hard-decision output's ``tvalid`` is gated in the same way by a second core-reset synchronizer placed at the
+east edge, since one synchronizer cannot reach ports on both edges of the die within the port budgets.
 The effect of each reset alone is given in ``doc/interface.rst``, section 7.
 
 10. Engine Microarchitecture

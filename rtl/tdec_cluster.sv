@@ -49,6 +49,7 @@ module tdec_cluster #(
   // ============================================================
 
   logic core_rst_sync_n;
+  logic output_rst_sync_n;
   logic reg_rst_sync_n;
   logic top_rst_n;
 
@@ -57,6 +58,15 @@ module tdec_cluster #(
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_sync_n)
+  );
+
+  // The output port gets its own synchronizer at the east edge, because one
+  // synchronizer cannot reach both edges of the die within an output budget.
+  tdec_reset_sync u_output_reset_sync (
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (output_rst_sync_n)
   );
 
   tdec_reset_sync u_reg_reset_sync (
@@ -161,7 +171,7 @@ module tdec_cluster #(
   ) u_collect (
     .clk              (core_clk),
     .rst_n            (top_rst_n),
-    .port_rst_n       (core_rst_sync_n),
+    .port_rst_n       (output_rst_sync_n),
     .scan_en          (scan_en),
     .hd_req           (hd_req),
     .hd_grant         (hd_grant),

@@ -1,0 +1,74 @@
+{
+  "top": "tdec_cluster",
+  "files": [
+    "rtl/macros/fakeram_256x128.sv",
+    "rtl/macros/fakeram_256x64.sv",
+    "rtl/macros/fakeregfile_128x64.sv",
+    "rtl/macros/fakeregfile_64x64.sv",
+    "rtl/tdec_clock_gate.sv",
+    "rtl/tdec_sync.sv",
+    "rtl/tdec_reset_sync.sv",
+    "rtl/tdec_ram256x128.sv",
+    "rtl/tdec_ram256x64.sv",
+    "rtl/tdec_rf128x64.sv",
+    "rtl/tdec_rf64x64.sv",
+    "rtl/tdec_qpp.sv",
+    "rtl/tdec_chanbuf.sv",
+    "rtl/tdec_extstore.sv",
+    "rtl/tdec_siso_branch.sv",
+    "rtl/tdec_siso_acs.sv",
+    "rtl/tdec_siso_term.sv",
+    "rtl/tdec_siso_window.sv",
+    "rtl/tdec_siso_stack.sv",
+    "rtl/tdec_siso_seed.sv",
+    "rtl/tdec_siso_llr.sv",
+    "rtl/tdec_siso.sv",
+    "rtl/tdec_hd_out.sv",
+    "rtl/tdec_engine_ctrl.sv",
+    "rtl/tdec_engine.sv",
+    "rtl/tdec_fifo.sv",
+    "rtl/tdec_dispatch.sv",
+    "rtl/tdec_collect.sv",
+    "rtl/tdec_regs_bridge.sv",
+    "rtl/tdec_regs.sv",
+    "rtl/tdec_spine_pipe.sv",
+    "rtl/tdec_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tdec_tb",
+    "files": ["tb/tdec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=short",
+      "+test=short +gaps +backpressure +seed=3",
+      "+test=mixed",
+      "+test=maxiter",
+      "+test=minimal +gaps +backpressure +seed=7",
+      "+test=repeat",
+      "+test=errors +gaps +backpressure +seed=5",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_core +gaps +backpressure +seed=4",
+      "+test=reset_reg +backpressure +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tdec_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tdec_cluster/config.mk", "sdc": ["flow/tdec_cluster/func.sdc", "flow/tdec_cluster/shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
