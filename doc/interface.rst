@@ -135,6 +135,8 @@ synchronizers, so an access takes about 10 ``reg_clk`` cycles.
 
 Addresses are byte addresses.
 An access to any other address is acknowledged, a read returns 0 and a write has no effect.
+Bits that the table does not name read 0, and a read of ``CLEAR`` returns 0.
+The counters follow the output port by a few cycles.
 
 =========  ============  ====  ==========  ====================================================================
 Address    Name          Type  Reset       Content
@@ -142,7 +144,7 @@ Address    Name          Type  Reset       Content
 0x0000     ``ID``        RO    0x54444543  fixed identifier
 0x0004     ``CONFIG``    RO    see text    bits 3:0 ``NUM_ENGINES``, bits 15:8 window length (32)
 0x0008     ``CONTROL``   RW    see text    bits 7:0 ``engine_enable``, one bit per engine
-0x000C     ``STATUS``    RO    0           bits 7:0 ``engine_busy``, bit 8 descriptor FIFO empty, bit 9 output FIFO empty
+0x000C     ``STATUS``    RO    0x300       bits 7:0 ``engine_busy``, bit 8 descriptor FIFO empty, bit 9 output FIFO empty
 0x0010     ``FRAMES``    RO    0           count of output frames sent, wraps at 2^32
 0x0014     ``ERRORS``    RO    0           count of error frames sent, wraps at 2^32
 0x0018     ``CLEAR``     WO    0           bit 0 clears ``FRAMES``, bit 1 ``ERRORS``, bit 2 ``ITER_MAX``
@@ -174,6 +176,8 @@ The outcomes are fixed:
 
 7.1 Core Reset Alone
 --------------------
+
+Each reset must be held low for at least 32 cycles of its clock.
 
 While ``core_rst_n`` is low, ``s_axis_cb_tready``, ``s_axis_desc_tready`` and ``m_axis_hd_tvalid`` are low,
 from the asserting edge of ``core_rst_n`` without waiting for a clock edge.
