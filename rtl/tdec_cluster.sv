@@ -60,9 +60,13 @@ module tdec_cluster #(
     .rst_n     (core_rst_sync_n)
   );
 
-  // The output port gets its own synchronizer at the east edge, because one
-  // synchronizer cannot reach both edges of the die within an output budget.
-  tdec_reset_sync u_output_reset_sync (
+  // The output port gets a synchronizer of its own at the east edge, because
+  // one synchronizer cannot reach both edges of the die within an output
+  // budget. It has a third stage, since synthesis merges the first two with
+  // the core synchronizer and the last stage must stand at the port.
+  tdec_reset_sync #(
+    .STAGES (3)
+  ) u_output_reset_sync (
     .clk       (core_clk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
