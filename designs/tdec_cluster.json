@@ -68,7 +68,7 @@
   "model": "model/tdec_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/tdec_cluster/config.mk", "sdc": ["flow/tdec_cluster/func.sdc", "flow/tdec_cluster/shift.sdc"]},
+  "flow": {"config": "flow/tdec_cluster/config.mk", "sdc": ["flow/tdec_cluster/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -66,7 +66,7 @@
   "model": "model/tdec_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/tdec_engine/config.mk", "sdc": ["flow/tdec_engine/func.sdc", "flow/tdec_engine/shift.sdc"]},
+  "flow": {"config": "flow/tdec_engine/config.mk", "sdc": ["flow/tdec_engine/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -42,9 +42,14 @@ Port                         Dir    Width  Clock        Function
 ``reg_rdata``                out    32     reg_clk      valid while ``reg_ack`` is high
 ``scan_en``                  in     1      both         scan shift enable
 ``test_mode``                in     1      both         1 in every test mode
-``scan_in``                  in     106    both         12 chains per engine, 10 of the top
-``scan_out``                 out    106    both
+``scan_in``                  in     138    both         16 chains per engine, then 10 of the top
+``scan_out``                 out    138    both
 ===========================  =====  =====  ===========  ==============================================
+
+Engine e's chains use ``scan_in[16e+15:16e]`` and ``scan_out[16e+15:16e]``.
+The top's own chains follow at ``scan_in[137:128]``, the last of them (``scan_in[137]``) holding the ``reg_clk``
+registers and the others the ``core_clk`` registers, so no chain mixes clock domains.
+Every chain holds at most 400 flops.
 
 The AXI4-Stream ports follow the AXI4-Stream protocol: a beat is transferred in a cycle in which
 ``tvalid`` and ``tready`` are both high, and ``tvalid`` never depends on ``tready``.
@@ -211,8 +216,8 @@ Port                  Dir    Width  Function
 ``core_rst_n``        in     1      synchronized core reset from the top, active low
 ``test_mode``         in     1      test mode, makes the engine's reset follow its pin
 ``scan_en``           in     1      scan shift enable
-``scan_in``           in     12     scan chain inputs
-``scan_out``          out    12     scan chain outputs
+``scan_in``           in     16     scan chain inputs
+``scan_out``          out    16     scan chain outputs
 ``ld_valid``          in     1      load beat valid
 ``ld_desc``           in     1      the beat carries the descriptor
 ``ld_last``           in     1      last beat of the block

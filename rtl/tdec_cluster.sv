@@ -36,8 +36,8 @@ module tdec_cluster #(
 
   input  logic                          scan_en,
   input  logic                          test_mode,
-  input  logic [12*NUM_ENGINES+10-1:0]  scan_in,
-  output logic [12*NUM_ENGINES+10-1:0]  scan_out
+  input  logic [16*NUM_ENGINES+10-1:0]  scan_in,
+  output logic [16*NUM_ENGINES+10-1:0]  scan_out
 );
 
   if (NUM_ENGINES < 6 || NUM_ENGINES > 8) begin : g_engine_count_check
@@ -277,8 +277,8 @@ module tdec_cluster #(
     .core_rst_n     (engine_rst_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:0]),
-    .scan_out       (scan_out[11:0]),
+    .scan_in        (scan_in[15:0]),
+    .scan_out       (scan_out[15:0]),
     .ld_valid       (engine_ld_valid[0]),
     .ld_desc        (engine_ld_desc[0]),
     .ld_last        (engine_ld_last[0]),
@@ -302,8 +302,8 @@ module tdec_cluster #(
     .core_rst_n     (engine_rst_n[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:12]),
-    .scan_out       (scan_out[23:12]),
+    .scan_in        (scan_in[31:16]),
+    .scan_out       (scan_out[31:16]),
     .ld_valid       (engine_ld_valid[1]),
     .ld_desc        (engine_ld_desc[1]),
     .ld_last        (engine_ld_last[1]),
@@ -327,8 +327,8 @@ module tdec_cluster #(
     .core_rst_n     (engine_rst_n[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[35:24]),
-    .scan_out       (scan_out[35:24]),
+    .scan_in        (scan_in[47:32]),
+    .scan_out       (scan_out[47:32]),
     .ld_valid       (engine_ld_valid[2]),
     .ld_desc        (engine_ld_desc[2]),
     .ld_last        (engine_ld_last[2]),
@@ -352,8 +352,8 @@ module tdec_cluster #(
     .core_rst_n     (engine_rst_n[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[47:36]),
-    .scan_out       (scan_out[47:36]),
+    .scan_in        (scan_in[63:48]),
+    .scan_out       (scan_out[63:48]),
     .ld_valid       (engine_ld_valid[3]),
     .ld_desc        (engine_ld_desc[3]),
     .ld_last        (engine_ld_last[3]),
@@ -377,8 +377,8 @@ module tdec_cluster #(
     .core_rst_n     (engine_rst_n[4]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[59:48]),
-    .scan_out       (scan_out[59:48]),
+    .scan_in        (scan_in[79:64]),
+    .scan_out       (scan_out[79:64]),
     .ld_valid       (engine_ld_valid[4]),
     .ld_desc        (engine_ld_desc[4]),
     .ld_last        (engine_ld_last[4]),
@@ -402,8 +402,8 @@ module tdec_cluster #(
     .core_rst_n     (engine_rst_n[5]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[71:60]),
-    .scan_out       (scan_out[71:60]),
+    .scan_in        (scan_in[95:80]),
+    .scan_out       (scan_out[95:80]),
     .ld_valid       (engine_ld_valid[5]),
     .ld_desc        (engine_ld_desc[5]),
     .ld_last        (engine_ld_last[5]),
@@ -428,8 +428,8 @@ module tdec_cluster #(
       .core_rst_n     (engine_rst_n[6]),
       .test_mode      (test_mode),
       .scan_en        (scan_en),
-      .scan_in        (scan_in[83:72]),
-      .scan_out       (scan_out[83:72]),
+      .scan_in        (scan_in[111:96]),
+      .scan_out       (scan_out[111:96]),
       .ld_valid       (engine_ld_valid[6]),
       .ld_desc        (engine_ld_desc[6]),
       .ld_last        (engine_ld_last[6]),
@@ -455,8 +455,8 @@ module tdec_cluster #(
       .core_rst_n     (engine_rst_n[7]),
       .test_mode      (test_mode),
       .scan_en        (scan_en),
-      .scan_in        (scan_in[95:84]),
-      .scan_out       (scan_out[95:84]),
+      .scan_in        (scan_in[127:112]),
+      .scan_out       (scan_out[127:112]),
       .ld_valid       (engine_ld_valid[7]),
       .ld_desc        (engine_ld_desc[7]),
       .ld_last        (engine_ld_last[7]),
@@ -481,6 +481,6 @@ module tdec_cluster #(
   // ============================================================
 
   // The top's own chains are stitched in the flow, which drives these bits.
-  assign scan_out[12*NUM_ENGINES+9:12*NUM_ENGINES] = '0;
+  assign scan_out[16*NUM_ENGINES+9:16*NUM_ENGINES] = '0;
 
 endmodule

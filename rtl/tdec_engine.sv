@@ -8,8 +8,8 @@ module tdec_engine (
 
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
 
   input  logic         ld_valid,
   input  logic         ld_desc,

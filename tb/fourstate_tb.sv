@@ -40,7 +40,7 @@ module fourstate_tb;
   logic [15:0]  m_axis_hd_tuser;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
-  logic [105:0] scan_out;
+  logic [137:0] scan_out;
 
   tdec_cluster dut (
     .core_clk           (core_clk),
@@ -69,7 +69,7 @@ module fourstate_tb;
     .reg_rdata          (reg_rdata),
     .scan_en            (1'b0),
     .test_mode          (1'b0),
-    .scan_in            (106'd0),
+    .scan_in            (138'd0),
     .scan_out           (scan_out)
   );
 

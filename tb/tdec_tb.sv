@@ -75,7 +75,7 @@ module tdec_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
 
-  logic [105:0] scan_out;
+  logic [137:0] scan_out;
 
   tdec_cluster dut (
     .core_clk           (core_clk),
@@ -104,7 +104,7 @@ module tdec_tb;
     .reg_rdata          (reg_rdata),
     .scan_en            (1'b0),
     .test_mode          (1'b0),
-    .scan_in            (106'd0),
+    .scan_in            (138'd0),
     .scan_out           (scan_out)
   );
 
@@ -114,6 +114,7 @@ module tdec_tb;
 
   string       test_name    = "short";
   string       case_name    = "";
+  string       append_name  = "";
   bit          gaps         = 1'b0;
   bit          backpressure = 1'b0;
   int unsigned seed         = 1;
@@ -243,12 +244,16 @@ module tdec_tb;
     return 1'b1;
   endfunction
 
+  // A second case is appended behind the blocks of the first.
   task automatic load_case(string name);
     string       stem;
     string       line;
     int          handle;
     int          header;
     int          tag, size, iterations, f1, f2, beats, words;
+    int          first_block;
+    int          beat_base;
+    int          word_base;
     int          beat_total;
     int          word_total;
     bit          valid;
@@ -264,10 +269,13 @@ module tdec_tb;
     end
 
     // Block list
-    handle     = $fopen({stem, ".info"}, "r");
-    header     = -1;
-    beat_total = 0;
-    word_total = 0;
+    first_block = block_count;
+    beat_base   = first_block == 0 ? 0 : block_beat_base[first_block - 1] + block_beats[first_block - 1];
+    word_base   = first_block == 0 ? 0 : block_word_base[first_block - 1] + block_words[first_block - 1];
+    handle      = $fopen({stem, ".info"}, "r");
+    header      = -1;
+    beat_total  = beat_base;
+    word_total  = word_base;
     while ($fgets(line, handle) > 0) begin
       if (header < 0) begin
         if ($sscanf(line, "%d", header) != 1) begin
@@ -296,7 +304,7 @@ module tdec_tb;
       block_count++;
     end
     $fclose(handle);
-    if (block_count == 0 || block_count != header) begin
+    if (block_count == first_block || block_count - first_block != header) begin
       fail({"block list of case ", name, " does not match its count"});
       return;
     end
@@ -305,12 +313,12 @@ module tdec_tb;
       return;
     end
 
-    $readmemh({stem, ".desc.memh"}, case_descriptor);
-    $readmemh({stem, ".beats.memh"}, case_beat);
-    $readmemh({stem, ".frames.memh"}, case_word);
+    $readmemh({stem, ".desc.memh"}, case_descriptor, 2 * first_block);
+    $readmemh({stem, ".beats.memh"}, case_beat, beat_base);
+    $readmemh({stem, ".frames.memh"}, case_word, word_base);
 
     // Agreement with the descriptor and frame formats
-    for (int block = 0; block < block_count; block++) begin
+    for (int block = first_block; block < block_count; block++) begin
       word0      = case_descriptor[2 * block];
       word1      = case_descriptor[2 * block + 1];
       first_word = case_word[block_word_base[block]];
@@ -1608,6 +1616,7 @@ module tdec_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("append=%s", append_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     gaps         = $test$plusargs("gaps");
@@ -1625,6 +1634,9 @@ module tdec_tb;
       endcase
     end
     load_case(case_name);
+    if (append_name != "") begin
+      load_case(append_name);
+    end
     streamed = test_name == "short" || test_name == "mixed" || test_name == "minimal";
 
     // Both resets, with the first blocks queued before the core reset ends

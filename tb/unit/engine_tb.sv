@@ -28,7 +28,7 @@ module engine_tb;
   logic         ctl_busy;
   logic         ctl_stat_clear = 1'b0;
   logic [15:0]  ctl_iter_max;
-  logic [11:0]  scan_out;
+  logic [15:0]  scan_out;
 
   always #0.5 core_clk = ~core_clk;
 
@@ -37,7 +37,7 @@ module engine_tb;
     .core_rst_n     (core_rst_n),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (12'd0),
+    .scan_in        (16'd0),
     .scan_out       (scan_out),
     .ld_valid       (ld_valid),
     .ld_desc        (ld_desc),
