@@ -1,0 +1,45 @@
+# ============================================================
+# Makefile  Build, test and sign-off entry points
+# ============================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all cases model bench ci ci-checks signoff clean
+
+all: bench
+
+# ------------------------------------------------------------
+# Reference model and vectors
+# ------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model:
+	bash murphi/run.sh
+
+# ------------------------------------------------------------
+# Function
+# ------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/tdec_cluster.toml --only lock,design,bench
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+ci:
+	bash .ci/run
+
+# Function checks at both levels, the engine through placement with its
+# floorplan check, and the early sign-off checks of both levels.
+ci-checks:
+	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/tdec_cluster.toml --only lock,design,bench,mutants
+	$(MAKE) engine-place engine-sdc engine-check
+	$(SIGNOFF) run signoff/tdec_engine.toml --early build/tdec_engine/placed.odb
+	$(MAKE) cluster-synth
+	$(SIGNOFF) run signoff/tdec_cluster.toml --early build/tdec_cluster/synth.v
+
+include flow/Makefile.inc

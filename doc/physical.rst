@@ -1,0 +1,416 @@
+.. ============================================================
+.. physical.rst  Floorplan, pins, power grid and clock plan
+.. ============================================================
+
+==========================
+TDEC Physical Design Plan
+==========================
+
+1. Design
+=========
+
+The cluster is built in two levels.
+The engine (``tdec_engine``) is synthesized and placed on its own, and its abstract LEF and timing models stand
+for it in the top level (``tdec_cluster``), which places eight copies in two rows about a west-east spine.
+Both levels use the ASAP7 kit with LVT cells first and SLVT cells where synthesis or repair picks them.
+Timing is reported at SS (0.63 V, 100 C) with the constraints of section 7.
+
+Synthesis runs in OpenROAD-flow-scripts up to its netlist.
+Every later stage is an OpenROAD script of the project that reads the previous stage's database and writes
+its own under ``build/LEVEL/``.
+
+=========  ====================================================================  ===================
+Stage      Work                                                                  Database
+=========  ====================================================================  ===================
+synthesis  Yosys with inferred clock gates, SRAMs and the engine as black boxes  ``synth.v``
+floorplan  netlist, scan flops and clock-gate test enables, die, rows, tracks    ``floorplan.odb``
+pins       pin placement                                                         ``pins.odb``
+macros     macro or engine placement, keep-outs, taps                            ``macros.odb``
+pdn        power grid and its checks                                             ``pdn.odb``
+place      rules, port buffers, tie cells, timing-driven global placement,       ``global.odb``
+           scan stitching
+detail     electrical repair, detailed placement, checks and reports             ``placed.odb``
+abstract   engine LEF, and Liberty at SS, TT and FF, in ``views/``                ``tdec_engine.lef``
+=========  ====================================================================  ===================
+
+The detail stage runs in a session of its own, because the resizer does not see the scan nets that the
+stitching joins in the placement session.
+
+2. Engine Floorplan
+===================
+
+2.1 Size
+--------
+
+The engine is square.
+Its utilization is the area of the standard cells and taps and of the 21 macros over the core, and the target is
+52%.
+The core side is derived from the netlist after the scan swap, with 1% of the cell area added for taps:
+
+    core side = sqrt((1.01 A_cells + A_macros) / 0.52)
+
+The die adds a margin of 1.08 um (four rows) on each side for the ends of the supply straps, and is rounded up to
+a multiple of 3.84 um, so that the engine's tracks from M4 to M9 and its supply straps stay on the top's grid in
+either orientation.
+The first full synthesis gave the figures below, so the side is 172.80 um rather than the 165 um first estimated.
+The difference comes from the cell area (5,060 um2 against 4,200 um2 estimated).
+
+========================================  ==============
+Quantity                                  Value
+========================================  ==============
+cell area after the scan swap             5,059 um2
+macro area                                9,925 um2
+core side from the formula                170.0 um
+die side                                  172.80 um
+core                                      170.64 um
+========================================  ==============
+
+2.2 Macro Placement
+-------------------
+
+The macros are found by their master name and instance path and placed by ``flow/tdec_engine/macros.tcl``.
+Every macro has its pins on its west edge on M4 in orientation R0, and on its east edge in MY.
+Each pin edge faces a channel of logic at least 4 um wide, where its hold buffers and pin registers go.
+
+The twelve extrinsic banks stand in the middle in three columns of two pairs.
+A pair is two banks back to back, R0 on the west and MY on the east, so the pins of a column face either a SISO
+or one of the two 8 um channels between the columns, where the store's arbiter and queues are placed.
+The banks start 6 um above the core's south edge, which leaves room for the pin registers of the load stream.
+The three channel buffers stand at the north end of the three columns, against the core's north edge, since they
+see one access in eight steps.
+The west and middle buffers are R0 and the east one is MY.
+
+Each SISO's two forward-pass stacks and its seed store lie against the core edge on its own side, stacks below
+and seed store above, centred on the core's height.
+The SISO reads and writes its stacks every cycle, so its logic fills the strip between them and the banks.
+West macros are MY and east macros R0, so their pins face the SISO.
+
+The sizes below follow from the macro sizes and the 172.80 um die.
+
+========================================  ==============
+Item                                      Value
+========================================  ==============
+middle columns, width each                16.74 um
+channels between the columns              8.00 um
+middle block width                        66.22 um
+bank rows, y                              7.10 to 74.30 um
+channel buffers, y                        87.70 to 171.70 um
+gap between banks and channel buffers     13.39 um
+SISO strips, width each                   about 35.5 um
+edge columns (stacks and seed), y         37.4 to 135.4 um
+keep-out around every macro (rows cut)    1.08 um
+========================================  ==============
+
+The gap between the banks and the channel buffers, and the south and north margins, are the only places where
+horizontal M2 and M4 wiring crosses the middle block.
+The macro script stops with an error if this gap falls below 4 um.
+
+2.3 Pins
+--------
+
+Every engine pin is on the south edge, which faces the spine.
+The pins are on M5 tracks, in slots of four tracks (0.192 um), 0.024 um wide and 0.192 um deep.
+``core_clk`` takes the track nearest the middle of the edge.
+The load stream arrives from the west along the spine and the frame stream leaves to the east, so the pins are
+grouped as in the table below, in order from west to east.
+
+==================  ====================================================================
+Group               Pins
+==================  ====================================================================
+west of the clock   ``ld_data``, ``ld_valid``, ``ld_desc``, ``ld_last``, ``ld_err``,
+                    ``core_rst_n``, ``test_mode``, ``scan_en``
+clock               ``core_clk``
+east of the clock   ``ctl_busy``, ``ctl_stat_clear``, ``ctl_iter_max``, ``hd_req``,
+                    ``hd_grant``, ``hd_credit``, ``hd_valid``, ``hd_last``, ``hd_keep``,
+                    ``hd_user``, ``hd_data``
+scan                ``scan_in[i]`` and ``scan_out[i]`` in the free slots nearest the
+                    middle of the i-th of sixteen strips, west to east
+==================  ====================================================================
+
+2.4 Power Grid
+--------------
+
+The grid has M1 and M2 rails on every row and M5 straps, and the M5 straps are the engine's supply pins.
+The top reaches them from M8 through via stacks whose M7 pads must miss the top's reserved M7 tracks (section 5).
+Those tracks repeat every 0.256 um from x = 0.016 um, and every engine origin at the top is a multiple of
+0.256 um, so each strap is centred midway between two reserved tracks.
+
+==========================  ============================================================
+Item                        Value
+==========================  ============================================================
+rails                       M1 and M2, 0.018 um, on every row boundary
+M5 straps                   0.12 um wide, VDD and VSS 2.56 um apart, pitch 5.12 um
+strap centres               x = 0.144 um + n x 0.256 um
+macro supply                the M5 straps cross every macro and drop onto its M4 bars
+==========================  ============================================================
+
+The narrowest macro is 8.36 um wide, so at least one strap of each supply crosses every macro.
+The core has no M4 straps.
+An M4 strap of either net blocks the M2 to M5 via stacks of the rails beside it, and pdngen then leaves rails
+in the channels between macros unconnected (PDN-0179).
+M4 is therefore kept for signals and for access to the macro pins.
+The stage checks that every supply pin is connected and runs ``check_power_grid`` on both nets.
+
+3. Top Floorplan
+================
+
+3.1 Outline
+-----------
+
+The outline holds eight engine slots of side E in two rows of four, north and south of the spine.
+With channels c between the engines of a row, the spine s, edge strips w on the west and east and margins m on
+the north and south,
+
+    width  = 2w + 4E + 3c
+    height = 2m + 2E + s
+
+and the outline is 2:1 when 2w + 3c = 2s + 4m.
+Every value is a multiple of 0.96 um and every engine origin in x a multiple of 3.84 um, so tracks and straps
+of the engines line up with the top.
+The channels stay within the 12 um limit.
+
+=======================  ==================
+Item                     Value
+=======================  ==================
+engine side E            172.80 um
+channel c                7.68 um
+spine s                  11.52 um
+edge strip w             11.52 um
+margin m                 5.76 um
+outline                  737.28 x 368.64 um
+=======================  ==================
+
+Engines 2k and 2k + 1 share column k, north and south of the spine, so one spine pipeline stage serves a pair.
+North engines are R0 and south engines MX, so all engine pins face the spine.
+A slot without an engine stays empty.
+The spine holds the spine pipeline, the channels hold repeaters, and the edge strips hold the dispatch front
+end, the register block and the collector.
+The flops of the output reset synchronizer, whose output gates ``m_axis_hd_tvalid``, are fixed on the rows at
+the east end of the spine, because the placer would otherwise pull them to ``core_rst_n`` on the west edge.
+Synthesis keeps every synchronizer flop apart, since two synchronizers of one signal are equal registers that
+would otherwise be merged.
+
+3.2 Pins
+--------
+
+The top's pins are on M4 tracks, eight tracks (0.384 um) apart, 0.192 um deep.
+The table lists the groups from south to north.
+
+============================  ====  =============================================================
+Group                         Edge  Position
+============================  ====  =============================================================
+``core_clk``, ``core_rst_n``  west  lowest slots, ``core_clk`` 1.45 um above the southwest corner
+``scan_en``, ``test_mode``,   west  below the input streams
+scan ports
+input streams                 west  centred on the spine
+register port, ``reg_clk``,   west  above the input streams
+``reg_rst_n``
+hard-decision output          east  centred on the spine
+============================  ====  =============================================================
+
+3.3 Power Mesh
+--------------
+
+The top has M1 and M2 rails, M9 straps over the whole die and M8 straps over every engine.
+The M8 straps drop onto the engines' M5 pins, and the M9 straps reach the top's rails, both by via stacks whose
+M7 pads miss the reserved tracks.
+The rail stacks are one cut wide and lie on the centre lines of the M9 straps, which are placed midway between
+two reserved tracks.
+Cuts above M5 are 0.114 um apart, because pdngen's default via arrays break the V6 and V8 spacing rules.
+
+The rail pieces in a channel between two engines have no way up but a strap inside the channel.
+The M9 straps therefore run in VDD and VSS pairs 2.56 um apart, and the pair pitch divides the engine pitch
+(E + c), so a pair stands in the middle of every channel and of both edge strips.
+The pitch is the divisor nearest 20 um that keeps the reserved-track grid.
+
+==========================  ============================================================
+Item                        Value
+==========================  ============================================================
+M9 straps                   1.6 um wide, VDD and VSS 2.56 um apart
+M9 pair pitch               180.48 / 15 = 12.03 um
+M8 straps, over engines     1.6 um wide, VDD and VSS 10.08 um apart, pitch 20.16 um
+supply pins                 M9
+==========================  ============================================================
+
+The stage stops if any supply shape on M7, via pads included, comes within the spacing rule of a reserved
+track.
+
+4. Clock Plan
+=============
+
+``core_clk`` enters at the southwest corner of the top and at the middle of each engine's spine edge.
+The insertion delay budget is 320 ps in the top and 280 ps in the engine.
+Clock nets are routed on M4 and M5 in the engine and on M6 and M7 at the top, and delays are estimated with the
+trunk layer's own resistance (M5 in the engine, M7 at the top) instead of the platform's average clock wire.
+The macros' clock pins are to be driven from an earlier tap of the engine tree, about 40 ps ahead of the
+registers that feed them, so that their 50 ps hold need is met without chains of hold buffers.
+The tree itself is built in a later stage.
+
+Registers with a common enable are clock gated by ``ICGx1_ASAP7_75t_L``, which synthesis infers for groups of
+four or more.
+The floorplan stage joins the SE pin of every inferred gate to ``scan_en``.
+
+5. Manufacturability Rules
+==========================
+
+``flow/common/rules.tcl`` applies the three rules at the start of placement, without changing the kit.
+
+=================================  ===================================================================
+Rule                               Implementation
+=================================  ===================================================================
+clock trunks on M4-M5 (engine)     ``set_routing_layers -clock`` on every clock net, trunks included;
+and M6-M7 (top)                    signals on M2-M5 in the engine and M2-M7 at the top
+one site of padding on each side   every core master with five or more signal pins, counted in the
+of large cells                     libraries (182 masters, scan flops included)
+every fourth M7 track of the top   a routing obstruction one wire wide on every fourth M7 track from
+blocked                            the first one at x = 0.016 um, over the whole height of the die
+=================================  ===================================================================
+
+6. Scan
+=======
+
+The floorplan stage rebuilds every ``DFFHQN`` flop as the ``SDFH`` flop of the same drive under the same name,
+since ``scan_replace`` crashes on this kit.
+``SDFH`` has only QN, so a chain inverts at every stage.
+The reset synchronizers' flops have no scan twin and stay off the chains.
+After global placement, ``flow/common/scan_stitch.tcl`` orders each clock domain's flops into chains by location.
+The flops are cut into strips of equal count along the edge that holds the scan ports, one strip for each chain
+in the order of the ports.
+Taken in order of distance from that edge, a chain visits every other flop of its strip on the way out and the
+rest on the way back, so both its ends are the flops nearest its ports.
+The engine's ports are on its south edge, so its strips run from west to east.
+The top's ports are on its west edge, so its strips run from south to north and each chain crosses the die and
+comes back.
+This keeps the path from a chain's last flop to ``scan_out`` short, which is timed in ``func`` as well.
+A chain never ends on a synchronizer's first stage.
+Ports without a buffer get one, so every switching port has a buffer.
+
+=================  ================  ==================================================
+Level              Chains            Domain
+=================  ================  ==================================================
+engine             0 to 15           ``core_clk``
+top                16e to 16e + 15   engine e
+top                last 10 but one   ``core_clk`` of the top logic
+top                last              ``reg_clk`` (register bridge)
+=================  ================  ==================================================
+
+The engine has 6,131 flops, so its sixteen chains hold at most 384 flops each, within the limit of 400.
+Twelve chains, the first plan, would have held 511.
+
+7. Constraints
+==============
+
+Each level has one SDC file for each mode, ``func.sdc`` and ``shift.sdc`` in ``flow/LEVEL/``, in ps and fF.
+They are arranged by clock and then by interface, and every exception carries its reason.
+Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), which before the tree is
+the clock itself.
+
+=========================  =======================================  ==================================
+Item                       func                                     shift
+=========================  =======================================  ==================================
+``core_clk``               1,111 ps, uncertainty 30 ps setup,       10,000 ps, same uncertainty
+                           8 ps hold
+``reg_clk`` (top)          5,000 ps, 100 ps setup, 8 ps hold        10,000 ps, same uncertainty
+case analysis              ``scan_en`` = 0, ``test_mode`` = 0       ``scan_en`` = 1, ``test_mode`` = 1
+engine ports               45% of the period outside, so 500 ps     4,500 ps each way
+                           each way inside, 0 ps minimum
+top ports on ``core_clk``  input 445 ps, output 555 ps              same
+register port (top)        2,500 ps each way on ``reg_clk``         same
+drivers and loads          ``BUFx2_ASAP7_75t_L``, 5 fF              same
+derates                    5% early and late on cells and nets,     same
+                           10% on the SRAM macros (typical view
+                           only)
+crossings (top)            ``set_max_delay -ignore_clock_latency``  10,000 ps each way
+                           of one receiving period (1,111 ps to
+                           ``core_clk``, 5,000 ps to ``reg_clk``)
+                           and ``set_false_path -hold``
+=========================  =======================================  ==================================
+
+The top's last scan chain belongs to ``reg_clk`` and the other scan ports to ``core_clk``.
+In the flow, placement loads ``func.sdc`` and then frees ``scan_en`` and ``test_mode``, so the scan enable gets a
+buffer tree and shift paths are repaired with the functional ones.
+The engine's abstract is written from ``func.sdc`` with ``abstract_views`` set, which leaves out the port drivers
+that ``write_timing_model`` would otherwise count into every arc.
+
+8. Flow, Checks and Results
+===========================
+
+8.1 Targets
+-----------
+
+``flow/Makefile.inc`` provides the targets below.
+Every OpenROAD run uses four threads and ORFS runs with ``NUM_CORES=4``.
+
+===================  =============================================================================
+Target               Result
+===================  =============================================================================
+``engine-synth``     ``build/tdec_engine/synth.v``
+``engine-global``    ``build/tdec_engine/global.odb``, placed globally with scan chains
+``engine-place``     ``build/tdec_engine/placed.odb``, ``reports/placed.rpt`` and ``placed.png``
+``engine-sdc``       both SDC files read on the placed engine, every name matched, ``func`` clean
+``engine-check``     ``scripts/check_floorplan.tcl`` on the placed engine
+``engine-abstract``  ``views/tdec_engine.lef`` and ``views/tdec_engine_slow.lib``, ``_typical``, ``_fast``
+``engine-flow``      place, SDC and floorplan checks
+``cluster-*``        the same for the top
+===================  =============================================================================
+
+Each stage stops with an error on a constraint that matches nothing, an unconstrained endpoint or other
+``check_setup`` finding in ``func``, an illegal macro (unfixed, outside the die, off the grid or overlapping) or an
+unconnected supply pin.
+
+8.2 Floorplan Check
+-------------------
+
+``scripts/check_floorplan.tcl`` reads a placed database (``LEVEL``, and ``ODB`` to name another file) and the
+rule settings of the flow, prints one line for each item and exits with 1 on any miss.
+
+======================  ==================================================================
+Item                    Requirement
+======================  ==================================================================
+utilization             engine: cells, taps and macros over the core, 52% within 2 points
+outline                 engine square, top 2:1 within 1%
+keep-outs               no row within 1.08 um of a macro
+pin edges               engine: every macro pin edge faces 4 um of free core
+orientation             engine: macros on the west core edge MY, on the east edge R0;
+                        top: north row R0, south row MX
+channels                top: no gap between engines wider than 12 um
+pin sides               engine: all on the south edge; top: ``m_axis_hd_*`` east, the rest
+                        west, ``core_clk`` within 5 um of the southwest corner
+clock pin               engine: within 0.2 um of the middle of the south edge
+layers                  pins and supply wires up to M5 (engine), signal pins up to M7 (top)
+layer settings          signal and clock layer ranges of the rule step
+chains                  at most 400 flops, every scan flop on a chain, one clock domain
+                        for each chain
+======================  ==================================================================
+
+The check was seen to fail on a bad input: a copy of the placed engine in which the west seed store was turned
+to R0 and moved back against the core edge gave two misses (``pin-edges`` and ``orientation``) and exit code 1.
+
+8.3 Placed Results
+------------------
+
+The table gives both levels after detailed placement at SS, with parasitics estimated from placement and ideal
+clocks.
+The top's figures rest on the engine's timing model from its placed database.
+
+=====================  ==================  ==================
+Figure                 Engine              Top
+=====================  ==================  ==================
+die                    172.80 x 172.80 um  737.28 x 368.64 um
+cells                  33,354              10,674
+flops                  6,131               3,455
+SLVT share of cells    7.6%                7.4%
+utilization            52.1%               not a target
+setup WNS              +143.0 ps           -84.8 ps
+setup TNS              0 ps                -435.4 ps
+hold worst slack       +6.8 ps             +2.6 ps
+synthesis              2.2 minutes         0.5 minutes
+floorplan to global    7.6 minutes         5.3 minutes
+global to placed       0.5 minutes         0.4 minutes
+=====================  ==================  ==================
+
+The top's failing paths run in ``func`` from the scan ports on the west edge into the scan inputs of the two
+eastern engines, about 700 um away, and fail by up to 85 ps behind the 445 ps input delay.
+The engine's timing model gives those inputs a setup check even though ``scan_en`` is 0 in ``func``.
+These are placement figures with ideal clocks, and the SRAM timing rests on their typical-only models, so they
+are estimates.

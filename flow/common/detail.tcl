@@ -1,0 +1,42 @@
+# ============================================================
+# detail.tcl  Repair, legal placement, checks and reports
+# ============================================================
+
+# Runs in a session of its own, because the resizer does not see the
+# scan nets that scan_stitch.tcl joins by odb in the placement session.
+source [file join [file dirname [info script]] setup.tcl]
+read_db [file join $build_dir global.odb]
+source $rc_script
+source [file join $common_dir rules.tcl]
+set_dont_use $dont_use
+
+read_sdc_strictly $func_sdc
+
+# The flow leaves scan_en and test_mode free, as in placement.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# ------------------------------------------------------------
+# Electrical repair and legal placement
+# ------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+
+# The top's long nets (the core reset to the east synchronizer, west scan
+# ports to the far engines) need sized repeaters, which repair_design does
+# not choose for slack.
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+check_supplies 0
+check_constrained
+
+write_db [file join $build_dir placed.odb]
+
+# Reports use the functional mode as sign-off reads it.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+source [file join $common_dir report.tcl]

@@ -1,0 +1,61 @@
+# ============================================================
+# setup.tcl  Paths and timing views for every stage
+# ============================================================
+
+# ------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------
+set project_dir  [file normalize [file join [file dirname [info script]] .. ..]]
+set common_dir   [file join $project_dir flow common]
+set level        $::env(LEVEL)
+set level_dir    [file join $project_dir flow $level]
+set build_dir    [file join $project_dir build $level]
+set report_dir   [file join $build_dir reports]
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+file mkdir $report_dir
+
+# ------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set engine_dir  [file join $project_dir build tdec_engine views]
+set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set role        [dict get {SS slow TT typical FF fast} $corner]
+
+set block_lefs {}
+set block_libs {}
+if {$level eq "tdec_engine"} {
+  foreach macro $sram_macros {
+    lappend block_lefs $platform_dir/lef/$macro.lef
+    lappend block_libs $platform_dir/lib/NLDM/$macro.lib
+  }
+} else {
+  lappend block_lefs $engine_dir/tdec_engine.lef
+  lappend block_libs $engine_dir/tdec_engine_$role.lib
+}
+
+# ------------------------------------------------------------
+# Liberty of one corner, LVT and SLVT
+# ------------------------------------------------------------
+# The cell libraries go first because they set the units (ps, fF).
+source $platform_dir/liberty_suppressions.tcl
+set cell_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend cell_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
+}
+foreach lib [concat $cell_libs $block_libs] {
+  read_liberty $lib
+}
+
+set rc_script   $platform_dir/setRC.tcl
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set func_sdc    [file join $level_dir func.sdc]
+set shift_sdc   [file join $level_dir shift.sdc]
+
+source [file join $common_dir checks.tcl]

@@ -1,0 +1,43 @@
+# ============================================================
+# place.tcl  Engine global placement and scan chains
+# ============================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+read_db [file join $build_dir pdn.odb]
+source $rc_script
+source [file join $common_dir rules.tcl]
+set_dont_use $dont_use
+
+read_sdc_strictly $func_sdc
+
+# The flow leaves scan_en and test_mode free, so the scan enable gets a
+# buffer tree and shift paths are repaired with the functional ones.
+# Sign-off holds both by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# ------------------------------------------------------------
+# Port buffers and tie cells
+# ------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Synthesis leaves one tie cell for each constant. Every constant pin
+# gets a tie cell of its own, so no tie net crosses the die.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0 [get_lib_pins */$tie]
+}
+
+# ------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------
+global_placement -timing_driven -density 0.55
+
+# ------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_side   south
+source [file join $common_dir scan_stitch.tcl]
+check_constrained
+
+write_db [file join $build_dir global.odb]
