@@ -66,7 +66,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tdec_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64", "tdec_engine"],
   "platform": "asap7",
   "flow": {"config": "flow/tdec_cluster/config.mk", "sdc": ["flow/tdec_cluster/func.sdc"]},
   "goal": null,
