@@ -1,0 +1,29 @@
+.. ============================================================
+.. runs.rst  Table of implementation runs
+.. ============================================================
+
+==========
+TDEC Runs
+==========
+
+Every run below was made with the flow of the commit named, at SS (0.63 V, 100 C) with parasitics estimated from
+placement and ideal clocks.
+No run has reached clock tree synthesis or routing yet, so overflow and DRC counts do not exist.
+WNS and TNS are setup figures in mode ``func``, and hold is the worst hold slack.
+
+=====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
+Run    Commit   Level          Stage       WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC  Area                      Record
+=====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
+P1     (a)      tdec_engine    placement   0          0          +6.8        n/a       n/a  5,081 um2, 33,354 cells   ``engine_first_placement.rst``
+P2     (a)      tdec_cluster   placement   -250.4     -1,760.9   n/a         n/a       n/a  1,989 um2, 10,358 cells   ``cluster_reset_synchronizer.rst``
+P3     (a)      tdec_cluster   placement   -692.8     -26,639.2  +18.3       n/a       n/a  1,966 um2                 ``cluster_reset_synchronizer.rst``
+P4     2530aca  tdec_cluster   placement   -84.8      -435.4     +2.6        n/a       n/a  1,969 um2, 10,674 cells   ``cluster_reset_synchronizer.rst``
+P5     ccda167  tdec_engine    placement   0          0          +7.6        n/a       n/a  5,077 um2, 33,332 cells   ``engine_first_placement.rst``
+P5     615299a  tdec_cluster   placement   -62.0      -515.7     +17.6       n/a       n/a  2,004 um2, 10,948 cells   ``cluster_reset_synchronizer.rst``
+P6     b03a9d9  tdec_cluster   placement   0          0          +18.1       n/a       n/a  1,947 um2, 10,565 cells   ``cluster_reset_synchronizer.rst``
+=====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
+
+(a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
+
+The engine of P5 is the one whose abstract the top runs P5 and P6 place.
+Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

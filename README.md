@@ -13,12 +13,29 @@ The core clock is 900 MHz at SS, 0.63 V, 100 C.
 ## Status
 
 The design is not signed off.
-The table below gives the specification's targets against the latest measured figures, each with the run that
-produced it.
+Issue-level status: the trial netlist is placed at full size at both levels, and the first full pass (clock
+trees, routing, GDS and a full sign-off run) has not been started.
+The table below gives the specification's targets against the measured figures.
+Bench figures come from `signoff run ... --only lock,design,bench,mutants` at commit 2a5cd74 (the RTL is
+unchanged since), and placement figures from runs P5 (engine, commit ccda167) and P6 (top, commit b03a9d9) in
+`runs/runs.rst`, at SS with parasitics estimated from placement and ideal clocks.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| see below | | | |
+| Sustained throughput, 8 engines, 6,144-bit blocks, 6 iterations | at least 1,000 Mb/s | 1,116 Mb/s | bench `test=workload` |
+| Full iteration of a 6,144-bit block, stalls included | at most 6,800 cycles | 6,452 cycles | bench `test=workload` |
+| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | bench `test=workload` |
+| Core clock at SS, engine, placed | 900 MHz | WNS 0 ps (worst slack +139.7 ps), hold +7.6 ps | run P5 |
+| Core clock at SS, top, placed | 900 MHz | WNS 0 ps (worst slack +167.3 ps), hold +18.1 ps | run P6 |
+| Engine utilization | 52% | 52.1% (172.80 um square) | run P5 |
+| Top outline | 2:1, channels at most 12 um | 737.28 x 368.64 um, channels 7.68 um | run P6 |
+| SLVT share | at most 32% of cells | engine 7.7%, top 8.4% | runs P5, P6 |
+| Scan chains | at most 400 flops | 384 (engine), 378 (top) | runs P5, P6 |
+| Engine count and size | 6 to 8 engines, about 190,000 cells | 8 engines, 8 x 33,332 + 10,565 = 277,221 placed cells | runs P5, P6 |
+| Insertion delay, skew, hold at FF, IR drop, rule report, DRC, LVS | see `doc/physical.rst` | not measured: no clock tree or routing yet | |
+
+Open items stand in `signoff/pending` with their figures.
+Mutant scores are below the bar at both levels (22 and 23 of 30).
 
 ## Layout of the repository
 
