@@ -6,9 +6,9 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model bench ci ci-checks signoff clean
+.PHONY: all cases model bench fourstate ci ci-checks
 
-all: bench
+all: bench fourstate engine-flow engine-abstract cluster-flow
 
 # ------------------------------------------------------------
 # Reference model and vectors
@@ -25,6 +25,9 @@ model:
 bench:
 	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/tdec_cluster.toml --only lock,design,bench
+
+fourstate:
+	bash scripts/fourstate.sh
 
 # ------------------------------------------------------------
 # Continuous integration
