@@ -9,7 +9,8 @@ TDEC Design Review
 The plan was reviewed before design work against the requirements, by working concrete cases through it.
 Each finding below gives the failing case, its severity, the fix taken into the specification and the test or
 run that covers it.
-A status of "open" means the covering test or run does not yet exist or has not yet passed.
+A status of "open" means the covering test or run does not yet exist or has not yet passed. "Passes" refers to
+the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``.
 
 1. Findings
 ===========
@@ -31,25 +32,25 @@ The table lists every finding with its fix and coverage.
      - high
      - Hard-decision word m is written into channel word m after its last read, and the frame is read out as one burst after the block
      - bench runs ``test=workload`` (throughput at least 1,000 Mb/s) and ``test=mixed`` (a short block finishes during a long block's last iteration)
-     - open
+     - covered, passes
    * - DR2
      - 8-bit state metrics wrap at a metric spread of about 480 (La = +127, Ls = +15, Lp = +15)
      - high
      - 10-bit modulo metrics, seeds normalized and saturated to 8 bits in RTL and model alike
      - bench run ``test=maxiter``, bit exact against the model at 15 iterations with saturated extrinsics
-     - open
+     - covered, passes
    * - DR3
      - The first iteration reads stale seed-store contents, so a result depends on the engine's history
      - high
      - The first iteration reads no seed, and every window but the last starts from equal metrics
      - bench run ``test=repeat`` (one block on two engines with different histories), gate-level simulation from random starts
-     - open
+     - bench passes, gate-level open
    * - DR4
      - Idle clock gates shut during reset, so synchronous resets never act
      - high
      - The synchronized reset forces every clock gate open, and reset is held longer than the deepest pipeline
      - four-state Icarus run after reset (``scripts/fourstate.sh``), bench run ``test=reset_core``
-     - open
+     - covered, passes
    * - DR5
      - A registered ``scan_en`` lags the tester by one cycle and lies on a chain itself
      - high
@@ -61,7 +62,7 @@ The table lists every finding with its fix and coverage.
      - medium
      - Every ready and acknowledge output is gated by the synchronized reset, whose assertion is asynchronous
      - bench runs ``test=reset_core`` and ``test=reset_reg`` (reset falling just after an edge during a transfer, access in the first cycle after reset)
-     - open
+     - covered, passes
    * - DR7
      - A 350/250 ps insertion split misses 600 ps in LVT (645 ps to the farthest engine)
      - high
@@ -73,7 +74,7 @@ The table lists every finding with its fix and coverage.
      - medium
      - Utilization counts cells, taps and macros over the core, and the engine is about 165 um a side
      - floorplan check script in CI on the placed engine
-     - open
+     - covered, passes
    * - DR9
      - 2,858 macro inputs need 2 to 5 hold buffers each at FF, outside the size budget
      - medium
@@ -85,10 +86,10 @@ The table lists every finding with its fix and coverage.
      - medium
      - The outline keeps eight slots for every value of ``NUM_ENGINES``
      - floorplan check script on the placed top
-     - open
+     - covered, passes
    * - DR11
      - One extra read stage in the forward-pass circular buffer overwrites a slot before it is read
      - low
      - The schedule states the read lead, and an RTL assertion checks that no slot is written first
      - the assertion, active in every bench run
-     - open
+     - covered, passes

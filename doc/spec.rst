@@ -33,6 +33,16 @@ and eight engines then deliver
 
 The nominal schedule needs 6 x 6,196 + about 900 = 38,100 cycles, which leaves about 9% of the iteration
 budget for bank-conflict stalls.
+The bench measures a worst iteration of 6,452 cycles (4% of stalls), 868 cycles of load and read-out, and
+1,116 Mb/s from eight engines.
+
+1.2 Engine Count
+----------------
+
+Trial synthesis and placement gave 33,332 placed cells per engine and 10,565 for the top logic, so eight engines
+come to about 277,000 placed cells against the estimate of 190,000.
+Seven engines would deliver about 977 Mb/s and six about 837 Mb/s, below the required 1,000 Mb/s, so
+``NUM_ENGINES`` stays at 8, the only count that meets the throughput.
 
 2. Names and Parameters
 =======================
