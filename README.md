@@ -13,8 +13,10 @@ The core clock is 900 MHz at SS, 0.63 V, 100 C.
 ## Status
 
 The design is not signed off.
-Issue-level status: the trial netlist is placed at full size at both levels, and the first full pass (clock
-trees, routing, GDS and a full sign-off run) has not been started.
+Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
+testbench, and both levels placed at full size within the period.
+Open: clock trees, routing, GDS, hand-off views and a full sign-off run of either level, which have not been
+started, and the mutant scores.
 The table below gives the specification's targets against the measured figures.
 Bench figures come from `signoff run ... --only lock,design,bench,mutants` at commit 2a5cd74 (the RTL is
 unchanged since), and placement figures from runs P5 (engine, commit ccda167) and P6 (top, commit b03a9d9) in
