@@ -46,3 +46,4 @@ ci-checks:
 	$(SIGNOFF) run signoff/tdec_cluster.toml --early build/tdec_cluster/synth.v
 
 include flow/Makefile.inc
+include scripts/checks.mk

@@ -38,16 +38,13 @@ set utilization_target 52.0
 set utilization_band   2.0
 set keep_out           1.08
 set pin_edge_clearance 4.0
-set max_chain          400
 set max_channel        12.0
 if {$level eq "tdec_engine"} {
   set signal_top   M5
   set clock_target M4-M5
-  set chains       16
 } else {
   set signal_top   M7
   set clock_target M6-M7
-  set chains       138
 }
 
 # ------------------------------------------------------------
@@ -271,77 +268,7 @@ verdict layer-settings [expr {$signal_layers eq "M2-$signal_top" && $clock_layer
 # ------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------
-# Each chain is followed from scan_in through SI and QN to scan_out,
-# across any buffers or inverters that repair put on its nets. At the
-# top an engine's chain is passed through from its scan_in pin to the
-# scan_out pin of the same number, since the engine is checked alone.
-proc chain_successor {net visited} {
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" && ![dict exists $visited [$inst getName]]} {
-        return [list $inst ""]
-      }
-      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-        lappend queue [[$inst findITerm "scan_out\[$bit\]"] getNet]
-        continue
-      }
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return [list "" [dict keys $seen]]
-}
-
-set on_chain {}
-set chain_domains {}
-set lengths {}
-set broken {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set in [$block findBTerm "scan_in\[$chain\]"]
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  if {$in eq "NULL" || $out eq "NULL"} { lappend broken $chain; continue }
-  set net [$in getNet]
-  set length 0
-  while {1} {
-    lassign [chain_successor $net $on_chain] next reached
-    if {$next eq ""} break
-    dict set on_chain [$next getName] $chain
-    dict set chain_domains $chain [clock_port [$next findITerm CLK]] 1
-    incr length
-    set net [[$next findITerm QN] getNet]
-    if {$net eq "NULL"} break
-  }
-  if {$net eq "NULL" || [[$out getNet] getName] ni $reached} { lappend broken $chain }
-  lappend lengths $length
-}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
-}
-set longest [tcl::mathfunc::max {*}$lengths 0]
-verdict chain-length [expr {$longest <= $max_chain && $longest > 0}] \
-  "$chains chains, longest $longest flops, limit $max_chain"
-verdict chains-whole [expr {[llength $broken] == 0 && [dict size $on_chain] == $scan_flops}] \
-  "[dict size $on_chain] of $scan_flops scan flops on a chain, broken chains [lrange $broken 0 5]"
-
-set mixed {}
-dict for {chain ports} $chain_domains {
-  if {[dict size $ports] != 1} { lappend mixed $chain }
-}
-verdict chain-domains [expr {[llength $mixed] == 0}] "chains mixing clock domains [lrange $mixed 0 5]"
+source [file join $project_dir scripts scan_chains.tcl]
 
 puts "check_floorplan: $level, $misses misses"
 if {$misses} {

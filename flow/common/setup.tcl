@@ -26,31 +26,52 @@ set engine_dir  [file join $project_dir build tdec_engine views]
 set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set role        [dict get {SS slow TT typical FF fast} $corner]
 
+# ------------------------------------------------------------
+# Liberty, LVT and SLVT, one corner or several
+# ------------------------------------------------------------
+# Stages from the clock tree on load SS and FF together (CORNERS), so
+# repair sees setup at the slow corner and hold at the fast one. The cell
+# libraries go first because they set the units (ps, fF).
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
 set block_lefs {}
-set block_libs {}
 if {$level eq "tdec_engine"} {
   foreach macro $sram_macros {
     lappend block_lefs $platform_dir/lef/$macro.lef
-    lappend block_libs $platform_dir/lib/NLDM/$macro.lib
   }
 } else {
   lappend block_lefs $engine_dir/tdec_engine.lef
-  lappend block_libs $engine_dir/tdec_engine_$role.lib
 }
 
-# ------------------------------------------------------------
-# Liberty of one corner, LVT and SLVT
-# ------------------------------------------------------------
-# The cell libraries go first because they set the units (ps, fF).
-source $platform_dir/liberty_suppressions.tcl
-set cell_libs {}
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend cell_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+proc corner_libs {platform_dir level sram_macros engine_dir corner} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    }
   }
+  if {$level eq "tdec_engine"} {
+    foreach macro $sram_macros {
+      lappend libs $platform_dir/lib/NLDM/$macro.lib
+    }
+  } else {
+    lappend libs $engine_dir/tdec_engine_[dict get {SS slow TT typical FF fast} $corner].lib
+  }
+  return $libs
 }
-foreach lib [concat $cell_libs $block_libs] {
-  read_liberty $lib
+
+source $platform_dir/liberty_suppressions.tcl
+foreach lib_corner $corners {
+  foreach lib [corner_libs $platform_dir $level $sram_macros $engine_dir $lib_corner] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $lib_corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 set rc_script   $platform_dir/setRC.tcl

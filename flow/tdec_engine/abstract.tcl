@@ -3,8 +3,9 @@
 # ============================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-read_db [file join $build_dir placed.odb]
+read_db [file join $build_dir final.odb]
 source $rc_script
+source [file join $common_dir clock_tools.tcl]
 
 # The LEF blocks every layer the engine uses, so the top routes over
 # it on M6 and M7 only.
@@ -13,11 +14,31 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $engine_dir tdec_engine.lef]
 }
 
+# ------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------
 # One corner per session: with several loaded, every view would get the
 # slow clock-to-output. The SDC leaves out the port drivers, which
 # write_timing_model would otherwise count into every arc.
-set ::abstract_views 1
+set ::abstract_views   1
+set ::clock_tree_built 1
 read_sdc_strictly $func_sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 write_timing_model -library_name tdec_engine_$role -cell_name tdec_engine \
   [file join $engine_dir tdec_engine_$role.lib]
+
+# The top delays its own registers by the engine's mean insertion delay
+# at the slow corner, so it is written beside the views.
+if {$corner eq "SS"} {
+  set insertion [mean_register_arrival core_clk $sram_macros]
+  set channel [open [file join $engine_dir tdec_engine_clock.txt] w]
+  puts $channel [format %.1f $insertion]
+  close $channel
+  puts "abstract: mean register insertion delay $insertion ps"
+}

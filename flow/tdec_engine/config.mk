@@ -12,7 +12,9 @@ ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 export DESIGN_NAME        = tdec_engine
 export DESIGN_NICKNAME    = tdec_engine
 export PLATFORM           = asap7
-export VERILOG_FILES     ?= $(filter-out %/tdec_cluster.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+include $(FLOW_LEVEL_DIR)/modules.mk
+
+export VERILOG_FILES     ?= $(foreach m,$(ENGINE_MODULES),$(PROJECT_DIR)/rtl/$(m).sv)
 export SDC_FILE           = $(FLOW_LEVEL_DIR)/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 

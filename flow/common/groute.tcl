@@ -1,0 +1,68 @@
+# ============================================================
+# groute.tcl  Global routing and repair on routed estimates
+# ============================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db [file join $build_dir cts.odb]
+source $rc_script
+source [file join $common_dir rules.tcl]
+set_dont_use $dont_use
+
+set ::clock_tree_built 1
+read_sdc_strictly $func_sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------
+# Layer capacity
+# ------------------------------------------------------------
+# M2 holds the cells' pin access and M3 the short hops, so both keep more
+# room for the detailed router than the upper layers.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.2
+if {$level ne "tdec_engine"} {
+  set_global_routing_layer_adjustment M6 0.15
+  set_global_routing_layer_adjustment M7 0.15
+}
+
+pin_access
+global_route -congestion_iterations 50 \
+  -congestion_report_file [file join $report_dir groute_congestion.rpt] -verbose
+
+# ------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file [file join $report_dir groute_congestion_design.rpt]
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 10 -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file [file join $report_dir groute_congestion_timing.rpt]
+
+check_placement -verbose
+global_connect
+write_db [file join $build_dir groute.odb]
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -global_routing
+set stage_name groute
+source [file join $common_dir stage_report.tcl]

@@ -1,0 +1,124 @@
+# ============================================================
+# cts.tcl  Engine clock tree and post-tree repair
+# ============================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+read_db [file join $build_dir placed.odb]
+source $rc_script
+source [file join $common_dir rules.tcl]
+source [file join $common_dir clock_tools.tcl]
+set_dont_use $dont_use
+
+read_sdc_strictly $func_sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# ------------------------------------------------------------
+# Root buffer at the clock pin
+# ------------------------------------------------------------
+# The port then drives one short net, and the tree starts from a strong
+# driver at the south edge rather than from the port's own driver.
+set block     [ord::get_db_block]
+set port_net  [[$block findBTerm core_clk] getNet]
+set pin_box   [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set tree_net  [odb::dbNet_create $block core_clk_root]
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+place_clock_buffer core_clk_root_buffer BUFx16f_ASAP7_75t_SL $port_net $tree_net \
+  [$pin_box xMin] [expr {[$pin_box yMax] + 1080}]
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+# Trunks run on M4 and M5 (rules.tcl). SLVT buffers keep the insertion
+# delay down, and leaves drive clusters of at most 30 flops within 50 um.
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -balance_levels -repair_clock_nets
+
+# ------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------
+# The tree builder gives the SRAMs a subtree of their own, balanced with
+# the registers. Its root is moved up the chain of buffers behind the
+# idle gate, to the tap that clocks the SRAMs about 40 ps ahead of the
+# registers' mean arrival, which is the lead their read paths need.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_macros} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend sram_pins $iterm
+    }
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set macro_lead    40
+set register_mean [mean_register_arrival core_clk $sram_macros]
+foreach root [macro_subtree_roots $sram_pins] {
+  set cone     [subtree_iterms $root $sram_pins]
+  set root_pin [get_pins [$root getName]/A]
+  set depth    [expr {[mean_pin_arrival $cone] - [pin_arrival $root_pin]}]
+  set best     ""
+  set best_error 1e9
+  foreach tap [clock_taps_above $root] {
+    set tap_arrival [pin_arrival [get_pins [tap_driver_pin $tap]]]
+    set error [expr {abs($tap_arrival + $depth - ($register_mean - $macro_lead))}]
+    if {$error < $best_error} {
+      set best $tap
+      set best_error $error
+    }
+  }
+  [input_iterm $root] disconnect
+  [input_iterm $root] connect $best
+  puts "cts: [$root getName] ([llength $cone] SRAM clock pins) moved to [$best getName]"
+}
+estimate_parasitics -placement
+set register_mean [mean_register_arrival core_clk $sram_macros]
+set sram_mean     [mean_pin_arrival $sram_pins]
+puts [format "cts: registers %.1f ps, SRAMs %.1f ps, lead %.1f ps" $register_mean $sram_mean \
+  [expr {$register_mean - $sram_mean}]]
+
+# ------------------------------------------------------------
+# Post-tree repair
+# ------------------------------------------------------------
+# Port budgets now count from the tree's mean arrival, so the SDC is
+# read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc_strictly $func_sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+# Setup is repaired in the functional mode as sign-off reads it, since
+# scan_en is timed at the core clock's period otherwise. Hold is repaired
+# with scan_en and test_mode free, so shift paths are covered too.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 20
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 15 -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_connect
+check_constrained
+
+write_db [file join $build_dir cts.odb]
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set stage_name cts
+source [file join $common_dir stage_report.tcl]
