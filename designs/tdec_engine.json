@@ -54,11 +54,11 @@
       "+test=mixed",
       "+test=maxiter",
       "+test=minimal +gaps +backpressure +seed=7",
-      "+test=repeat",
+      "+test=repeat +append=marginal",
       "+test=errors +gaps +backpressure +seed=5",
       "+test=regs",
-      "+test=reset_core",
-      "+test=reset_core +gaps +backpressure +seed=4",
+      "+test=reset_core +append=restart",
+      "+test=reset_core +append=restart +gaps +backpressure +seed=4",
       "+test=reset_reg +backpressure +seed=11"
     ]
   },

@@ -10,7 +10,8 @@ The plan was reviewed before design work against the requirements, by working co
 Each finding below gives the failing case, its severity, the fix taken into the specification and the test or
 run that covers it.
 A status of "open" means the covering test or run does not yet exist or has not yet passed. "Passes" refers to
-the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``.
+the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``,
+and for DR12 to DR15 to the bench runs, four-state check and model self-test of the RTL that carries their fixes.
 
 1. Findings
 ===========
@@ -60,7 +61,7 @@ The table lists every finding with its fix and coverage.
    * - DR6
      - A port accepts a beat in the cycle reset falls, and the beat is lost
      - medium
-     - Every ready and acknowledge output is gated by the synchronized reset, whose assertion is asynchronous
+     - Ports close at clock edges before the logic behind them is reset (DR13), so a beat taken before the close is discarded with its block
      - bench runs ``test=reset_core`` and ``test=reset_reg`` (reset falling just after an edge during a transfer, access in the first cycle after reset)
      - covered, passes
    * - DR7
@@ -92,4 +93,28 @@ The table lists every finding with its fix and coverage.
      - low
      - The schedule states the read lead, and an RTL assertion checks that no slot is written first
      - the assertion, active in every bench run
+     - covered, passes
+   * - DR12
+     - A core reset cuts a 6,144-bit block after 300 of its 769 beats. The source resumes, the other 469 beats are taken as the codeblock of the next descriptor, which gets an error frame, and every later block is decoded under the tag of the descriptor after its own
+     - high
+     - A core reset aborts every block of which a beat was taken, and both sources must restart at beat 0 of a descriptor and of its codeblock
+     - bench runs ``test=reset_core +append=restart`` (sources stopped in mid-block with later blocks queued), which fail with ``+resume``
+     - covered, passes
+   * - DR13
+     - A reset asserted between clock edges drops ready, valid and acknowledge at once, so a neighbour that is not in reset sees them change inside its setup window. Timing covers only the synchronizer's clock-to-output path, and RTL simulation has no setup window
+     - high
+     - Reset synchronizers take both edges, port outputs come from registers, and the logic behind a port is reset two cycles after the port closes
+     - check in every bench run that each port output changes only at an edge of its clock, four-state check from the closing edges
+     - covered, passes
+   * - DR14
+     - With a toggle crossing between domains with separate resets, a register reset after an odd number of accesses returns the request phase to 0, and the running core side performs an access nobody made
+     - medium
+     - Four-phase crossing on levels, a new request only with the returned acknowledge low, and the outcome of accesses cut by or made during either reset specified
+     - bench runs ``test=reset_reg`` (register reset after an odd number of accesses ending with a CLEAR) and ``test=reset_core`` (access started in core reset)
+     - covered, passes
+   * - DR15
+     - The ordering rule both excludes and includes the SISO1 write of the same step, and the plan gives neither the read lead nor the write delay, so a model that reads at the step of use sees writes that the RTL does not
+     - medium
+     - One order for the requests of a step, and issue steps with their read lead and write delay, in the specification and the model alike. The table's coefficients give no same-step access, so blocks with other coefficients carry them
+     - model self-test (same-step counts at K = 6,144 against the issue steps, swapped order changes the result), bench runs of the ``restart`` and ``marginal`` cases, bit exact against the model
      - covered, passes

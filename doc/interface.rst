@@ -126,7 +126,7 @@ The order of frames is therefore free with respect to the order of descriptors, 
 6.1 Handshake
 -------------
 
-The register port is a four-phase handshake.
+The register port is a four-phase handshake on levels.
 The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until
 ``reg_ack`` is high.
 The cluster performs the access, drives ``reg_rdata`` for a read (0 for a write), and raises ``reg_ack``.
@@ -182,12 +182,35 @@ The outcomes are fixed:
 7.1 Core Reset Alone
 --------------------
 
-Each reset must be held low for at least 32 cycles of its clock.
+Each reset must be held low for at least 32 cycles of its clock, with the clock running.
+The ports close at clock edges and stay closed until the reset has ended, as the table below gives.
+Edges are counted from the assertion of the reset pin, the first rising edge after it being edge 1, and a
+port works normally until it closes.
 
-While ``core_rst_n`` is low, ``s_axis_cb_tready``, ``s_axis_desc_tready`` and ``m_axis_hd_tvalid`` are low,
-from the asserting edge of ``core_rst_n`` without waiting for a clock edge.
+==============================================  ==========================
+Output                                          Low from the rising edge
+==============================================  ==========================
+``s_axis_cb_tready``, ``s_axis_desc_tready``    3 of ``core_clk``
+``m_axis_hd_tvalid``                            4 of ``core_clk``
+``reg_ack``                                     3 of ``reg_clk``
+==============================================  ==========================
+
+A core reset aborts every block of which the cluster has taken a descriptor beat or a codeblock beat before
+its ports closed, and an aborted block gives no frame.
 The reset clears every engine, both FIFOs, the counters and ``ITER_MAX``, and sets ``CONTROL`` to its reset value.
-A block in progress is lost without a frame, and a frame that was being sent ends without ``tlast``.
+A frame whose last word has been transferred before ``m_axis_hd_tvalid`` closes is complete, and a frame that was
+being sent ends without ``tlast``, so the sink must drop its words.
+
+The sources of both input streams must see ``core_rst_n``, either because they are reset with it or because they
+watch it.
+After ``core_rst_n`` rises, the first descriptor beat offered must be beat 0 of a descriptor, and the first
+codeblock beat must be data beat 0 of that descriptor's codeblock.
+A source that had offered part of a block must drop the rest of it, and may offer the block again from its first
+beat.
+The cluster cannot tell the rest of an aborted codeblock from a new one.
+It would take it for the codeblock of the next descriptor, and every later codeblock would then follow a descriptor
+not its own.
+
 A register access that starts while the core is in reset, or that has not reached the core when the reset is
 asserted, is completed after the core reset ends and acts on the reset values.
 An access whose acknowledge was already on its way back completes with its result from before the reset.
@@ -198,10 +221,23 @@ reset is left in the spine pipeline, and the ports accept transfers again within
 7.2 Register Reset Alone
 ------------------------
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low, from the asserting edge of ``reg_rst_n``.
-An access in progress is abandoned, and a write that had already reached the core stays done.
-Decoding, the streams and the registers are not affected.
-The requester must lower ``reg_req`` while ``reg_rst_n`` is low, and may start a new access once it has risen.
+``reg_ack`` closes as the table of section 7.1 gives, and the bridge's registers are reset at the following
+``reg_clk`` edge.
+The core side of the crossing is not reset, and decoding, the streams and the registers are not affected.
+An access in progress is abandoned without an acknowledge.
+The core performs it once if the bridge had raised its request, and not at all otherwise, and which of the two
+applies cannot be seen at the port.
+A write that has reached the core stays done.
+The requester must lower ``reg_req`` while ``reg_rst_n`` is low, and may start a new access in the first ``reg_clk``
+cycle after it has risen.
+
+The crossing is a four-phase handshake on levels.
+The core performs an access when it sees the request high with its own acknowledge low, raises its acknowledge
+after the access, and lowers it only when it sees the request low.
+The bridge raises a new request only while its synchronized copy of the acknowledge is low.
+A reset of either side returns that side's level to 0, and the other side sees a fall, which never starts an access.
+The core lowers its acknowledge within 5 ``core_clk`` cycles of the fall of the request, long before the shortest
+register reset ends, so an acknowledge left from before the reset is never taken for a new access.
 
 8. Engine Ports
 ===============

@@ -36,8 +36,11 @@ File                  Content
 
 The engine model runs every iteration as a loop over the steps t = 0 to T - 1 of the TDEC specification,
 section 4.
-Within a step the extrinsic store requests are applied in the order of section 5.2: the SISO1 write issued at t,
-the SISO1 read, the SISO2 read, and then the SISO2 write issued at t.
+Every extrinsic store request is applied at its issue step of section 4.1, with the write lag of 20 steps, and the
+requests of a step in the order of section 5.2: the SISO1 write issued at t, the SISO1 read, the SISO2 read, and
+then the SISO2 write issued at t.
+The read lead of 6 steps and the pipeline of the forward step are not modelled, because they do not change which
+writes a read sees.
 Both SISOs then make the forward step of index t, and each keeps alpha_t and the a-priori value A of the step.
 Because every SISO has its own copy of the value it read, the backward pass uses the same A as the forward pass.
 
@@ -48,6 +51,11 @@ the window, so computing them early does not change what any read returns.
 The model keeps the forward metrics of the whole block instead of the 64-entry circular buffer, which gives the
 same values.
 Bank conflicts, latency and stalls are not modelled, because the result is defined in steps.
+
+The model counts the same-step accesses of section 5.2 in both directions, and how many of them meet a write that
+changes the field.
+A decode can also be run with the swapped order (SISO2 write and SISO1 read first, SISO1 write last), which the
+self-test uses to show that the order matters.
 
 Every metric vector and every add-compare-select pair is checked against the modulo range.
 A spread event is counted when a vector spans 512 or more on the modulo-1,024 circle, or when the two candidates of
@@ -103,18 +111,26 @@ Eb/N0      Raw bit errors   Decoded bit errors   Check
 
 At 0 dB the code is below its waterfall for six max-log iterations, so the test requires only an improvement there.
 
+The test then decodes one block of K = 6,144 at 0.5 dB and 2 iterations with (f1, f2) = (235, 834).
+The same-step accesses that the model counts must equal those found from the issue steps of the specification alone,
+some of them must change a field, and the swapped order must change the hard decisions.
+The model counts 36 of each kind (33 and 32 of them changing a field) against 18 of each an iteration from the
+issue steps, and the swapped order changes 121 hard decisions.
+
 A wrong input makes the test fail.
 ``--fault interleaver`` gives the decoder (f1, f2) = (33, 64), which is a permutation but not the encoder's, and
 ``--fault streams`` swaps the two parity streams.
 With either fault every decoding check fails (for example 241 decoded errors at 3 dB with the wrong interleaver),
 and the test reports FAIL.
+``--fault lag`` counts the same-step accesses from the issue steps with a write lag of 21, which finds none, so
+the same-step check fails.
 
 6. Test Vectors
 ===============
 
 ``python3 model/gen_cases.py [case ...]`` writes the named cases, or all of them, into ``tests/cases``.
 Every case has its own fixed seed, so the files are reproduced exactly.
-Blocks are decoded in four worker processes, and one line per case gives the block count, the error frames and
-the raw and decoded bit errors.
+Blocks are decoded in four worker processes, and two lines per case give the block count, the error frames,
+the raw and decoded bit errors, and the same-step accesses.
 All cases take about one minute, most of it in ``workload``.
 The cases and file formats are described in ``tests/cases/README.rst``.

@@ -234,25 +234,33 @@ The schedule, and therefore the decoded result, is defined in steps, so stalls c
 -------------------
 
 Steps are numbered from t = 0 within each iteration.
-The table below gives the step at which each request is issued to the extrinsic store.
+The table below gives the step at which each request is issued to the extrinsic store, and for reads the steps
+at which the data reaches the SISO and is used by the forward step.
 
-=========================================  ==============
-Request                                    Issue step
-=========================================  ==============
-SISO2 read of W1[pi(j)]                    t = j
-SISO1 read of word m (E2 of 4m to 4m+3)    t = 4m
+=========================================  ==============  ===============  ==========================
+Request                                    Issue step      Data at SISO     Forward step
+=========================================  ==============  ===============  ==========================
+SISO2 read of W1[pi(j)]                    t = j           t = j + 6        t = j + 8
+SISO1 read of word m (E2 of 4m to 4m+3)    t = 4m          t = 4m + 6       t = 4m + i + 8 for 4m + i
 SISO1 write of word m (W1 of 4m to 4m+3)   t_w(4m)
 SISO2 write of E2[pi(k)]                   t_w(k)
-=========================================  ==============
+=========================================  ==============  ===============  ==========================
 
-For index k = 32w + r in window w,
+For index k = 32w + r in window w, the backward slot is b(k) = 32 (w + 1) + (len_w - 1 - r), and
 
-    t_w(k) = 32 (w + 1) + (len_w - 1 - r) + 20.
+    t_w(k) = b(k) + 20.
 
 The backward recursion of window w therefore runs during the forward pass of window w + 1, in descending
-order of index, and every result is issued a fixed 20 steps after its backward step.
+order of index, and every SISO2 result is issued 20 steps after its backward slot.
+SISO1 writes a word of four indices once its last index in backward order, 4m, is done, so the W1 value of index
+4m + i is issued 20 + i steps after its own backward slot.
 The last window's backward pass runs at the steps that a full window would use, so it starts at step 32W
 whether or not L is 32.
+
+The result depends on the issue steps alone.
+A read returns the store as it stands at its issue step, although its data is used 8 to 11 steps later, and a
+write takes effect at its issue step, whenever the RTL computes the value.
+A model that applied a read at the step of use would see the writes of 8 to 11 more steps than the RTL.
 
 4.2 Iteration Length
 --------------------
@@ -289,12 +297,32 @@ Twelve banks of 128 words hold 1,536 words, so 6,144 indices.
 5.2 Ordering Rule
 -----------------
 
-A read issued at step s returns, for its field, the value of the last write to that field issued at a step
-before s, or the initial value of section 3.7 if there is none.
-Within one step the SISO1 write is ordered before the SISO2 read, so a SISO2 read sees a SISO1 write of the
-same step.
-A SISO2 write is never seen by a SISO1 read of the same step.
+Requests take effect in the order of their issue steps (section 4.1), and the requests of one step in this order:
+
+1. the SISO1 write,
+2. the SISO1 read,
+3. the SISO2 read,
+4. the SISO2 write.
+
+A read returns, for each field, the value of the last write to that field that comes before it in this order, or
+the initial value of section 3.7 if there is none.
+Each SISO reads only the other SISO's field, so two requests of one step can meet on a word in the two ways
+listed below, and the order gives their outcome.
+
+==========================================================  ==================================
+Requests of one step on word m                              Outcome
+==========================================================  ==================================
+SISO1 write of word m, SISO2 read of W1[pi(t)] in word m     the read returns the new W1 value
+SISO2 write of an E2 field of word m, SISO1 read of word m   the read returns the old E2 value
+==========================================================  ==================================
+
 If pi is not a permutation, two SISO2 writes can reach one field, and the later step wins.
+
+Such coincidences depend only on K, f1 and f2.
+The coefficients of 3GPP TS 36.212, Table 5.1.3-3, give none for the seven block sizes that the model holds,
+K = 6,144 included, whereas the permutation (f1, f2) = (235, 834) at K = 6,144 gives 18 of each kind in every
+iteration.
+The reference model counts them, and the testbench runs blocks that contain both kinds (``tests/cases/README.rst``).
 
 5.3 Latency, Conflicts and Stalls
 ---------------------------------
@@ -457,19 +485,28 @@ The checks, the frame formats and the register map are given in ``doc/interface.
 9. Resets
 =========
 
-Each clock domain has one active-low reset, asserted asynchronously and released through a synchronizer of
-that domain.
+Each clock domain has one active-low reset pin, which can be asserted and released at any time.
+A synchronizer of the domain takes both its edges, so every register sees the reset change at a clock edge, and
+the clock must run while the reset is low.
 The synchronized reset forces every clock gate of its domain open, so synchronous resets always see clock edges.
 Control registers are reset synchronously, and datapath registers that are always written before they are read
 have no reset.
-Only the reset synchronizers have an asynchronous reset.
+No register has an asynchronous reset.
 In test mode (``test_mode`` = 1) every synchronized reset follows its reset pin directly, so that a tester controls
 the resets, and the engine's reset pipeline is bypassed in the same way.
-No port accepts a transfer while the logic behind it is in reset, because every ready and acknowledge output
-is gated by the domain's synchronized reset, whose assertion is asynchronous.
-The hard-decision output's ``tvalid`` is gated in the same way by a second core-reset synchronizer placed at the
-east edge, since one synchronizer cannot reach ports on both edges of the die within the port budgets.
-The effect of each reset alone is given in ``doc/interface.rst``, section 7.
+
+Every ready, valid and acknowledge output is a register of its port ANDed with the synchronized reset, so it
+changes only after a clock edge of its own domain and never inside a neighbour's setup window.
+A port closes before the logic behind it is reset.
+The top logic and the engines take the core reset two cycles after the west ports close, and the register bridge
+takes its reset at the edge after ``reg_ack`` has closed.
+No port therefore accepts a transfer while the logic behind it is in reset, and a transfer made before a port closes
+is undone by the reset that follows.
+The hard-decision output's ``tvalid`` is gated by a second core-reset synchronizer of three stages at the east edge,
+since one synchronizer cannot reach ports on both edges of the die within the port budgets.
+The two-cycle delay covers its extra stage and a late resolution of either synchronizer.
+Release is not delayed, because a port reopens only when the logic behind it has left reset.
+The closing edges and the effect of each reset alone are given in ``doc/interface.rst``, section 7.
 
 10. Engine Microarchitecture
 ============================
@@ -497,7 +534,7 @@ Module                     Function
 ``tdec_ram256x64``         wrapper of ``fakeram_256x64``
 ``tdec_clock_gate``        wrapper of the kit's ICG (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``)
 ``tdec_sync``              two-stage synchronizer (``clk``, ``rst_n``, ``d``, ``q``)
-``tdec_reset_sync``        reset synchronizer, asynchronous assertion (``clk``, ``arst_n``, ``test_mode``, ``rst_n``)
+``tdec_reset_sync``        reset synchronizer of both edges (``clk``, ``arst_n``, ``test_mode``, ``rst_n``)
 =========================  =====================================================================================
 
 Wrapper ports of the memories:

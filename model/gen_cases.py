@@ -33,6 +33,7 @@ class BlockSetup:
     f2: int = None
     beats: int = None
     copy_of: int = None
+    uniform: bool = False
 
 
 def short_case():
@@ -76,6 +77,40 @@ def repeat_case():
             BlockSetup(1024, 3, copy_of=1)]
 
 
+def marginal_case():
+    # Few iterations near 0 dB leave many a-posteriori values near zero, so one wrong metric
+    # or extrinsic bit flips hard decisions. At 7 dB most channel values sit at -16 or +15,
+    # and uniform values carry no codeword at all.
+    blocks = [BlockSetup(size, iterations, ebn0=0.0)
+              for size, iterations in ((40, 1), (48, 2), (56, 3), (64, 2), (104, 3),
+                                       (1024, 1), (1024, 2), (1024, 3))]
+    blocks += [BlockSetup(104, 2, ebn0=7.0), BlockSetup(1024, 2, ebn0=7.0)]
+    blocks += [BlockSetup(64, 3, uniform=True), BlockSetup(1024, 3, uniform=True)]
+
+    # Coefficients outside the table: with (55, 11) SISO2 reads W1 fields in the step whose
+    # SISO1 write carries their word. The last three make it read, a few times per iteration,
+    # a word written one step before, while that write still waits in the extrinsic store.
+    blocks.append(BlockSetup(1024, 2, ebn0=0.0, f1=55, f2=11))
+    blocks += [BlockSetup(size, 4, f1=f1, f2=f2, uniform=True)
+               for size, f1, f2 in ((112, 8, 1), (152, 18, 12), (168, 12, 10))]
+
+    # Bits 2,048 and up sit in the upper channel buffer banks
+    blocks.append(BlockSetup(6144, 1, ebn0=0.0))
+    return blocks
+
+
+def restart_case():
+    # The testbench resets the core after 300 beats of the first block, with the later blocks
+    # still queued. The 1,024-bit blocks share one length, so a codeblock paired with the
+    # wrong descriptor passes the length check. The last long block uses a permutation
+    # outside the table, which gives 18 same-step accesses of each direction an iteration.
+    blocks = [BlockSetup(6144, 1)]
+    blocks += [BlockSetup(1024, 1) for _ in range(4)]
+    blocks.append(BlockSetup(6144, 2, ebn0=0.5, f1=235, f2=834))
+    blocks.append(BlockSetup(40, 1))
+    return blocks
+
+
 def errors_case():
     return [BlockSetup(40, 2),
             BlockSetup(40, 0),
@@ -97,6 +132,8 @@ CASES = {
     "repeat":   (repeat_case,   15),
     "errors":   (errors_case,   16),
     "workload": (workload_case, 17),
+    "marginal": (marginal_case, 18),
+    "restart":  (restart_case,  19),
 }
 
 # ------------------------------------------------------------
@@ -119,7 +156,11 @@ def make_block(setup, tag, rng):
     f2 = default_f2 if setup.f2 is None else setup.f2
     descriptor = framing.Descriptor(setup.size, setup.iterations, tag, f1, f2)
 
-    if setup.beats is None and setup.size in lte.QPP_TABLE and f1 < setup.size and f2 < setup.size:
+    if setup.uniform:
+        values = rng.integers(channel.VALUE_MIN, channel.VALUE_MAX + 1, (3, setup.size + 4))
+        bits = None
+        raw_bits = None
+    elif setup.beats is None and setup.size in lte.QPP_TABLE and f1 < setup.size and f2 < setup.size:
         bits = rng.integers(0, 2, setup.size)
         values = channel.transmit(lte.encode(bits, f1, f2), setup.ebn0, rng)
         raw_bits = (values[0, :setup.size] < 0).astype(np.int64)
@@ -204,18 +245,26 @@ def generate(name, pool):
     decoded_errors = 0
     spread_events = 0
     errored = 0
+    same_step = dict.fromkeys(("w1", "w1_changed", "e2", "e2_changed"), 0)
     for block, (words, result) in zip(blocks, outcomes):
         if result is None:
             errored += 1
             continue
+        spread_events += result.spread_events
+        for key in same_step:
+            same_step[key] += result.same_step[key]
+        if block.bits is None:
+            continue
         raw_errors += int(np.count_nonzero(block.raw_bits != block.bits))
         decoded_errors += int(np.count_nonzero(result.bits != block.bits))
-        spread_events += result.spread_events
 
     print("%-9s %3d blocks  %2d error frames  raw bit errors %6d  decoded bit errors %6d"
           "  spread events %d  %.1f s"
           % (name, len(blocks), errored, raw_errors, decoded_errors, spread_events,
              time.time() - start))
+    print("%-9s same-step W1 reads %d (%d changed), E2 reads %d (%d changed)"
+          % (name, same_step["w1"], same_step["w1_changed"], same_step["e2"],
+             same_step["e2_changed"]))
 
 
 def main():

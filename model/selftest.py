@@ -17,6 +17,13 @@ SIZE        = 1024
 ITERATIONS  = 6
 SEED        = 7
 
+# A permutation outside the table at K = 6,144 with same-step accesses in both directions
+SAME_STEP_SIZE   = 6144
+SAME_STEP_F1     = 235
+SAME_STEP_F2     = 834
+SAME_STEP_EBN0   = 0.5
+SAME_STEP_ITERS  = 2
+
 # ------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------
@@ -98,16 +105,59 @@ def check_decoding(fault, rng):
     return passed
 
 
+def schedule_coincidences(size, f1, f2, write_lag):
+    """Same-step accesses per iteration, from the issue steps of the specification alone."""
+    permutation = lte.qpp_permutation(size, f1, f2)
+    windows = -(-size // tdec_model.WINDOW)
+    siso1_writes = {}
+    siso2_writes = {}
+    for window in range(windows):
+        length = min(tdec_model.WINDOW, size - tdec_model.WINDOW * window)
+        for offset in range(length):
+            index = tdec_model.WINDOW * window + offset
+            step = tdec_model.WINDOW * (window + 1) + (length - 1 - offset) + write_lag
+            siso2_writes[step] = permutation[index]
+            if index % 4 == 0:
+                siso1_writes[step] = index // 4
+    w1 = sum(1 for step in range(size) if siso1_writes.get(step) == permutation[step] // 4)
+    e2 = sum(1 for step in range(0, size, 4)
+             if step in siso2_writes and siso2_writes[step] // 4 == step // 4)
+    return w1, e2
+
+
+def check_same_step(fault, rng):
+    bits = rng.integers(0, 2, SAME_STEP_SIZE)
+    values = channel.transmit(lte.encode(bits, SAME_STEP_F1, SAME_STEP_F2), SAME_STEP_EBN0, rng)
+    result = tdec_model.decode(SAME_STEP_SIZE, SAME_STEP_F1, SAME_STEP_F2, values, SAME_STEP_ITERS)
+    swapped = tdec_model.decode(SAME_STEP_SIZE, SAME_STEP_F1, SAME_STEP_F2, values, SAME_STEP_ITERS,
+                                tdec_model.SWAPPED_ORDER)
+
+    write_lag = tdec_model.WRITE_LAG + (1 if fault == "lag" else 0)
+    w1, e2 = schedule_coincidences(SAME_STEP_SIZE, SAME_STEP_F1, SAME_STEP_F2, write_lag)
+    counted = result.same_step
+    agree = (counted["w1"] == SAME_STEP_ITERS * w1 and counted["e2"] == SAME_STEP_ITERS * e2)
+    exercised = counted["w1_changed"] > 0 and counted["e2_changed"] > 0
+    differing = int(np.count_nonzero(result.bits != swapped.bits))
+    print("same-step accesses at K = %d, (%d, %d), %d iterations: W1 %d (%d changed), E2 %d (%d changed),"
+          " from the issue steps %d and %d per iteration, agree: %s"
+          % (SAME_STEP_SIZE, SAME_STEP_F1, SAME_STEP_F2, SAME_STEP_ITERS, counted["w1"],
+             counted["w1_changed"], counted["e2"], counted["e2_changed"], w1, e2, agree))
+    print("swapped same-step order changes %d hard decisions" % differing)
+    return agree and exercised and differing > 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Decoding sanity test of the reference model.")
-    parser.add_argument("--fault", choices=["interleaver", "streams"],
-                        help="feed the decoder a wrong interleaver or swapped parity streams")
+    parser.add_argument("--fault", choices=["interleaver", "streams", "lag"],
+                        help="feed the decoder a wrong interleaver or swapped parity streams, or "
+                             "count same-step accesses with a write lag one step too long")
     arguments = parser.parse_args()
 
     rng = np.random.default_rng(SEED)
     passed = check_permutations()
     passed &= check_framing(rng)
     passed &= check_decoding(arguments.fault, rng)
+    passed &= check_same_step(arguments.fault, rng)
 
     print("selftest %s" % ("PASS" if passed else "FAIL"))
     return 0 if passed else 1

@@ -223,17 +223,35 @@ class DecodeResult:
     bits: np.ndarray
     spread_events: int
     spread_max: int
+    same_step: dict
+
+
+# Issue steps of the extrinsic store requests. A read returns the store as it stands when
+# the read is issued, however many steps later its data is used.
+def siso2_read_step(index):
+    return index
+
+
+def siso1_read_step(word):
+    return 4 * word
 
 
 def write_step(window, offset, length):
     return WINDOW * (window + 1) + (length - 1 - offset) + WRITE_LAG
 
 
+# Requests of one step act in this order. The swapped order is kept for the self-test,
+# which shows that the order changes decoded results.
+STEP_ORDER    = ("siso1_write", "siso1_read", "siso2_read", "siso2_write")
+SWAPPED_ORDER = ("siso2_write", "siso1_read", "siso2_read", "siso1_write")
+
+
 class Engine:
     """One codeblock in an engine, channel given as a (3, K + 4) array of d0, d1, d2."""
 
-    def __init__(self, size, f1, f2, channel):
+    def __init__(self, size, f1, f2, channel, order=STEP_ORDER):
         self.size = size
+        self.order = order
         self.permutation = lte.qpp_permutation(size, f1, f2)
         self.systematic = np.asarray(channel[0, :size], dtype=np.int64)
 
@@ -251,12 +269,18 @@ class Engine:
         self.e2 = np.zeros(size, dtype=np.int64)
         self.lapp1 = np.zeros(size, dtype=np.int64)
 
+        # Same-step coincidences: a SISO2 read of a word that SISO1 writes in the same step,
+        # and a SISO1 read of a word with an E2 field that SISO2 writes in the same step.
+        # Only those whose write changes the field can change a result.
+        self.same_step = {"w1": 0, "w1_changed": 0, "e2": 0, "e2_changed": 0}
+
     def decode(self, iterations):
         for _ in range(iterations):
             self.iterate()
         spread_events = self.siso1.spread_events + self.siso2.spread_events
         spread_max = max(self.siso1.spread_max, self.siso2.spread_max)
-        return DecodeResult((self.lapp1 < 0).astype(np.int64), spread_events, spread_max)
+        return DecodeResult((self.lapp1 < 0).astype(np.int64), spread_events, spread_max,
+                            dict(self.same_step))
 
     def iterate(self):
         self.siso1.start_iteration()
@@ -265,19 +289,21 @@ class Engine:
         self.write2 = [None] * self.steps
 
         for step in range(self.steps):
+            reading = step < self.size
+            if reading:
+                self.count_same_step(step)
 
-            # A SISO2 read sees the SISO1 write of its own step, while a SISO1 read
-            # never sees the SISO2 write of its own step.
-            if self.write1[step] is not None:
-                word, values = self.write1[step]
-                self.w1[4 * word:4 * word + 4] = values
-            if step < self.size:
-                if step % 4 == 0:
+            for request in self.order:
+                if request == "siso1_write" and self.write1[step] is not None:
+                    word, values = self.write1[step]
+                    self.w1[4 * word:4 * word + 4] = values
+                elif request == "siso1_read" and reading and step == siso1_read_step(step // 4):
                     e2_word = self.e2[step:step + 4].copy()
-                w1_read = self.w1[self.permutation[step]]
-            if self.write2[step] is not None:
-                index, value = self.write2[step]
-                self.e2[index] = value
+                elif request == "siso2_read" and reading and step == siso2_read_step(step):
+                    w1_read = self.w1[self.permutation[step]]
+                elif request == "siso2_write" and self.write2[step] is not None:
+                    index, value = self.write2[step]
+                    self.e2[index] = value
 
             # Forward step and window end
             if step < self.size:
@@ -288,6 +314,18 @@ class Engine:
 
         self.siso1.finish_iteration()
         self.siso2.finish_iteration()
+
+    def count_same_step(self, step):
+        write1 = self.write1[step]
+        if write1 is not None and self.permutation[step] // 4 == write1[0]:
+            self.same_step["w1"] += 1
+            if self.w1[self.permutation[step]] != write1[1][self.permutation[step] % 4]:
+                self.same_step["w1_changed"] += 1
+        write2 = self.write2[step]
+        if write2 is not None and step == siso1_read_step(step // 4) and write2[0] // 4 == step // 4:
+            self.same_step["e2"] += 1
+            if self.e2[write2[0]] != write2[1]:
+                self.same_step["e2_changed"] += 1
 
     def schedule_writes(self, window):
         first = window * WINDOW
@@ -310,5 +348,5 @@ class Engine:
                 self.write1[step] = ((first + offset) // 4, w1_values[offset:offset + 4])
 
 
-def decode(size, f1, f2, channel, iterations):
-    return Engine(size, f1, f2, channel).decode(iterations)
+def decode(size, f1, f2, channel, iterations, order=STEP_ORDER):
+    return Engine(size, f1, f2, channel, order).decode(iterations)

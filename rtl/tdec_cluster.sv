@@ -48,10 +48,12 @@ module tdec_cluster #(
   // Resets
   // ============================================================
 
-  logic core_rst_sync_n;
-  logic output_rst_sync_n;
-  logic reg_rst_sync_n;
-  logic top_rst_n;
+  logic       core_rst_sync_n;
+  logic       output_rst_sync_n;
+  logic       reg_rst_sync_n;
+  logic [1:0] logic_reset_delay;
+  logic       logic_rst_n;
+  logic       top_rst_n;
 
   tdec_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -79,6 +81,16 @@ module tdec_cluster #(
     .test_mode (test_mode),
     .rst_n     (reg_rst_sync_n)
   );
+
+  // The ports close first, and the logic behind them is reset two cycles
+  // later. The east synchronizer can resolve one cycle after the west one,
+  // so one cycle of delay would not cover the output port. Release is not
+  // delayed, because the ports reopen only once the logic is out of reset.
+  always_ff @(posedge core_clk) begin
+    logic_reset_delay <= {logic_reset_delay[0], core_rst_sync_n};
+  end
+
+  assign logic_rst_n = test_mode ? core_rst_n : core_rst_sync_n | logic_reset_delay[1];
 
   // ============================================================
   // Dispatcher
@@ -222,7 +234,7 @@ module tdec_cluster #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_spine_pipe (
     .clk                   (core_clk),
-    .core_rst_sync_n       (core_rst_sync_n),
+    .core_rst_sync_n       (logic_rst_n),
     .top_rst_n             (top_rst_n),
     .ld_valid              (ld_valid),
     .ld_desc               (ld_desc),

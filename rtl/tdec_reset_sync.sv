@@ -1,5 +1,5 @@
 // ============================================================
-// tdec_reset_sync.sv  Reset synchronizer with asynchronous assertion
+// tdec_reset_sync.sv  Reset synchronizer for both edges
 // ============================================================
 
 module tdec_reset_sync #(
@@ -13,12 +13,11 @@ module tdec_reset_sync #(
 
   logic [STAGES-1:0] stage_n;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      stage_n <= '0;
-    end else begin
-      stage_n <= {stage_n[STAGES-2:0], 1'b1};
-    end
+  // Assertion is synchronized as well as release, so every output gated
+  // by this reset changes only after a clock edge and never inside a
+  // neighbour's setup window.
+  always_ff @(posedge clk) begin
+    stage_n <= {stage_n[STAGES-2:0], arst_n};
   end
 
   // Test mode passes the reset pin straight through, so the tester controls the reset.

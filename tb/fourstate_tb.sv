@@ -16,6 +16,9 @@ module fourstate_tb;
   localparam int  RESET_CYCLES  = 32;
   localparam int  RUN_CYCLES    = 100;
   localparam int  REPORT_LIMIT  = 10;
+  localparam int  CORE_CLOSE    = 4;
+  localparam int  REG_CLOSE     = 3;
+  localparam int  LOGIC_RESET   = 6;
 
   // Resets move a quarter period after a core edge, and outputs are judged
   // at falling edges, so no sample races a clock edge in zero-delay code.
@@ -82,10 +85,11 @@ module fourstate_tb;
 
   // The flags follow the schedule, not the pins, so a reset that never
   // reaches the design still opens the checks at its scheduled time.
-  // Port readiness and reg_ack are gated by the synchronized resets, whose
-  // assertion is asynchronous, so they are judged from the asserting edge.
-  // m_axis_hd_tlast has a synchronous reset and is judged from the first
-  // core_clk rising edge after the assertion.
+  // Port readiness and reg_ack are gated by synchronizers that take the
+  // assertion at clock edges, so they are judged from the fourth core_clk
+  // and the third reg_clk rising edge after the assertion. m_axis_hd_tlast
+  // comes from the logic behind the port, which is reset two edges after
+  // the port closes, so it is judged from the sixth edge.
   bit     in_reset     = 1'b0;
   bit     core_judged  = 1'b0;
   bit     tlast_judged = 1'b0;
@@ -161,18 +165,26 @@ module fourstate_tb;
 `endif
     reg_rst_n   = 1'b0;
     in_reset    = 1'b1;
-    core_judged = 1'b1;
-    reg_judged  = 1'b1;
     $display("fourstate_tb: %0.3f ns, resets asserted", $realtime);
 
-    #(ASSERT_SAMPLE);
-    judge_core();
-    judge_reg();
+    fork
+      begin
+        repeat (REG_CLOSE) @(posedge reg_clk);
+        #(ASSERT_SAMPLE);
+        reg_judged = 1'b1;
+        judge_reg();
+      end
+    join_none
 
-    @(posedge core_clk);
+    repeat (CORE_CLOSE) @(posedge core_clk);
+    #(ASSERT_SAMPLE);
+    core_judged = 1'b1;
+    judge_core();
+
+    repeat (LOGIC_RESET - CORE_CLOSE) @(posedge core_clk);
     tlast_judged = 1'b1;
 
-    repeat (RESET_CYCLES - 1) @(posedge core_clk);
+    repeat (RESET_CYCLES - LOGIC_RESET) @(posedge core_clk);
     #(DRIVE_DELAY);
     core_rst_n = 1'b1;
     reg_rst_n  = 1'b1;

@@ -16,7 +16,10 @@ module tdec_tb;
   localparam int MaxEntries     = 1024;
   localparam int MaxFrameWords  = 96;
   localparam int ResetCycles    = 32;
-  localparam int RegResetCycles = 6;
+  localparam int RegResetCycles = 29;
+  localparam int CoreReadyEdges = 3;
+  localparam int CoreCloseEdges = 4;
+  localparam int RegCloseEdges  = 3;
   localparam int AccessCycles   = 200;
   localparam int QuietCycles    = 64;
 
@@ -117,6 +120,7 @@ module tdec_tb;
   string       append_name  = "";
   bit          gaps         = 1'b0;
   bit          backpressure = 1'b0;
+  bit          resume       = 1'b0;
   int unsigned seed         = 1;
   real         period_ns    = 1.111;
   bit          finished     = 1'b0;
@@ -219,6 +223,7 @@ module tdec_tb;
   // ============================================================
 
   int           block_count = 0;
+  int           own_blocks  = 0;
   logic [14:0]  block_case_tag   [MaxBlocks];
   int           block_size       [MaxBlocks];
   int           block_iterations [MaxBlocks];
@@ -360,6 +365,8 @@ module tdec_tb;
   logic [14:0]  entry_tag        [MaxEntries];
   entry_state_t entry_state      [MaxEntries];
   longint       entry_first_beat [MaxEntries];
+  int           entry_beats_taken [MaxEntries];
+  bit           entry_desc_taken [MaxEntries];
   longint       entry_tail       [MaxEntries];
   longint       entry_first_word [MaxEntries];
   longint       entry_last_word  [MaxEntries];
@@ -379,6 +386,8 @@ module tdec_tb;
     entry_tag[entry]        = 15'(entry * 32'h2E9B + tag_salt);
     entry_state[entry]      = Pending;
     entry_first_beat[entry] = -1;
+    entry_beats_taken[entry] = 0;
+    entry_desc_taken[entry]  = 1'b0;
     entry_tail[entry]       = -1;
     entry_first_word[entry] = -1;
     entry_last_word[entry]  = -1;
@@ -398,6 +407,7 @@ module tdec_tb;
   } codeblock_beat_t;
 
   typedef struct packed {
+    logic [15:0] entry;
     logic        last;
     logic [31:0] data;
   } descriptor_beat_t;
@@ -407,11 +417,11 @@ module tdec_tb;
 
   bit     descriptor_offered = 1'b0;
   bit     descriptor_taken   = 1'b0;
-  bit     descriptor_flush   = 1'b0;
+  bit     descriptor_restart = 1'b0;
   int     descriptor_gap     = 0;
   bit     codeblock_offered  = 1'b0;
   bit     codeblock_taken    = 1'b0;
-  bit     codeblock_flush    = 1'b0;
+  bit     codeblock_restart  = 1'b0;
   int     codeblock_gap      = 0;
 
   function automatic void queue_block(int block, bit scramble = 1'b0);
@@ -428,8 +438,8 @@ module tdec_tb;
     if (scramble) begin
       word1[31:19] = 13'(random_next(StreamData));
     end
-    descriptor_queue.push_back('{last: 1'b0, data: word0});
-    descriptor_queue.push_back('{last: 1'b1, data: word1});
+    descriptor_queue.push_back('{entry: 16'(entry), last: 1'b0, data: word0});
+    descriptor_queue.push_back('{entry: 16'(entry), last: 1'b1, data: word1});
 
     last = block_beats[block] - 1;
     for (int beat = 0; beat <= last; beat++) begin
@@ -448,7 +458,7 @@ module tdec_tb;
 
   function automatic void queue_case(int copies = 1);
     for (int copy = 0; copy < copies; copy++) begin
-      for (int block = 0; block < block_count; block++) begin
+      for (int block = 0; block < own_blocks; block++) begin
         queue_block(block);
       end
     end
@@ -463,7 +473,7 @@ module tdec_tb;
     word0[31:17] = entry_tag[entry];
     for (int beat = 0; beat < descriptor_beats; beat++) begin
       data = beat == 0 ? word0 : beat == 1 ? word1 : random_next(StreamData);
-      descriptor_queue.push_back('{last: beat == descriptor_beats - 1, data: data});
+      descriptor_queue.push_back('{entry: 16'(entry), last: beat == descriptor_beats - 1, data: data});
     end
     for (int beat = 0; beat < codeblock_beats; beat++) begin
       codeblock_queue.push_back('{entry: 16'(entry), first: beat == 0, last: beat == codeblock_beats - 1,
@@ -491,11 +501,15 @@ module tdec_tb;
 
   // Descriptor source
   always @(posedge core_clk) begin
-    if (descriptor_flush) begin
-      descriptor_queue.delete();
-      descriptor_offered = 1'b0;
+    // After a core reset the source drops the rest of every aborted block and goes on with
+    // the first descriptor that the cluster has not taken.
+    if (descriptor_restart) begin
+      if (descriptor_queue.size() > 0 && entry_state[int'(descriptor_queue[0].entry)] == Lost) begin
+        descriptor_offered = 1'b0;
+      end
+      descriptor_queue   = descriptor_queue.find(beat) with (entry_state[int'(beat.entry)] != Lost);
       descriptor_taken   = 1'b0;
-      descriptor_flush   = 1'b0;
+      descriptor_restart = 1'b0;
     end
     if (descriptor_taken) begin
       void'(descriptor_queue.pop_front());
@@ -516,11 +530,13 @@ module tdec_tb;
 
   // Codeblock source
   always @(posedge core_clk) begin
-    if (codeblock_flush) begin
-      codeblock_queue.delete();
-      codeblock_offered = 1'b0;
+    if (codeblock_restart) begin
+      if (codeblock_queue.size() > 0 && entry_state[int'(codeblock_queue[0].entry)] == Lost) begin
+        codeblock_offered = 1'b0;
+      end
+      codeblock_queue   = codeblock_queue.find(beat) with (entry_state[int'(beat.entry)] != Lost);
       codeblock_taken   = 1'b0;
-      codeblock_flush   = 1'b0;
+      codeblock_restart = 1'b0;
     end
     if (codeblock_taken) begin
       void'(codeblock_queue.pop_front());
@@ -608,6 +624,7 @@ module tdec_tb;
     int          block;
     int          differing;
     logic [95:0] expected;
+    string       detail;
 
     entry = -1;
     for (int candidate = 0; candidate < entry_count; candidate++) begin
@@ -638,10 +655,12 @@ module tdec_tb;
         differing = $countones(frame_data[word] ^ expected[63:0]);
         if (frame_data[word] !== expected[63:0] || frame_keep[word] !== expected[71:64]
             || frame_last[word] !== expected[88]) begin
-          fail($sformatf({"frame of tag %h (case block %0d, K=%0d) word %0d: tdata %h tkeep %h tlast %b, ",
-                          "expected %h %h %b (%0d bits differ)"},
+          // A concatenated format string reads as a number in Verilator, so the text is built in two parts.
+          detail = $sformatf("expected %h %h %b (%0d bits differ)", expected[63:0], expected[71:64], expected[88],
+                             differing);
+          fail($sformatf("frame of tag %h (case block %0d, K=%0d) word %0d: tdata %h tkeep %h tlast %b, %s",
                          frame_user[14:0], block, block_size[block], word, frame_data[word], frame_keep[word],
-                         frame_last[word], expected[63:0], expected[71:64], expected[88], differing));
+                         frame_last[word], detail));
           return;
         end
       end
@@ -704,9 +723,48 @@ module tdec_tb;
   longint      reopen_deadline  = 0;
   bit          output_held      = 1'b0;
   logic [88:0] output_held_word = '0;
+  int          core_reset_edges = 0;
 
   always @(negedge core_rst_n) begin
     core_reset_seen = 1'b1;
+  end
+
+  // Rising edges since core_rst_n fell
+  always @(posedge core_clk) begin
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  // ============================================================
+  // Port timing
+  // ============================================================
+
+  // Every output that a neighbour samples must change only at an edge of its own clock, also
+  // when a reset is asserted between edges. An output gated by an asynchronous reset changes
+  // at the reset edge, inside the neighbour's setup window.
+  realtime core_edge_time = 0.0;
+  realtime reg_edge_time  = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge_time = $realtime;
+  end
+
+  always @(s_axis_cb_tready, s_axis_desc_tready, m_axis_hd_tvalid, m_axis_hd_tlast, m_axis_hd_tkeep,
+           m_axis_hd_tuser, m_axis_hd_tdata) begin
+    if ($realtime != core_edge_time && $realtime > 0.0) begin
+      fail($sformatf("a core_clk port output changed at %0.3f ns, not at a core_clk edge (last edge %0.3f ns)",
+                     $realtime, core_edge_time));
+    end
+  end
+
+  always @(reg_ack, reg_rdata) begin
+    if ($realtime != reg_edge_time && $realtime > 0.0) begin
+      fail($sformatf("reg_ack or reg_rdata changed at %0.3f ns, not at a reg_clk edge (last edge %0.3f ns)",
+                     $realtime, reg_edge_time));
+    end
   end
 
   always @(negedge core_clk) begin
@@ -717,8 +775,11 @@ module tdec_tb;
       if ($isunknown({s_axis_cb_tready, s_axis_desc_tready, m_axis_hd_tvalid})) begin
         fail("unknown value on s_axis_cb_tready, s_axis_desc_tready or m_axis_hd_tvalid");
       end
-      if (!core_rst_n && (s_axis_cb_tready || s_axis_desc_tready || m_axis_hd_tvalid)) begin
-        fail("a ready or valid output is high while core_rst_n is low");
+      if (!core_rst_n && core_reset_edges >= CoreReadyEdges && (s_axis_cb_tready || s_axis_desc_tready)) begin
+        fail($sformatf("a ready output is high %0d core_clk edges after core_rst_n fell", core_reset_edges));
+      end
+      if (!core_rst_n && core_reset_edges >= CoreCloseEdges && m_axis_hd_tvalid) begin
+        fail($sformatf("m_axis_hd_tvalid is high %0d core_clk edges after core_rst_n fell", core_reset_edges));
       end
       if (m_axis_hd_tvalid && $isunknown({m_axis_hd_tlast, m_axis_hd_tuser, m_axis_hd_tkeep, m_axis_hd_tdata})) begin
         fail("unknown value on m_axis_hd while m_axis_hd_tvalid is high");
@@ -748,8 +809,12 @@ module tdec_tb;
       // Transfers at the coming edge
       descriptor_taken = s_axis_desc_tvalid && s_axis_desc_tready === 1'b1;
       codeblock_taken  = s_axis_cb_tvalid && s_axis_cb_tready === 1'b1;
+      if (descriptor_taken && descriptor_queue.size() > 0) begin
+        entry_desc_taken[int'(descriptor_queue[0].entry)] = 1'b1;
+      end
       if (codeblock_taken && codeblock_queue.size() > 0) begin
         head = codeblock_queue[0];
+        entry_beats_taken[int'(head.entry)]++;
         if (head.first) begin
           entry_first_beat[int'(head.entry)] = cycle;
         end
@@ -769,15 +834,21 @@ module tdec_tb;
 
   bit          reg_checks     = 1'b0;
   bit          reg_reset_seen = 1'b0;
+  int          reg_reset_edges = 0;
   logic        previous_ack   = 1'b0;
   logic [31:0] previous_rdata = '0;
   int          frames_at_request;
+  int          access_count = 0;
   int          frames_at_ack;
   int          received_at_request;
   realtime     ack_time;
 
   always @(negedge reg_rst_n) begin
     reg_reset_seen = 1'b1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
   end
 
   // The counters may trail the port by a few cycles. The lower bound of a snapshot is
@@ -806,8 +877,8 @@ module tdec_tb;
       if ($isunknown(reg_ack) || (reg_ack && $isunknown(reg_rdata))) begin
         fail("unknown value on reg_ack or reg_rdata");
       end
-      if (!reg_rst_n && reg_ack) begin
-        fail("reg_ack is high while reg_rst_n is low");
+      if (!reg_rst_n && reg_reset_edges >= RegCloseEdges && reg_ack) begin
+        fail($sformatf("reg_ack is high %0d reg_clk edges after reg_rst_n fell", reg_reset_edges));
       end
       if (reg_ack && previous_ack && reg_rdata !== previous_rdata && !reg_reset_seen) begin
         fail("reg_rdata changed while reg_ack was high");
@@ -839,6 +910,7 @@ module tdec_tb;
                             output logic [31:0] result);
     int waited;
 
+    access_count++;
     raise_request(write, address, data);
 
     // Time spent in either reset does not count against the access.
@@ -903,36 +975,44 @@ module tdec_tb;
   logic [7:0] engine_mask      = 8'hFF;
   logic [7:0] control_expected = 8'hFF;
 
-  // Blocks in flight are lost, and the sources drop whatever they had queued.
-  function automatic void discard_in_flight();
+  // Every block of which the cluster has taken a beat is aborted, and the sources go on with
+  // the first block it has not taken. With +resume they continue the interrupted block instead,
+  // which must fail.
+  function automatic void abort_accepted();
+    pending_count = 0;
     for (int entry = 0; entry < entry_count; entry++) begin
-      if (entry_state[entry] == Pending) begin
+      if (entry_state[entry] == Pending && (entry_desc_taken[entry] || entry_beats_taken[entry] > 0)) begin
         entry_state[entry] = Lost;
       end
+      if (entry_state[entry] == Pending) begin
+        pending_count++;
+      end
     end
-    pending_count    = 0;
-    frame_length     = 0;
-    sink_hold        = 1'b0;
-    hold_after_word  = 1'b0;
-    output_held      = 1'b0;
-    descriptor_flush = 1'b1;
-    codeblock_flush  = 1'b1;
-    frames_counted   = 0;
-    errors_counted   = 0;
-    control_expected = engine_mask;
+    frame_length       = 0;
+    sink_hold          = 1'b0;
+    hold_after_word    = 1'b0;
+    output_held        = 1'b0;
+    descriptor_restart = !resume;
+    codeblock_restart  = !resume;
+    frames_counted     = 0;
+    errors_counted     = 0;
+    control_expected   = engine_mask;
   endfunction
 
-  // The reset falls just after a rising edge. A port that closed late would take a beat at
-  // the next one.
+  // The reset falls just after a rising edge, as a neighbour's own logic would see it. The
+  // ports go on until they close at a clock edge, and the blocks of the beats they took are
+  // aborted with the rest.
   task automatic core_reset_assert();
     @(posedge core_clk);
     #(period_ns * 0.05);
     core_rst_n = 1'b0;
-    discard_in_flight();
+    repeat (CoreCloseEdges) @(posedge core_clk);
     #(period_ns * 0.05);
     if (s_axis_cb_tready !== 1'b0 || s_axis_desc_tready !== 1'b0 || m_axis_hd_tvalid !== 1'b0) begin
-      fail("s_axis_cb_tready, s_axis_desc_tready or m_axis_hd_tvalid did not fall with core_rst_n");
+      fail($sformatf("s_axis_cb_tready, s_axis_desc_tready or m_axis_hd_tvalid is high %0d edges after core_rst_n fell",
+                     CoreCloseEdges));
     end
+    abort_accepted();
     core_checks = 1'b1;
     repeat (2) @(posedge core_clk);
   endtask
@@ -948,9 +1028,10 @@ module tdec_tb;
     @(posedge reg_clk);
     #0.1;
     reg_rst_n = 1'b0;
+    repeat (RegCloseEdges) @(posedge reg_clk);
     #0.1;
     if (reg_ack !== 1'b0) begin
-      fail("reg_ack did not fall with reg_rst_n");
+      fail($sformatf("reg_ack is high %0d edges after reg_rst_n fell", RegCloseEdges));
     end
     reg_checks = 1'b1;
   endtask
@@ -1175,13 +1256,22 @@ module tdec_tb;
     end
   endtask
 
-  // In round r engine e decodes block (r + e) mod N. Every engine decodes every block, and each
-  // copy of a block follows a different predecessor on its engine.
+  // In round r engine e decodes block (r + e) mod N of the run's own case. Every engine decodes
+  // every block, and each copy of a block follows a different predecessor on its engine. Each
+  // block of an appended case is then steered to every engine, which decode it side by side.
   task automatic run_rotation();
-    for (int round = 0; round < block_count; round++) begin
-      begin_step($sformatf("round %0d of %0d", round + 1, block_count));
+    for (int round = 0; round < own_blocks; round++) begin
+      begin_step($sformatf("round %0d of %0d", round + 1, own_blocks));
       for (int engine = 0; engine < engine_count; engine++) begin
-        steer_block((round + engine) % block_count, engine);
+        steer_block((round + engine) % own_blocks, engine);
+      end
+      wait_frames(test_name);
+    end
+    for (int block = own_blocks; block < block_count; block++) begin
+      begin_step($sformatf("appended block %0d of %0d (K=%0d) on every engine", block - own_blocks + 1,
+                           block_count - own_blocks, block_size[block]));
+      for (int engine = 0; engine < engine_count; engine++) begin
+        steer_block(block, engine);
       end
       wait_frames(test_name);
     end
@@ -1470,6 +1560,7 @@ module tdec_tb;
     realtime     release_time;
     realtime     access_time;
     logic [7:0]  enable;
+    int          first;
 
     begin_step("reset during a load, with an access started in reset");
     set_control(8'h3C);
@@ -1542,6 +1633,29 @@ module tdec_tb;
     reg_expect(AddrFrames, 0, "FRAMES after core reset");
     reg_expect(AddrControl, 32'(engine_mask), "CONTROL after core reset");
 
+    // The appended case starts with a 6,144-bit block, which is cut after 300 of its 769 beats
+    // while the later blocks wait at the sources. Blocks of one length follow it, so a source
+    // that resumed the cut block would shift every later block onto the next descriptor.
+    if (block_count > own_blocks) begin
+      begin_step("reset after 300 beats of a long block, with later blocks queued");
+      first = entry_count;
+      for (int block = own_blocks; block < block_count; block++) begin
+        queue_block(block);
+      end
+      while (entry_beats_taken[first] < 300 && !finished) begin
+        @(negedge core_clk);
+      end
+      core_reset_assert();
+      $display("tdec_tb: %0d of %0d queued blocks aborted, %0d beats of the long block taken", entry_count - first
+               - pending_count, entry_count - first, entry_beats_taken[first]);
+      if (pending_count == 0) begin
+        fail("no queued block was left to follow the reset");
+      end
+      wait_cycles(ResetCycles);
+      core_reset_release();
+      wait_frames("reset_core after a reset in a long block");
+    end
+
     begin_step("traffic after the resets");
     queue_case();
     wait_frames("reset_core after the third reset");
@@ -1596,6 +1710,27 @@ module tdec_tb;
     end
     control_expected = value[7:0];
 
+    // The last access before this reset is a CLEAR, with none in flight, and the access count
+    // is odd. A crossing whose request side alone returned to its reset state could take
+    // that for a new request and repeat the CLEAR, losing the frames counted since.
+    begin_step("reset after an odd number of accesses, the last a CLEAR");
+    queue_case();
+    if (access_count % 2 == 1) begin
+      reg_expect(AddrId, IdValue, "ID");
+    end
+    reg_write(AddrClear, 32'h1);
+    frames_counted = 0;
+    wait_received(received_count + 2);
+    reg_reset_assert();
+    repeat (RegResetCycles) @(posedge reg_clk);
+    reg_reset_release();
+    repeat (40) @(posedge reg_clk);
+    reg_read(AddrFrames, value);
+    if (value < frames_at_request) begin
+      fail($sformatf("FRAMES reads %0d after a register reset, below the %0d frames sent since the CLEAR",
+                     value, frames_at_request));
+    end
+
     begin_step("decoding goes on");
     while (pending_count > 0 && !finished) begin
       check_busy_within(enable | (8'h0F & engine_mask), status);
@@ -1621,6 +1756,7 @@ module tdec_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     gaps         = $test$plusargs("gaps");
     backpressure = $test$plusargs("backpressure");
+    resume       = $test$plusargs("resume");
     for (int stream = 0; stream < 4; stream++) begin
       random_state[stream] = seed * 32'h9E37_79B9 + stream * 32'h7F4A_7C15 + 32'h1234_5679;
       void'(random_next(stream));
@@ -1634,6 +1770,7 @@ module tdec_tb;
       endcase
     end
     load_case(case_name);
+    own_blocks = block_count;
     if (append_name != "") begin
       load_case(append_name);
     end
@@ -1643,13 +1780,18 @@ module tdec_tb;
     #0.2;
     core_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
+    repeat (CoreCloseEdges) @(posedge core_clk);
     #(period_ns * 0.05);
-    if (s_axis_cb_tready !== 1'b0 || s_axis_desc_tready !== 1'b0 || m_axis_hd_tvalid !== 1'b0
-        || reg_ack !== 1'b0) begin
-      fail("a ready, valid or acknowledge output did not fall with its reset");
-    end
     core_checks = 1'b1;
-    reg_checks  = 1'b1;
+    if (s_axis_cb_tready !== 1'b0 || s_axis_desc_tready !== 1'b0 || m_axis_hd_tvalid !== 1'b0) begin
+      fail("a ready or valid output is not low after the core reset's closing edges");
+    end
+    wait (reg_reset_edges >= RegCloseEdges);
+    #0.1;
+    reg_checks = 1'b1;
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack is not low after the register reset's closing edges");
+    end
     if (streamed) begin
       queue_case();
     end
