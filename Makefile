@@ -47,3 +47,4 @@ ci-checks:
 
 include flow/Makefile.inc
 include scripts/checks.mk
+include scripts/layout_checks.mk
