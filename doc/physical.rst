@@ -72,38 +72,42 @@ The macros are found by their master name and instance path and placed by ``flow
 Every macro has its pins on its west edge on M4 in orientation R0, and on its east edge in MY.
 Each pin edge faces a channel of logic at least 4 um wide, where its hold buffers and pin registers go.
 
-The twelve extrinsic banks stand in the middle in three columns of two pairs.
-A pair is two banks back to back, R0 on the west and MY on the east, so the pins of a column face either a SISO
-or one of the two 8 um channels between the columns, where the store's arbiter and queues are placed.
-The banks start 6 um above the core's south edge, which leaves room for the pin registers of the load stream.
-The three channel buffers stand at the north end of the three columns, against the core's north edge, since they
-see one access in eight steps.
-The west and middle buffers are R0 and the east one is MY.
+M1 to M4 are blocked over every macro and M5 runs north-south only, so no horizontal wire can cross a macro.
+The macros therefore stand against the core edges with their pins facing inwards, and the logic keeps the
+middle of the engine in one piece.
+A first placement with the banks and channel buffers in the middle of the engine left only a 13 um gap for every
+horizontal wire between the two SISOs, and global routing overflowed on 72,000 gcell edges (run R1 in
+``runs/runs.rst``).
 
-Each SISO's two forward-pass stacks and its seed store lie against the core edge on its own side, stacks below
-and seed store above, centred on the core's height.
-The SISO reads and writes its stacks every cycle, so its logic fills the strip between them and the banks.
-West macros are MY and east macros R0, so their pins face the SISO.
+The three channel buffers and the two seed stores, each 16.72 um wide, form the west and east walls.
+Two channel buffers stand on the west edge (MY), and the third with the two seed stores on the east edge (R0),
+so their pins face the middle.
+The register files stand along the north and south edges, each with a pin channel of its own on its pin edge,
+where its pin registers and hold buffers go.
+The west half of each row is MY and the east half R0, so every pin edge faces the middle of the row, and the
+two middle channels join.
+Eight banks stand along the north edge.
+The other four banks stand in the middle of the south edge, with SISO1's two stacks west of them and SISO2's
+east of them.
+A trial with two pin edges facing one 6 to 8 um channel left more than 290 nets to leave each channel through
+its vertical tracks, and global routing overflowed there.
+The engine's pins on the south edge reach the logic over the south row on M5.
 
 The sizes below follow from the macro sizes and the 172.80 um die.
 
 ========================================  ==============
 Item                                      Value
 ========================================  ==============
-middle columns, width each                16.74 um
-channels between the columns              8.00 um
-middle block width                        66.22 um
-bank rows, y                              7.10 to 74.30 um
-channel buffers, y                        87.70 to 171.70 um
-gap between banks and channel buffers     13.39 um
-SISO strips, width each                   about 35.5 um
-edge columns (stacks and seed), y         37.4 to 135.4 um
+west and east walls, width                16.72 um
+north row, eight banks                    y 138.10 to 171.70 um
+south row, eight register files           y 1.10 to 34.70 um
+pin channel of each register file         6.00 um (12.10 um in the middle)
+logic area between the rows               about 136 x 103 um
 keep-out around every macro (rows cut)    1.08 um
 ========================================  ==============
 
-The gap between the banks and the channel buffers, and the south and north margins, are the only places where
-horizontal M2 and M4 wiring crosses the middle block.
-The macro script stops with an error if this gap falls below 4 um.
+The macro script stops with an error if a row does not fit between the walls or the east wall runs past the
+core.
 
 2.3 Pins
 --------

@@ -32,7 +32,11 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # ------------------------------------------------------------
 # Port electrical
 # ------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# write_timing_model counts the driving cell into every arc, so the
+# abstract's session sets abstract_views to leave it out.
+if {![info exists ::abstract_views] || !$::abstract_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------
@@ -44,11 +48,10 @@ set_load 5 [all_outputs]
 set reg_chain      [expr {[llength [get_ports scan_in*]] - 1}]
 set reg_inputs     [get_ports [list reg_req reg_we reg_addr* reg_wdata* reg_rst_n "scan_in\[$reg_chain\]"]]
 set reg_outputs    [get_ports [list reg_ack reg_rdata* "scan_out\[$reg_chain\]"]]
-set reset_inputs   [get_ports [list core_rst_n reg_rst_n]]
 set core_inputs    {}
 set core_outputs   {}
 foreach port [all_inputs -no_clocks] {
-  if {[lsearch -exact $reg_inputs $port] < 0 && [lsearch -exact $reset_inputs $port] < 0} {
+  if {[lsearch -exact $reg_inputs $port] < 0} {
     lappend core_inputs $port
   }
 }
@@ -62,13 +65,9 @@ set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 555  $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
-set reg_data_inputs {}
-foreach port $reg_inputs {
-  if {[lsearch -exact $reset_inputs $port] < 0} { lappend reg_data_inputs $port }
-}
 set reg_outside [at_mean_arrival reg_clk]
-set_input_delay  {*}$reg_outside  -max 2500 $reg_data_inputs
-set_input_delay  {*}$reg_outside  -min 0    $reg_data_inputs
+set_input_delay  {*}$reg_outside  -max 2500 $reg_inputs
+set_input_delay  {*}$reg_outside  -min 0    $reg_inputs
 set_output_delay {*}$reg_outside  -max 2500 $reg_outputs
 set_output_delay {*}$reg_outside  -min 0    $reg_outputs
 
@@ -90,9 +89,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # ------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------
-# Both resets are asynchronous. In this mode they reach only the
-# synchronizers, whose first stage resolves a release near a clock edge,
-# so each is bounded to one period of its synchronizer's clock.
+# Both resets are asynchronous. They carry the port budget of their
+# domain, which gives the paths a start, but in this mode they reach only
+# the synchronizers' first stages, which resolve an edge near a clock
+# edge, so each is bounded to one period of its synchronizer's clock.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1111
 # Asynchronous input, bounded by the set_max_delay above.
 set_false_path -hold -from [get_ports core_rst_n]

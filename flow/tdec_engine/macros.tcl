@@ -43,8 +43,6 @@ foreach {group count} {banks 12 channels 3 siso1_stacks 2 siso2_stacks 2 siso1_s
 }
 lassign [master_size fakeregfile_128x64] bank_w bank_h
 lassign [master_size fakeram_256x128]    channel_w channel_h
-lassign [master_size fakeregfile_64x64]  stack_w stack_h
-lassign [master_size fakeram_256x64]     seed_w seed_h
 
 # Coordinates are on the site grid in x, and on a 0.048 um grid in y
 # so the macros' M4 pins stay on M4 tracks.
@@ -60,64 +58,62 @@ proc put {name x y orientation} {
 }
 
 # ------------------------------------------------------------
-# Extrinsic banks and channel buffers in the middle
+# Macros around the edges
 # ------------------------------------------------------------
-# Three columns, each one bank pair wide. A pair stands back to back,
-# R0 on the west and MY on the east, so every pin edge faces either a
-# SISO or one of the two channels between the columns. A channel holds
-# the pins of two columns, their hold buffers and the store's logic.
-# The channel buffers stand at the north end of the columns, since
-# they see one access in eight steps.
-set channel_gap  8.0
-set south_gap    6.0
-set pair_step    [on_sites $bank_w]
-set column_w     [expr {2 * $pair_step}]
-set middle_w     [expr {3 * $column_w + 2 * $channel_gap}]
-set middle_x0    [expr {($core_x0 + $core_x1 - $middle_w) / 2}]
-set bank_y0      [expr {$core_y0 + $south_gap}]
-set channel_y0   [expr {floor(($core_y1 - $channel_h) / 0.048) * 0.048}]
-set crossing     [expr {$channel_y0 - $bank_y0 - 2 * $bank_h}]
-if {$crossing < 4.0} {
-  error "macros: only $crossing um between the banks and the channel buffers"
+# M1 to M4 are blocked over every macro and M5 runs north-south only, so
+# no horizontal wire can cross a macro. The macros therefore stand
+# against the core edges with their pins facing inwards, and the logic
+# keeps the middle of the engine in one piece.
+#
+# The three channel buffers and the two seed stores, 16.72 um wide,
+# form the west and east walls. West macros are MY and east macros R0,
+# so their pins face the middle.
+set y $core_y0
+foreach channel [lrange $channels 0 1] {
+  set y [put $channel $core_x0 $y MY]
+}
+set east_x [expr {$core_x1 - [on_sites $channel_w]}]
+set y $core_y0
+foreach macro [list [lindex $channels 2] {*}$siso1_seed {*}$siso2_seed] {
+  set y [put $macro $east_x $y R0]
+}
+if {$y > $core_y1} {
+  error "macros: the east wall ends at $y um, above the core"
 }
 
-foreach bank $banks {
-  if {![regexp {\[(\d+)\\?\]} $bank -> index] && ![regexp {bank_?(\d+)} $bank -> index]} {
-    error "macros: cannot number bank $bank"
+# The register files stand along the north and south edges, each with a
+# pin channel of its own on its pin edge, where its pin registers and hold
+# buffers go. The west half is MY and the east half R0, so every pin edge
+# faces the middle, and the two middle channels join. Eight banks stand
+# along the north edge; the four other banks and the SISOs' stacks,
+# SISO1's on the west and SISO2's on the east, along the south edge. Two
+# pin edges facing one narrow channel left more than 290 nets to leave it
+# through 6 to 8 um of vertical tracks, which global routing overflowed.
+set pin_channel 6.0
+set north_row   [lrange $banks 0 7]
+set south_row   [list {*}$siso1_stacks {*}[lrange $banks 8 11] {*}$siso2_stacks]
+set wall_x0     [expr {$core_x0 + [on_sites $channel_w]}]
+set wall_x1     $east_x
+set slot_w      [expr {[on_sites $bank_w] + [on_sites $pin_channel]}]
+
+foreach edge {north south} {
+  set macros [set ${edge}_row]
+  set row_w  [expr {[llength $macros] * $slot_w}]
+  if {$row_w > $wall_x1 - $wall_x0 - 8.0} {
+    error "macros: the $edge row is $row_w um wide and does not fit between the walls"
   }
-  set column [expr {$index / 4}]
-  set row    [expr {($index % 4) / 2}]
-  set side   [expr {$index % 2}]
-  set x [expr {[on_sites [expr {$middle_x0 + $column * ($column_w + $channel_gap)}]] + $side * $pair_step}]
-  set y [expr {$bank_y0 + $row * [expr {ceil($bank_h / 0.048) * 0.048}]}]
-  put $bank $x $y [expr {$side ? "MY" : "R0"}]
-}
-
-foreach channel $channels orientation {R0 R0 MY} column {0 1 2} {
-  set x [expr {$middle_x0 + $column * ($column_w + $channel_gap)}]
-  put $channel $x $channel_y0 $orientation
-}
-
-# ------------------------------------------------------------
-# Stacks and seed stores on the outer edges
-# ------------------------------------------------------------
-# Each SISO writes and reads its stack pair every cycle, so the pair
-# lies in the middle of its edge with the seed store above it. All of
-# them stand against the core edge, which leaves no pocket behind a
-# narrow stack. West macros are MY and east macros R0, so their pins
-# face the SISO.
-set edge_h  [expr {2 * $stack_h + $seed_h}]
-set edge_y0 [expr {($core_y0 + $core_y1 - $edge_h) / 2}]
-
-foreach {stacks seed x orientation} [list \
-    $siso1_stacks $siso1_seed $core_x0 MY \
-    $siso2_stacks $siso2_seed [expr {$core_x1 - [on_sites $seed_w]}] R0] {
-  set y $edge_y0
-  foreach stack $stacks {
-    set stack_x [expr {$orientation eq "MY" ? $x : $core_x1 - [on_sites $stack_w]}]
-    set y [put $stack $stack_x $y $orientation]
+  set x    [expr {($wall_x0 + $wall_x1 - $row_w) / 2}]
+  set half [expr {[llength $macros] / 2}]
+  foreach macro $macros {
+    set height [lindex [master_size [[[$block findInst $macro] getMaster] getName]] 1]
+    set y [expr {$edge eq "north" ? floor(($core_y1 - $height) / 0.048) * 0.048 : $core_y0}]
+    if {[lsearch -exact $macros $macro] < $half} {
+      put $macro $x $y MY
+    } else {
+      put $macro [expr {$x + [on_sites $pin_channel]}] $y R0
+    }
+    set x [expr {$x + $slot_w}]
   }
-  put $seed $x $y $orientation
 }
 
 foreach inst [$block getInsts] {
