@@ -84,6 +84,8 @@ Two channel buffers stand on the west edge (MY), and the third with the two seed
 so their pins face the middle.
 The register files stand along the north and south edges, each with a pin channel of its own on its pin edge,
 where its pin registers and hold buffers go.
+The channel is 7.40 um wide, so its rows, less the keep-outs, are wider than the 5.12 um strap pitch and are
+crossed by a strap of each supply.
 The west half of each row is MY and the east half R0, so every pin edge faces the middle of the row, and the
 two middle channels join.
 Eight banks stand along the north edge.
@@ -101,7 +103,7 @@ Item                                      Value
 west and east walls, width                16.72 um
 north row, eight banks                    y 138.10 to 171.70 um
 south row, eight register files           y 1.10 to 34.70 um
-pin channel of each register file         6.00 um (12.10 um in the middle)
+pin channel of each register file         7.40 um (wider in the middle)
 logic area between the rows               about 136 x 103 um
 keep-out around every macro (rows cut)    1.08 um
 ========================================  ==============

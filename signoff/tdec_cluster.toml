@@ -2,7 +2,7 @@
 # tdec_cluster.toml  Sign-off configuration of the top level
 # ============================================================
 
-include = "signoff/tdec_cluster.limits.toml"
+include = ["signoff/tdec_cluster.limits.toml", "signoff/tdec_cluster.bumps.toml"]
 design  = "designs/tdec_cluster.json"
 patience = 4
 

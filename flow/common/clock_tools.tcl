@@ -84,6 +84,20 @@ proc subtree_iterms {inst pins} {
   return $found
 }
 
+# A pin that shares its last clock buffer with registers gets a buffer
+# of its own beside it, which can then be moved on its own.
+proc split_clock_pin {iterm master} {
+  set block [ord::get_db_block]
+  set net   [$iterm getNet]
+  set name  "[string map {. _ \\ {} [ _ ] _ /  _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_buffer"
+  set own   [odb::dbNet_create $block ${name}_net]
+  $own setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $own
+  set box [$iterm getBBox]
+  return [place_clock_buffer $name $master $net $own [$box xMin] [$box yMin]]
+}
+
 # The highest buffers whose subtrees hold only the given pins.
 proc macro_subtree_roots {pins} {
   set roots {}
@@ -104,7 +118,7 @@ proc macro_subtree_roots {pins} {
       set net  [[input_iterm $inst] getNet]
     }
     if {$root eq ""} {
-      error "[[$iterm getInst] getName] shares its last clock buffer with registers"
+      set root [split_clock_pin $iterm BUFx4_ASAP7_75t_SL]
     }
     if {$root ni $roots} {
       lappend roots $root

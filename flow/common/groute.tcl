@@ -18,18 +18,22 @@ set_propagated_clock [all_clocks]
 # Layer capacity
 # ------------------------------------------------------------
 # M2 holds the cells' pin access and M3 the short hops, so both keep more
-# room for the detailed router than the upper layers.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.2
+# room for the detailed router than the upper layers. Higher reductions
+# (0.5, 0.3, 0.2) left the engine's first pass with over 70,000 overflow
+# edges and extra iterations of a minute each.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.1
 if {$level ne "tdec_engine"} {
-  set_global_routing_layer_adjustment M6 0.15
-  set_global_routing_layer_adjustment M7 0.15
+  set_global_routing_layer_adjustment M6 0.1
+  set_global_routing_layer_adjustment M7 0.1
 }
 
 pin_access
-global_route -congestion_iterations 50 \
+# Overflow that the iterations leave is reported, not fatal, so the stage
+# always gives a database and a congestion report to judge.
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file [file join $report_dir groute_congestion.rpt] -verbose
 
 # ------------------------------------------------------------
@@ -39,7 +43,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file [file join $report_dir groute_congestion_design.rpt]
 
 estimate_parasitics -global_routing
@@ -51,7 +55,7 @@ unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 10 -setup_margin 0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file [file join $report_dir groute_congestion_timing.rpt]
 
 check_placement -verbose

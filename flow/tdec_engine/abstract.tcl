@@ -3,7 +3,10 @@
 # ============================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-read_db [file join $build_dir final.odb]
+# ABSTRACT_SOURCE=cts writes the views from the clock-tree database, with
+# parasitics estimated from placement, so the top can start early.
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "final"}]
+read_db [file join $build_dir $source.odb]
 source $rc_script
 source [file join $common_dir clock_tools.tcl]
 
@@ -17,8 +20,13 @@ if {$corner eq "SS"} {
 # ------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {$source eq "final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  source [file join $common_dir rules.tcl]
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------
 # Timing model

@@ -83,36 +83,50 @@ if {$y > $core_y1} {
 
 # The register files stand along the north and south edges, each with a
 # pin channel of its own on its pin edge, where its pin registers and hold
-# buffers go. The west half is MY and the east half R0, so every pin edge
+# buffers go. Its rows, 7.4 um less the keep-outs, are wider than the
+# 5.12 um strap pitch, so a VDD and a VSS strap cross every one of them.
+# The west half is MY and the east half R0, so every pin edge
 # faces the middle, and the two middle channels join. Eight banks stand
 # along the north edge; the four other banks and the SISOs' stacks,
 # SISO1's on the west and SISO2's on the east, along the south edge. Two
 # pin edges facing one narrow channel left more than 290 nets to leave it
 # through 6 to 8 um of vertical tracks, which global routing overflowed.
-set pin_channel 6.0
+set pin_channel 7.4
 set north_row   [lrange $banks 0 7]
 set south_row   [list {*}$siso1_stacks {*}[lrange $banks 8 11] {*}$siso2_stacks]
 set wall_x0     [expr {$core_x0 + [on_sites $channel_w]}]
 set wall_x1     $east_x
-set slot_w      [expr {[on_sites $bank_w] + [on_sites $pin_channel]}]
+
+# The two middle channels join into one of the same width, which leaves
+# the strips between the rows and the walls wide enough for both straps.
+proc row_channels {count width} {
+  set channels {}
+  for {set index 0} {$index < $count} {incr index} {
+    set middle [expr {$index == $count / 2 - 1 || $index == $count / 2}]
+    lappend channels [on_sites [expr {$middle ? $width / 2 : $width}]]
+  }
+  return $channels
+}
 
 foreach edge {north south} {
-  set macros [set ${edge}_row]
-  set row_w  [expr {[llength $macros] * $slot_w}]
-  if {$row_w > $wall_x1 - $wall_x0 - 8.0} {
-    error "macros: the $edge row is $row_w um wide and does not fit between the walls"
+  set macros   [set ${edge}_row]
+  set channels [row_channels [llength $macros] $pin_channel]
+  set row_w    [expr {[llength $macros] * [on_sites $bank_w] + [tcl::mathop::+ {*}$channels]}]
+  set margin   [expr {($wall_x1 - $wall_x0 - $row_w) / 2}]
+  if {$margin < 2 * 1.08 + 5.12} {
+    error "macros: the $edge row leaves $margin um to the walls, too little for a strap of each supply"
   }
-  set x    [expr {($wall_x0 + $wall_x1 - $row_w) / 2}]
+  set x    [expr {$wall_x0 + $margin}]
   set half [expr {[llength $macros] / 2}]
-  foreach macro $macros {
+  foreach macro $macros channel $channels {
     set height [lindex [master_size [[[$block findInst $macro] getMaster] getName]] 1]
     set y [expr {$edge eq "north" ? floor(($core_y1 - $height) / 0.048) * 0.048 : $core_y0}]
     if {[lsearch -exact $macros $macro] < $half} {
       put $macro $x $y MY
     } else {
-      put $macro [expr {$x + [on_sites $pin_channel]}] $y R0
+      put $macro [expr {$x + $channel}] $y R0
     }
-    set x [expr {$x + $slot_w}]
+    set x [expr {$x + [on_sites $bank_w] + $channel}]
   }
 }
 
