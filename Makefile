@@ -6,9 +6,9 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model bench fourstate ci ci-checks
+.PHONY: all cases model bench fourstate ci ci-checks signoff
 
-all: bench fourstate engine-flow engine-abstract cluster-flow
+all: bench fourstate engine-flow cluster-flow views
 
 # ------------------------------------------------------------
 # Reference model and vectors
@@ -35,11 +35,22 @@ fourstate:
 ci:
 	bash .ci/run
 
+# Every level from the netlist to GDS and views, then the sign-off command
+# and the project's own checks on the routed levels. A failing check stops
+# nothing after it, so the whole picture is printed, and make fails at the
+# end if any of them failed.
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/tdec_engine.toml || status=1; \
+	$(SIGNOFF) run signoff/tdec_cluster.toml || status=1; \
+	$(MAKE) -k scan-checks layout-checks || status=1; \
+	exit $$status
+
 # Function checks at both levels, the engine through placement with its
 # floorplan check, and the early sign-off checks of both levels.
 ci-checks:
-	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/tdec_cluster.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/tdec_cluster.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) engine-place engine-sdc engine-check
 	$(SIGNOFF) run signoff/tdec_engine.toml --early build/tdec_engine/placed.odb
 	$(MAKE) cluster-synth

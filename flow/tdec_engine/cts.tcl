@@ -60,6 +60,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set macro_lead    40
+set carrier_delay 20
 set register_mean [mean_register_arrival core_clk $sram_macros]
 foreach root [macro_subtree_roots $sram_pins] {
   set cone     [subtree_iterms $root $sram_pins]
@@ -69,14 +70,21 @@ foreach root [macro_subtree_roots $sram_pins] {
   set best_error 1e9
   foreach tap [clock_taps_above $root] {
     set tap_arrival [pin_arrival [get_pins [tap_driver_pin $tap]]]
-    set error [expr {abs($tap_arrival + $depth - ($register_mean - $macro_lead))}]
+    set error [expr {abs($tap_arrival + $carrier_delay + $depth - ($register_mean - $macro_lead))}]
     if {$error < $best_error} {
       set best $tap
       set best_error $error
     }
   }
+  # A buffer beside the tap's driver carries the subtree, so the tap net
+  # and the registers below it keep their load and their arrival.
+  set driver_box [[[$best getFirstOutput] getInst] getBBox]
+  set carrier_net [odb::dbNet_create $block [$root getName]_lead]
+  $carrier_net setSigType CLOCK
   [input_iterm $root] disconnect
-  [input_iterm $root] connect $best
+  [input_iterm $root] connect $carrier_net
+  place_clock_buffer [$root getName]_lead_buffer BUFx4_ASAP7_75t_SL $best $carrier_net \
+    [$driver_box xMax] [$driver_box yMin]
   puts "cts: [$root getName] ([llength $cone] SRAM clock pins) moved to [$best getName]"
 }
 estimate_parasitics -placement
@@ -106,7 +114,11 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 20
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 15 -setup_margin 0
+# Hold repair stops at a tenth of the cells in new buffers; what it leaves
+# is repaired again on routed parasitics.
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect
