@@ -27,9 +27,14 @@ proc clock_input {inst} {
   return [input_iterm $inst]
 }
 
+# The tree builder's dummy loads are buffers with no output net.
 proc sinks_below {inst} {
   set found {}
-  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+  set net [[output_iterm $inst] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set load [$iterm getInst]
     if {[clock_cell $load] && $iterm eq [clock_input $load]} {

@@ -27,18 +27,71 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $tree_net
 }
-place_clock_buffer core_clk_root_buffer BUFx16f_ASAP7_75t_SL $port_net $tree_net \
+place_clock_buffer core_clk_root_buffer BUFx16f_ASAP7_75t_L $port_net $tree_net \
   [$pin_box xMin] [expr {[$pin_box yMax] + 1080}]
 
 # ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
-# Trunks run on M4 and M5 (rules.tcl). SLVT buffers keep the insertion
-# delay down, and leaves drive clusters of at most 30 flops within 50 um.
-set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
+# Trunks run on M4 and M5 (rules.tcl), and leaves drive clusters of at
+# most 30 flops within 50 um. The buffers are LVT like the clock gates:
+# with SLVT buffers, the chains that balance the free branches against
+# the gated ones scaled less from SS to FF than the gates did, and
+# registers of the two kinds were 130 ps apart at FF.
+set tree_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -balance_levels -repair_clock_nets
+
+# ------------------------------------------------------------
+# Gated groups at one arrival
+# ------------------------------------------------------------
+# The tree builder balances the registers behind each clock gate, and
+# the free ones, only coarsely: the groups' mean arrivals spread from 455
+# to 585 ps at SS, and shift paths between them missed hold by 140 ps.
+# Every group is therefore padded, by buffers in front of the subtrees
+# that hold only its registers, to the latest group's mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set pad_step 18.0
+set target   ""
+for {set pass 0} {$pass < 2} {incr pass} {
+  set groups {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] in $sram_macros} continue
+    dict lappend groups [clock_gate_above $iterm] $iterm
+  }
+  set means {}
+  dict for {gate iterms} $groups {
+    dict set means $gate [mean_pin_arrival $iterms]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set padded 0
+  dict for {gate iterms} $groups {
+    set count [expr {int(round(($target - [dict get $means $gate]) / $pad_step))}]
+    if {$count < 1} continue
+    set gate_inst [$block findInst $gate]
+    if {$gate_inst ne "NULL" && [string match ICG* [[$gate_inst getMaster] getName]] &&
+        [gate_drives_only $gate_inst $iterms]} {
+      pad_clock_output $gate_inst BUFx8_ASAP7_75t_L $count
+      incr padded $count
+      continue
+    }
+    foreach root [register_subtree_roots $iterms] {
+      for {set index 0} {$index < $count} {incr index} {
+        pad_clock_input $root BUFx4_ASAP7_75t_L
+        incr padded
+      }
+    }
+  }
+  puts [format "cts: pass %d, group means %.1f to %.1f ps, target %.1f ps, %d pad buffers" $pass \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+    $target $padded]
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------
 # SRAM clock lead
@@ -83,7 +136,7 @@ foreach root [macro_subtree_roots $sram_pins] {
   $carrier_net setSigType CLOCK
   [input_iterm $root] disconnect
   [input_iterm $root] connect $carrier_net
-  place_clock_buffer [$root getName]_lead_buffer BUFx4_ASAP7_75t_SL $best $carrier_net \
+  place_clock_buffer [$root getName]_lead_buffer BUFx4_ASAP7_75t_L $best $carrier_net \
     [$driver_box xMax] [$driver_box yMin]
   puts "cts: [$root getName] ([llength $cone] SRAM clock pins) moved to [$best getName]"
 }
