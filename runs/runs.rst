@@ -6,9 +6,9 @@
 TDEC Runs
 ==========
 
-Every run below was made with the flow of the commit named, at SS (0.63 V, 100 C) with parasitics estimated from
-placement and ideal clocks.
-No run has reached clock tree synthesis or routing yet, so overflow and DRC counts do not exist.
+Every run below was made with the flow of the commit named.
+Placement runs (P) are timed at SS (0.63 V, 100 C) with parasitics estimated from placement and ideal clocks.
+Clock-tree and routing runs (R) load SS and FF together; their hold figure is the worst of the two corners.
 WNS and TNS are setup figures in mode ``func``, and hold is the worst hold slack.
 
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
@@ -21,9 +21,16 @@ P4     2530aca  tdec_cluster   placement   -84.8      -435.4     +2.6        n/a
 P5     ccda167  tdec_engine    placement   0          0          +7.6        n/a       n/a  5,077 um2, 33,332 cells   ``engine_first_placement.rst``
 P5     615299a  tdec_cluster   placement   -62.0      -515.7     +17.6       n/a       n/a  2,004 um2, 10,948 cells   ``cluster_reset_synchronizer.rst``
 P6     b03a9d9  tdec_cluster   placement   0          0          +18.1       n/a       n/a  1,947 um2, 10,565 cells   ``cluster_reset_synchronizer.rst``
+R1     7cb8b48  tdec_engine    tree        0          0          -78.6       72,000    n/a  P5 placement, 274 hold buffers ``engine_macro_ring.rst``
+R2     e784d8a  tdec_engine    placement   0          0          +13.1       30,121    n/a  5,098 um2, 33,470 cells   ``engine_macro_ring.rst``
+R3     e784d8a  tdec_engine    placement   0          0          +11.6       27,899    n/a  5,088 um2, 33,399 cells   ``engine_macro_ring.rst``
+R4     78dba3f  tdec_engine    tree        0          0          -57.1       n/a       n/a  4,076 hold buffers        ``engine_clock_groups.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
+
+Overflow in R1 to R3 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
+iterations; R3 fell to 8,054 after eight iterations.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

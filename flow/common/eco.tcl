@@ -64,7 +64,9 @@ if {$repair} {
   repair_timing -setup -setup_margin 5
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_timing -hold -hold_margin 5 -setup_margin 0
+  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -52,7 +52,11 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 10 -setup_margin 0
+# Hold repair that runs out of its buffer allowance leaves the rest to
+# the ECO stage on extracted parasitics.
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0} message]} {
+  puts "groute: hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

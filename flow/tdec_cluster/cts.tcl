@@ -27,28 +27,39 @@ proc clock_input {inst} {
   return [input_iterm $inst]
 }
 
-# The tree builder's dummy loads are buffers with no output net.
-proc sinks_below {inst} {
-  set found {}
-  set net [[output_iterm $inst] getNet]
-  if {$net eq "NULL"} {
-    return {}
+# Whether a tree cell reaches any of the excluded pins, remembered for
+# each cell. The tree builder's dummy loads have no output net.
+proc reaches_excluded {inst excluded} {
+  global reach_cache
+  set key [$inst getName]
+  if {[info exists reach_cache($key)]} {
+    return $reach_cache($key)
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    if {[clock_cell $load] && $iterm eq [clock_input $load]} {
-      lappend found {*}[sinks_below $load]
-    } else {
-      lappend found $iterm
+  set found 0
+  set net [[output_iterm $inst] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[clock_cell $load] && $iterm eq [clock_input $load]} {
+        if {[reaches_excluded $load $excluded]} { set found 1; break }
+      } elseif {[dict exists $excluded [$iterm getId]]} {
+        set found 1
+        break
+      }
     }
   }
+  set reach_cache($key) $found
   return $found
 }
 
 # The highest buffers or gates above the pins whose subtrees reach none
 # of the excluded pins.
-proc subtree_roots_without {pins excluded} {
+proc subtree_roots_without {pins excluded_pins} {
+  set excluded {}
+  foreach iterm $excluded_pins {
+    dict set excluded [$iterm getId] 1
+  }
   set roots {}
   foreach iterm $pins {
     set root ""
@@ -58,11 +69,7 @@ proc subtree_roots_without {pins excluded} {
       if {$driver eq "NULL"} break
       set inst [$driver getInst]
       if {![clock_cell $inst] || [string match *_root_buffer [$inst getName]]} break
-      set clean 1
-      foreach load [sinks_below $inst] {
-        if {$load in $excluded} { set clean 0; break }
-      }
-      if {!$clean} break
+      if {[reaches_excluded $inst $excluded]} break
       set root $inst
       set net  [[clock_input $inst] getNet]
     }
@@ -189,10 +196,16 @@ set_propagated_clock [all_clocks]
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20
+if {[catch {repair_timing -setup -setup_margin 20} message]} {
+  puts "cts: setup repair stopped: $message"
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 15 -setup_margin 0
+# Hold repair stops at a tenth of the cells in new buffers; what it leaves
+# is repaired again on routed parasitics.
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect
