@@ -248,13 +248,45 @@ track.
 The insertion delay budget is 320 ps in the top and 280 ps in the engine.
 Clock nets are routed on M4 and M5 in the engine and on M6 and M7 at the top, and delays are estimated with the
 trunk layer's own resistance (M5 in the engine, M7 at the top) instead of the platform's average clock wire.
-The macros' clock pins are to be driven from an earlier tap of the engine tree, about 40 ps ahead of the
-registers that feed them, so that their 50 ps hold need is met without chains of hold buffers.
-The tree itself is built in a later stage.
 
 Registers with a common enable are clock gated by ``ICGx1_ASAP7_75t_L``, which synthesis infers for groups of
 four or more.
 The floorplan stage joins the SE pin of every inferred gate to ``scan_en``.
+In the engine these gates stand behind the idle gate, so a register passes at most two gates in series.
+
+4.1 Engine Tree
+---------------
+
+``flow/tdec_engine/cts.tcl`` builds the engine's tree in four steps.
+
+1. A BUFx16f root buffer is placed at the clock pin, so the port drives one short net.
+2. The tree builder builds the tree from LVT buffers (BUFx16f, BUFx12f, BUFx8, BUFx4), with leaf clusters of
+   at most 30 flops within 50 um. The buffers are LVT like the clock gates, so that gated and free branches
+   scale alike between SS and FF.
+3. The registers behind each clock gate, and the free ones, form groups whose mean arrivals the tree builder
+   leaves up to 130 ps apart. Every group is padded to the latest group's mean by a buffer chain behind its
+   gate, or in front of the subtrees that hold only its registers.
+4. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs about
+   40 ps ahead of the registers' mean arrival, so that their 50 ps hold need is met without chains of hold
+   buffers.
+
+The result of the first pass is in ``runs/engine_clock_groups.rst``.
+The mean insertion delay is about 580 ps, twice the budget, because two gates in series, the balancing of the
+gated branches against the free ones, and the padding add up; the budget is not met.
+
+4.2 Top Tree
+------------
+
+``flow/tdec_cluster/cts.tcl`` places BUFx24 root buffers at the ``core_clk`` and ``reg_clk`` pins and builds the
+tree from SLVT buffers.
+The eight engine clock pins form the tree builder's macro tree, which it balances with the insertion delay that
+the engine's timing view states, so the top's registers come out near the engines' own registers.
+The script then checks the top registers' mean arrival against the engines' pins plus the engine's mean
+insertion delay (``tdec_engine_clock.txt`` beside the views), and pads the top's register subtrees if they are
+early.
+Trunks, the clock nets that drive a buffer or an engine, take a non-default rule of 0.160 um width and double
+spacing on M6 and M7, because the kit's width table for these layers allows 0.032 um and then 0.160 um, so a
+double-width wire of 0.064 um is not legal.
 
 5. Manufacturability Rules
 ==========================
@@ -302,6 +334,22 @@ top                last              ``reg_clk`` (register bridge)
 
 The engine has 6,131 flops, so its sixteen chains hold at most 384 flops each, within the limit of 400.
 Twelve chains, the first plan, would have held 511.
+
+Two checks of the project cover the chains.
+``scripts/scan_chains.tcl`` traces every chain in OpenROAD from a netlist or a database, through buffers,
+inverters and the engines' scan pins, and prints each chain's length, polarity, clock domain and partition.
+It fails if a chain is broken or holds more than 400 flops, if a scan flop is on no chain, if a chain mixes clock
+domains or partitions, or if a chain ends on a synchronizer's first stage; ``check_floorplan.tcl`` runs the same
+trace.
+``scripts/scan_shift.sh`` simulates the netlist in shift in Verilator, with ``test_mode`` and ``scan_en`` at 1,
+both clocks at 10 ns and the resets inactive, and at the top the top netlist with eight copies of the engine
+netlist.
+A pseudo-random sequence is shifted into every ``scan_in``, and each ``scan_out`` must repeat it after exactly
+the traced number of flops, inverted when that number is odd.
+The targets are in ``scripts/checks.mk``: ``scan-chains-engine``, ``scan-chains-cluster``,
+``scan-shift-engine``, ``scan-shift-cluster`` and ``scan-selftest``, which runs both checks on a damaged engine
+netlist (one scan input opened, one flop bypassed) and passes only if both fail for that damage.
+On the placed netlists all 16 engine chains and all 138 cluster chains flushed in 544 cycles.
 
 7. Constraints
 ==============
@@ -420,3 +468,46 @@ eastern engines, about 700 um away, and fail by up to 85 ps behind the 445 ps in
 The engine's timing model gives those inputs a setup check even though ``scan_en`` is 0 in ``func``.
 These are placement figures with ideal clocks, and the SRAM timing rests on their typical-only models, so they
 are estimates.
+
+8.4 Layout Checks
+-----------------
+
+The routed levels are held to the targets that sign-off does not judge by the project's own scripts in
+``scripts/``, which print one PASS or FAIL line for each item with its figure and limit, and exit with 1 on any
+failure or on an input that cannot be read.
+``scripts/layout_checks.mk`` provides the targets, and ``make -k layout-checks`` runs them all.
+
+=======================  ===================  ===========================================================
+Target                   Script               Requirement
+=======================  ===================  ===========================================================
+``flat-timing``          ``flat_timing.tcl``  setup and hold slack not negative, flat, in ``func`` and
+                                              ``shift`` at SS and FF
+``clock-flat``           ``flat_timing.tcl``  ``core_clk`` insertion delay at most 600 ps from the corner
+                                              pin and skew at most 100 ps over every register
+``slvt-share``           ``layout_figures``   SLVT at most 32% of the standard cells, engine, top and flat
+``utilization``          ``layout_figures``   engine 52% within 2 points
+``outline``              ``layout_figures``   top 2:1 within 1%, every channel at most 12 um
+``ir-sum``               ``ir_sum.py``        engine and top drop summed at most 2.5% on each supply net
+``rule-report-engine``   ``rule_report.tcl``  no trunk shape off M4-M5, no padding violation, no M7 shape
+``rule-report-cluster``  ``rule_report.tcl``  no trunk shape off M6-M7, no padding violation, no shape on
+                                              a reserved M7 track
+=======================  ===================  ===========================================================
+
+Flat timing links both netlists in OpenSTA and reads the top's parasitics once and the engine's once for each of
+the eight instances, with the top's SDC of the mode and the tree marked as built.
+The SRAMs get the engine's 10% derate, which the top's SDC cannot name, and a loaded driver without parasitics
+fails the run.
+OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the sequential libraries are read from
+a run-time copy without that condition, and registers behind gates are timed in ``shift`` too.
+The clock check takes the late arrival of the rising edge at every register clock pin from the clock port,
+without the SDC's derates, and lists the range of each engine and of the top logic.
+The SLVT share counts core cells with a signal pin, and the limit applies to the count.
+A channel is the gap from each side of an engine to the nearest engine facing it, or else to the core edge.
+The IR sum adds the drop of each supply net from the ``ir`` check of both levels' ``report.json``.
+The rule report traces the clock nets from the clock ports through buffers, inverters and the clock pin of clock
+gates; a trunk shape outside the trunk layers counts unless it lies below them and within 1 um of a pin of its
+own net, which covers the via stacks to the pins.
+A padded cell counts when its neighbour in the row is closer than one site, fillers counting as empty sites.
+Each check was seen to fail on a bad input: a lowered limit, a netlist without a clock tree, a copy of the top
+with an engine moved 5 um east, a report with a summed drop of 2.52%, and database copies with a trunk segment off
+its layers, a cell against a padded flop and a wire on a reserved M7 track.

@@ -20,8 +20,10 @@ global_connect
 # ------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------
+# Thirty iterations bound the run; violations left after them are
+# reported in droute_violations.rpt and judged by sign-off.
 set top_layer [expr {$level eq "tdec_engine" ? "M5" : "M7"}]
 detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer \
   -output_drc [file join $report_dir droute_violations.rpt] \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 30 -verbose 1
 write_db [file join $build_dir routed.odb]

@@ -101,7 +101,7 @@ if {$repair} {
   global_route -end_incremental
   set top_layer [expr {$level eq "tdec_engine" ? "M5" : "M7"}]
   detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer \
-    -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 64 -verbose 1
+    -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 30 -verbose 1
   filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect

@@ -32,8 +32,10 @@ if {$level ne "tdec_engine"} {
 
 pin_access
 # Overflow that the iterations leave is reported, not fatal, so the stage
-# always gives a database and a congestion report to judge.
-global_route -congestion_iterations 50 -allow_congestion \
+# always gives a database and a congestion report to judge. Beyond a few
+# iterations each took minutes and removed little (runs R5 and R6), so the
+# detailed router is left to resolve the rest.
+global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file [file join $report_dir groute_congestion.rpt] -verbose
 
 # ------------------------------------------------------------

@@ -48,10 +48,11 @@ set_load 5 [all_outputs]
 set reg_chain      [expr {[llength [get_ports scan_in*]] - 1}]
 set reg_inputs     [get_ports [list reg_req reg_we reg_addr* reg_wdata* reg_rst_n "scan_in\[$reg_chain\]"]]
 set reg_outputs    [get_ports [list reg_ack reg_rdata* "scan_out\[$reg_chain\]"]]
+set reset_inputs   [get_ports [list core_rst_n reg_rst_n]]
 set core_inputs    {}
 set core_outputs   {}
 foreach port [all_inputs -no_clocks] {
-  if {[lsearch -exact $reg_inputs $port] < 0} {
+  if {[lsearch -exact $reg_inputs $port] < 0 && [lsearch -exact $reset_inputs $port] < 0} {
     lappend core_inputs $port
   }
 }
@@ -65,9 +66,13 @@ set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 555  $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
+set reg_data_inputs {}
+foreach port $reg_inputs {
+  if {[lsearch -exact $reset_inputs $port] < 0} { lappend reg_data_inputs $port }
+}
 set reg_outside [at_mean_arrival reg_clk]
-set_input_delay  {*}$reg_outside  -max 2500 $reg_inputs
-set_input_delay  {*}$reg_outside  -min 0    $reg_inputs
+set_input_delay  {*}$reg_outside  -max 2500 $reg_data_inputs
+set_input_delay  {*}$reg_outside  -min 0    $reg_data_inputs
 set_output_delay {*}$reg_outside  -max 2500 $reg_outputs
 set_output_delay {*}$reg_outside  -min 0    $reg_outputs
 
@@ -89,10 +94,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # ------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------
-# Both resets are asynchronous. They carry the port budget of their
-# domain, which gives the paths a start, but in this mode they reach only
-# the synchronizers' first stages, which resolve an edge near a clock
-# edge, so each is bounded to one period of its synchronizer's clock.
+# Both resets are asynchronous and reach only the synchronizers' first
+# stages, which resolve an edge near a clock edge. Each is bounded to one
+# period of its synchronizer's clock from the pin. The input delay of 0
+# on the clock itself, not on the registers' mean arrival, only gives the
+# paths a start, so the bound leaves out the tree's latency.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock reg_clk  [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1111
 # Asynchronous input, bounded by the set_max_delay above.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -107,3 +115,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # mode, but the engine's timing model keeps their setup checks. Setup from
 # these ports is timed in mode shift instead, and hold stays checked.
 set_false_path -setup -from [get_ports scan_in*]
+# A scan output carries a chain's last flop, which nothing outside reads
+# in this mode, and behind an engine it carries the engine's whole clock
+# tree. Its setup is timed in mode shift, and hold stays checked.
+set_false_path -setup -to [get_ports scan_out*]

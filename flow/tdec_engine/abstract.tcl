@@ -3,8 +3,9 @@
 # ============================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-# ABSTRACT_SOURCE=cts writes the views from the clock-tree database, with
-# parasitics estimated from placement, so the top can start early.
+# ABSTRACT_SOURCE=placed or cts writes the views from that database, with
+# parasitics estimated from placement, so the top's synthesis and early
+# checks, or its layout, can start before the engine is routed.
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "final"}]
 read_db [file join $build_dir $source.odb]
 source $rc_script
@@ -43,7 +44,7 @@ write_timing_model -library_name tdec_engine_$role -cell_name tdec_engine \
 
 # The top delays its own registers by the engine's mean insertion delay
 # at the slow corner, so it is written beside the views.
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $source ne "placed"} {
   set insertion [mean_register_arrival core_clk $sram_macros]
   set channel [open [file join $engine_dir tdec_engine_clock.txt] w]
   puts $channel [format %.1f $insertion]
