@@ -25,6 +25,9 @@ R1     7cb8b48  tdec_engine    tree        0          0          -78.6       72,
 R2     e784d8a  tdec_engine    placement   0          0          +13.1       30,121    n/a  5,098 um2, 33,470 cells   ``engine_macro_ring.rst``
 R3     e784d8a  tdec_engine    placement   0          0          +11.6       27,899    n/a  5,088 um2, 33,399 cells   ``engine_macro_ring.rst``
 R4     78dba3f  tdec_engine    tree        0          0          -57.1       n/a       n/a  4,076 hold buffers        ``engine_clock_groups.rst``
+R5     f6c3177  tdec_cluster   tree        -1,039.3   -4,262.5   -113.9      n/a       n/a  hold repair at its cap    ``first_route.rst``
+R6     830d475  tdec_engine    global      n/a        n/a        n/a         8,863     n/a  after five iterations     ``first_route.rst``
+R7     830d475  tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped after 50 minutes  ``first_route.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.

@@ -30,6 +30,18 @@ if {$level ne "tdec_engine"} {
   set_global_routing_layer_adjustment M7 0.1
 }
 
+# The engine's tree needs no wider wires, but the tree builder gives its
+# root nets a double-spacing rule, and global routing then spent its
+# iterations relaxing the rule net by net. The rule is taken off there.
+# The top keeps its trunk rule.
+if {$level eq "tdec_engine"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 pin_access
 # Overflow that the iterations leave is reported, not fatal, so the stage
 # always gives a database and a congestion report to judge. Beyond a few

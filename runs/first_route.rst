@@ -1,0 +1,70 @@
+.. ============================================================
+.. first_route.rst  First routing attempt of both levels
+.. ============================================================
+
+==================================
+First Routing Attempt, Both Levels
+==================================
+
+Engine global routing (R6)
+==========================
+
+Run R6 took the engine tree of run R4 into global routing at commit 830d475.
+The first attempt, with 50 congestion iterations, spent its time relaxing the double-spacing rule that the tree
+builder puts on its root nets: every five iterations a few more nets lost the rule, and after eleven such rounds,
+over 30 minutes, the run was stopped.
+The engine needs no wider clock wires, so the stage now takes the rule off every net of the engine before
+global routing, and stops after five iterations.
+
+=====  ============  ==========  ==========
+Layer  Capacity      Demand      Overflow
+=====  ============  ==========  ==========
+M2     477,015       147,437     2,848
+M3     695,499       295,432     1,743
+M4     589,104       151,078     3,422
+M5     566,138       117,103     850
+=====  ============  ==========  ==========
+
+The 8,863 overflow edges left lie in the pin channels in the middle of the north and south rows (the probe of run
+R3 located them), where the two middle register files share one 7.4 um channel, and over the register files
+next to it.
+The next floorplan turns every register file of a row the same way (all MY), so no two pin edges share a channel,
+and halves the M5 strap pitch to 2.56 um so that narrower channels and the strips at the ends of the rows still
+get a strap of each supply.
+This was not run.
+
+Top tree (R5)
+=============
+
+Run R5 placed the top with the top's flow of commit 1c2bbbe and built its tree at commit f6c3177, on engine
+views written from the engine's tree database (``ABSTRACT_SOURCE=cts``), whose mean register insertion was
+569.5 ps.
+
+=================================================  ==========
+Figure (SS, placement parasitics)                  R5
+=================================================  ==========
+engine clock pins, mean arrival                    448.2 ps
+engine registers, pins plus insertion              1,017.7 ps
+top registers, mean arrival                        1,067.3 ps
+trunk nets on the 0.160 um rule                    373
+worst setup slack, SS                              -1,039.3 ps
+worst hold slack, SS / FF                          -105.2 / -113.9 ps
+=================================================  ==========
+
+The tree builder balanced the top's registers to the engines' registers by itself, from the clock-tree path
+that the engine's timing view states, so no delay stage was added by the script.
+It reached the engines' pins through chains of balancing buffers on the shared trunk, 448 ps against the
+budget of 320 ps.
+The worst setup paths were the asynchronous resets, whose bound then counted from the registers' mean arrival
+(over 1 ns); the SDC now bounds them from the pin (commit 830d475).
+Hold repair stopped at its cap of a tenth of the cells.
+
+Global routing of the top (run R7, commit 830d475) spent its iterations relaxing the trunk rule net by net as
+well: 98 nets lost the 0.160 um rule in eleven rounds of five iterations, about 50 minutes, and the run was
+stopped without a congestion report.
+The top keeps the rule, which the clock plan asks for, so the cause of the congestion has to be removed instead.
+The likely one is the engine's abstract: ``write_abstract_lef -bloat_occupied_layers`` blocks M1 to M5 over the
+whole engine, its pin strip on the south edge included, so every engine pin on M5 can be reached only through the
+obstruction, and all of the top's wiring between two engines runs in 7.68 um channels or on M6 and M7.
+The next pass trims the obstruction on M4 and M5 back from the pin edge by the depth of the pins' own wiring and
+checks the result at global routing.

@@ -12,57 +12,79 @@ The core clock is 900 MHz at SS, 0.63 V, 100 C.
 
 ## Status
 
-The design is not signed off.
+The design is not signed off, and no level has a routed GDS yet.
+The RTL is frozen at commit bf40638 (`doc/spec.rst` section 11).
+
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
-testbench, and both levels placed at full size within the period.
-Open: clock trees, routing, GDS, hand-off views and a full sign-off run of either level, which have not been
-started, and the mutant scores.
-The table below gives the specification's targets against the measured figures.
-Bench figures come from `signoff run ... --only lock,design,bench,mutants` at commit 2a5cd74 (the RTL is
-unchanged since), and placement figures from runs P5 (engine, commit ccda167) and P6 (top, commit b03a9d9) in
-`runs/runs.rst`, at SS with parasitics estimated from placement and ideal clocks.
+testbench with coverage in CI, both levels placed at full size within the period, the clock-tree, global and
+detailed routing, ECO, GDS and view stages as scripts, the project's own scan and layout checks, the
+integration notes (`doc/integration.rst`) and `make signoff`.
+
+Open: the first full pass of both levels through detailed routing, GDS and a full `signoff run`.
+The engine's clock tree is built, but global routing of the engine still overflows in the pin channels of its
+register-file rows, and the top's tree is far over its insertion budget; see the runs below.
+The mutant scores are below the bar at both levels.
+
+The table gives the specification's targets against the measured figures and the run that made each.
+Bench, coverage and mutant figures come from `signoff run ... --only` at commit bf40638; layout figures from
+the runs in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained throughput, 8 engines, 6,144-bit blocks, 6 iterations | at least 1,000 Mb/s | 1,116 Mb/s | bench `test=workload` |
-| Full iteration of a 6,144-bit block, stalls included | at most 6,800 cycles | 6,452 cycles | bench `test=workload` |
-| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | bench `test=workload` |
-| Core clock at SS, engine, placed | 900 MHz | WNS 0 ps (worst slack +139.7 ps), hold +7.6 ps | run P5 |
-| Core clock at SS, top, placed | 900 MHz | WNS 0 ps (worst slack +167.3 ps), hold +18.1 ps | run P6 |
-| Engine utilization | 52% | 52.1% (172.80 um square) | run P5 |
-| Top outline | 2:1, channels at most 12 um | 737.28 x 368.64 um, channels 7.68 um | run P6 |
-| SLVT share | at most 32% of cells | engine 7.7%, top 8.4% | runs P5, P6 |
-| Scan chains | at most 400 flops | 384 (engine), 378 (top) | runs P5, P6 |
-| Engine count and size | 6 to 8 engines, about 190,000 cells | 8 engines, 8 x 33,332 + 10,565 = 277,221 placed cells | runs P5, P6 |
-| Insertion delay, skew, hold at FF, IR drop, rule report, DRC, LVS | see `doc/physical.rst` | not measured: no clock tree or routing yet | |
+| Sustained throughput, 8 engines, 6,144-bit blocks, 6 iterations | at least 1,000 Mb/s | 1,116 Mb/s | bench `test=workload`, bf40638 |
+| Full iteration of a 6,144-bit block, stalls included | at most 6,800 cycles | 6,452 cycles | bench `test=workload`, bf40638 |
+| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | bench `test=workload`, bf40638 |
+| Line and branch coverage | at least 90% | engine 99.1% / 98.3%, cluster 99.3% / 98.6% | coverage check, bf40638 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | engine 24 / passed, cluster 25 / 17 | mutants check, bf40638 |
+| Core clock at SS, engine, placed | 900 MHz | worst setup slack +202.1 ps, hold +11.6 ps | run R3, e784d8a |
+| Engine after the clock tree, SS and FF | setup and hold not negative | setup +25.4 ps, hold -57.1 ps | run R4, 78dba3f |
+| Engine insertion delay | at most 280 ps | about 580 ps (mean register arrival at SS) | run R4, 78dba3f |
+| Engine SRAM clock lead | about 40 ps | 27.5 ps | run R4, 78dba3f |
+| Engine utilization | 52% | 52.2% (172.80 um square) | run R3, e784d8a |
+| Engine global routing | no overflow | 27,899 edges before iterations, 8,054 after eight | run R3, e784d8a |
+| Top outline | 2:1, channels at most 12 um | 737.28 x 368.64 um, channels 7.68 um | run P6, b03a9d9 |
+| Top insertion to each engine pin | at most 320 ps | 448 ps; top registers at 1,067 ps | run R5, f6c3177 |
+| SLVT share | at most 32% of cells | engine 7.6%, top 8.8% | runs R3, R5 |
+| Scan chains | at most 400 flops | 384 (engine), 379 (top) | `check_floorplan`, runs R3, R5 |
+| Routing violations, DRC, LVS, IR drop, flat timing, flat skew, rule report | see `doc/physical.rst` | not measured: no routed level | |
 
 Open items stand in `signoff/pending` with their figures.
-Mutant scores are below the bar at both levels (22 and 23 of 30).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`spec.rst`), interfaces and register map (`interface.rst`), physical design (`physical.rst`), review findings (`design_review.rst`), reference model (`model.rst`) |
+| `doc/` | specification (`spec.rst`), interfaces and register map (`interface.rst`), physical design (`physical.rst`), integration notes (`integration.rst`), review findings (`design_review.rst`), reference model (`model.rst`) |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds behavioural models of the kit's SRAM macros |
 | `model/` | bit-exact Python reference model and vector generator |
 | `tests/cases/` | generated bench vectors |
-| `tb/` | self-checking top-level testbench; `tb/unit/` holds unit benches |
+| `tb/` | self-checking top-level testbench; `tb/unit/` holds unit benches, `tb/scan/` the scan flush bench |
 | `murphi/` | Murphi models of the extrinsic store protocol |
-| `flow/` | synthesis settings, constraints by mode and the OpenROAD stages of both levels |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `flow/` | synthesis settings, constraints by mode and the OpenROAD stages of both levels, from floorplan to GDS |
+| `scripts/` | the project's own checks: floorplan, scan chains and flush, flat timing and clock arrival, layout figures, IR sum, rule report; the bump feed points |
+| `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
 | `runs/` | run table and run records |
 
 ## Tools
 
 The project needs the tools of this machine: the `signoff` command (the project's sign-off), Verilator 5,
-Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Icarus Verilog and
+Yosys with `read_slang`, OpenROAD with `sta` and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Icarus Verilog and
 Python 3 with NumPy. `make model` also needs Debian's `rumur` package.
 
 ## Test command
 
     bash .ci/run
 
-It runs the function checks of both levels, the engine flow through placement with its floorplan check,
-and the early sign-off checks of both levels.
+It runs the function checks of both levels with coverage and mutants, the engine flow through placement with its
+floorplan check, and the early sign-off checks of both levels.
+
+## Build
+
+| Target | Result |
+|---|---|
+| `make` | bench, four-state check, both levels from synthesis to GDS, and the hand-off views |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/views/` |
+| `make signoff` | everything above, then `signoff run` on both levels and the scan and layout checks |
+| `make engine-place`, `make cluster-place` | one level through placement; `-cts`, `-groute`, `-route`, `-eco`, `-final` for later stages |
+
+`build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
