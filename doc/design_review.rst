@@ -118,3 +118,9 @@ The table lists every finding with its fix and coverage.
      - One order for the requests of a step, and issue steps with their read lead and write delay, in the specification and the model alike. The table's coefficients give no same-step access, so blocks with other coefficients carry them
      - model self-test (same-step counts at K = 6,144 against the issue steps, swapped order changes the result), bench runs of the ``restart`` and ``marginal`` cases, bit exact against the model
      - covered, passes
+   * - DR16
+     - The top's IR analysis sees only the top's own cells unless each engine's power is loaded at its supply pins, while the engines' macros alone draw about 312 mW, so both levels could pass while the sum exceeds 2.5%
+     - high
+     - Each engine is loaded in the top's IR analysis with its full power, taken from the engine's own sign-off run, and the top is fed at the bump array of the integration notes; the summed drop of both levels is checked
+     - the sign-off command loads a hardened block with its own run's power unless ``macro_mw`` names another figure; ``signoff/tdec_cluster.bumps.toml`` gives the bump feed points and ``make ir-sum`` the summed drop
+     - not run: neither level is routed yet

@@ -241,6 +241,12 @@ supply pins                 M9
 The stage stops if any supply shape on M7, via pads included, comes within the spacing rule of a reserved
 track.
 
+The top's IR analysis is fed at the bump array of the integration notes (``doc/integration.rst`` section 3), not
+at every strap, and each engine is loaded at its M5 supply pins with the full power of the engine's own sign-off
+run, macros and cells, since the engines' macros alone draw about 312 mW.
+A top run in which an engine carries no load is not a valid IR result, and the summed drop of both levels is
+held to 2.5% by ``make ir-sum``.
+
 4. Clock Plan
 =============
 

@@ -9,7 +9,7 @@ First Routing Attempt, Both Levels
 Engine global routing (R6)
 ==========================
 
-Run R6 took the engine tree of run R4 into global routing at commit 830d475.
+Run R6 took the engine tree of run R4 into global routing with the stage of commit 149c402.
 The first attempt, with 50 congestion iterations, spent its time relaxing the double-spacing rule that the tree
 builder puts on its root nets: every five iterations a few more nets lost the rule, and after eleven such rounds,
 over 30 minutes, the run was stopped.
@@ -28,10 +28,17 @@ M5     566,138       117,103     850
 The 8,863 overflow edges left lie in the pin channels in the middle of the north and south rows (the probe of run
 R3 located them), where the two middle register files share one 7.4 um channel, and over the register files
 next to it.
-The next floorplan turns every register file of a row the same way (all MY), so no two pin edges share a channel,
-and halves the M5 strap pitch to 2.56 um so that narrower channels and the strips at the ends of the rows still
-get a strap of each supply.
-This was not run.
+A probe (run R8, not committed as a flow change) turned every register file of a row the same way (all MY, 5.4 um
+channels), so that no two pin edges share a channel, with the M5 strap pitch halved to 2.56 um so that the
+narrower channels still get a strap of each supply.
+It placed with +182.2 ps of setup slack at 52.2% utilization, but its global-routing probe without iterations
+gave 28,394 overflow edges against 27,899, spread along both rows.
+The shared channel is therefore not the main cause.
+The store's write data, addresses and enables go to every bank of a row, so each such net leaves every pin
+channel southwards and runs along under the row, and the pin channels and the strip under each row carry most
+of the overflow.
+The next pass sizes the strip under each row from these nets and gives each bank its own registered copy of
+the write bus near its channel, and judges the result at global routing before detailed routing.
 
 Top tree (R5)
 =============

@@ -26,13 +26,17 @@ R2     e784d8a  tdec_engine    placement   0          0          +13.1       30,
 R3     e784d8a  tdec_engine    placement   0          0          +11.6       27,899    n/a  5,088 um2, 33,399 cells   ``engine_macro_ring.rst``
 R4     78dba3f  tdec_engine    tree        0          0          -57.1       n/a       n/a  4,076 hold buffers        ``engine_clock_groups.rst``
 R5     f6c3177  tdec_cluster   tree        -1,039.3   -4,262.5   -113.9      n/a       n/a  hold repair at its cap    ``first_route.rst``
-R6     830d475  tdec_engine    global      n/a        n/a        n/a         8,863     n/a  after five iterations     ``first_route.rst``
+R6     149c402  tdec_engine    global      n/a        n/a        n/a         8,863     n/a  after five iterations     ``first_route.rst``
 R7     830d475  tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped after 50 minutes  ``first_route.rst``
+R8     (b)      tdec_engine    placement   0          0          n/a         28,394    n/a  all register files MY     ``first_route.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
 
-Overflow in R1 to R3 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
+(b) R8 is a probe with ``macros.tcl`` and ``pdn.tcl`` changed outside the repository, as ``first_route.rst``
+describes; its WNS is 0 with a worst slack of +182.2 ps.
+
+Overflow in R1 to R3 and R8 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.

@@ -35,7 +35,7 @@ the runs in `runs/runs.rst`.
 | Full iteration of a 6,144-bit block, stalls included | at most 6,800 cycles | 6,452 cycles | bench `test=workload`, bf40638 |
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | bench `test=workload`, bf40638 |
 | Line and branch coverage | at least 90% | engine 99.1% / 98.3%, cluster 99.3% / 98.6% | coverage check, bf40638 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | engine 24 / passed, cluster 25 / 17 | mutants check, bf40638 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | engine 24 / 15, cluster 25 / 17 | mutants check; engine on the bench just before bf40638, cluster at bf40638 |
 | Core clock at SS, engine, placed | 900 MHz | worst setup slack +202.1 ps, hold +11.6 ps | run R3, e784d8a |
 | Engine after the clock tree, SS and FF | setup and hold not negative | setup +25.4 ps, hold -57.1 ps | run R4, 78dba3f |
 | Engine insertion delay | at most 280 ps | about 580 ps (mean register arrival at SS) | run R4, 78dba3f |
@@ -88,3 +88,4 @@ floorplan check, and the early sign-off checks of both levels.
 | `make engine-place`, `make cluster-place` | one level through placement; `-cts`, `-groute`, `-route`, `-eco`, `-final` for later stages |
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
+`make signoff` and `make views` have not yet run to the end, because no level has been routed (runs R6 and R7).
