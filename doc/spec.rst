@@ -671,7 +671,7 @@ State S of a metric vector lies at bits 10S + 9 to 10S.
 
 The RTL under ``rtl/`` is frozen at commit bf40638.
 At that point every bench run passes at both levels, and the runs together cover 99.1% of the engine's lines and
-98.3% of its branches, and 99.3% and 98.6% of the cluster's (the sign-off coverage check, 90% required).
+98.3% of its branches, and 99.3% and 98.4% of the cluster's (the sign-off coverage check, 90% required).
 The first layout pass of both levels led to no RTL change: its misses (clock insertion delay, routing congestion
 in the engine) are taken up in the floorplan and clock-tree scripts.
 A later change needs a reason from a report, a review finding or a failing test, and is recorded in the commit

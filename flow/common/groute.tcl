@@ -53,28 +53,33 @@ global_route -congestion_iterations 5 -allow_congestion \
 # ------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file [file join $report_dir groute_congestion_design.rpt]
+# GROUTE_REPAIR=0 leaves all repair to the ECO stage on the routed
+# database. Hold repair here took over 20 minutes on the engine without
+# reporting progress (run R6).
+if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $report_dir groute_congestion_design.rpt]
 
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 10
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-# Hold repair that runs out of its buffer allowance leaves the rest to
-# the ECO stage on extracted parasitics.
-if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0} message]} {
-  puts "groute: hold repair stopped: $message"
+  estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin 10
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  # Hold repair that runs out of its buffer allowance leaves the rest to
+  # the ECO stage on extracted parasitics.
+  if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0} message]} {
+    puts "groute: hold repair stopped: $message"
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $report_dir groute_congestion_timing.rpt]
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file [file join $report_dir groute_congestion_timing.rpt]
 
 check_placement -verbose
 global_connect
