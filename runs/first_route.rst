@@ -73,5 +73,8 @@ The top keeps the rule, which the clock plan asks for, so the cause of the conge
 The likely one is the engine's abstract: ``write_abstract_lef -bloat_occupied_layers`` blocks M1 to M5 over the
 whole engine, its pin strip on the south edge included, so every engine pin on M5 can be reached only through the
 obstruction, and all of the top's wiring between two engines runs in 7.68 um channels or on M6 and M7.
-The next pass trims the obstruction on M4 and M5 back from the pin edge by the depth of the pins' own wiring and
-checks the result at global routing.
+A probe (run R9) cut the M5 obstruction of the engine's abstract back to the pins' depth (0.2 um), placed the top
+again with it, and global routing without iterations then left only 1,319 overflow edges (M2 136, M4 33,
+M6 1,150, against capacities of about one to five million), so the engine's pin strip was the cause.
+The abstract stage now cuts the obstruction back that way (commit after 9480646); the top has not been
+routed with it yet.

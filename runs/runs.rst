@@ -29,6 +29,7 @@ R5     f6c3177  tdec_cluster   tree        -1,039.3   -4,262.5   -113.9      n/a
 R6     149c402  tdec_engine    global      n/a        n/a        n/a         8,863     n/a  after five iterations     ``first_route.rst``
 R7     830d475  tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped after 50 minutes  ``first_route.rst``
 R8     (b)      tdec_engine    placement   0          0          n/a         28,394    n/a  all register files MY     ``first_route.rst``
+R9     (c)      tdec_cluster   placement   n/a        n/a        n/a         1,319     n/a  engine M5 pin strip open  ``first_route.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -36,7 +37,10 @@ R8     (b)      tdec_engine    placement   0          0          n/a         28,
 (b) R8 is a probe with ``macros.tcl`` and ``pdn.tcl`` changed outside the repository, as ``first_route.rst``
 describes; its WNS is 0 with a worst slack of +182.2 ps.
 
-Overflow in R1 to R3 and R8 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
+(c) R9 placed the top with the flow of commit f4be96b and an engine abstract edited as ``first_route.rst``
+describes, which the abstract stage now does itself.
+
+Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.

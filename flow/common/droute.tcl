@@ -12,18 +12,25 @@ source [file join $common_dir rules.tcl]
 # ------------------------------------------------------------
 # Fillers go in before the detailed router so that every row is filled
 # and no cell added later can break spacing to a routed wire.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of both flavours, since a gap between SLVT cells needs an SLVT
+# filler to keep its implant.
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------
-# Thirty iterations bound the run; violations left after them are
-# reported in droute_violations.rpt and judged by sign-off.
-set top_layer [expr {$level eq "tdec_engine" ? "M5" : "M7"}]
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer \
+# The layers are those of rules.tcl. Thirty iterations bound the run;
+# violations left after them are reported in droute_violations.rpt and
+# judged by sign-off.
+detailed_route \
   -output_drc [file join $report_dir droute_violations.rpt] \
   -droute_end_iter 30 -verbose 1
 write_db [file join $build_dir routed.odb]

@@ -99,11 +99,15 @@ if {$repair} {
   }
   puts "eco: wires of $touched nets removed for rerouting"
   global_route -end_incremental
-  set top_layer [expr {$level eq "tdec_engine" ? "M5" : "M7"}]
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer \
+  detailed_route \
     -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 30 -verbose 1
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  set fillers {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
   global_connect
 
   extract_both_corners $spef

@@ -14,8 +14,28 @@ source [file join $common_dir clock_tools.tcl]
 # The LEF blocks every layer the engine uses, so the top routes over
 # it on M6 and M7 only.
 file mkdir $engine_dir
+# The bloated M5 obstruction also covers the pins on the south edge,
+# which the top can then reach only through it, and the top's global
+# routing spent its iterations there (run R7). The obstruction is cut back
+# to the pins' depth (0.192 um), so the top's M5 wires reach each pin from
+# outside the engine. This assumes that the engine has no M5 shape below
+# that line but its pins; a clash would show in the top's DRC and LVS of
+# the merged GDS.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers [file join $engine_dir tdec_engine.lef]
+  set lef [file join $engine_dir tdec_engine.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set obs [string first "\n  OBS\n" $text]
+  set tail [string range $text $obs end]
+  if {$obs < 0 || ![regsub {(LAYER M5 ;\n\s+RECT\s+\S+\s+)0(\s)} $tail {\10.2\2} tail]} {
+    error "abstract: no M5 obstruction from y = 0 found in $lef"
+  }
+  set text "[string range $text 0 [expr {$obs - 1}]]$tail"
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # ------------------------------------------------------------
