@@ -76,5 +76,5 @@ obstruction, and all of the top's wiring between two engines runs in 7.68 um cha
 A probe (run R9) cut the M5 obstruction of the engine's abstract back to the pins' depth (0.2 um), placed the top
 again with it, and global routing without iterations then left only 1,319 overflow edges (M2 136, M4 33,
 M6 1,150, against capacities of about one to five million), so the engine's pin strip was the cause.
-The abstract stage now cuts the obstruction back that way (commit after 9480646); the top has not been
+The abstract stage now cuts the obstruction back that way (commit b6ba2de); the top has not been
 routed with it yet.

@@ -22,7 +22,9 @@ integration notes (`doc/integration.rst`) and `make signoff`.
 
 Open: the first full pass of both levels through detailed routing, GDS and a full `signoff run`.
 The engine's clock tree is built, but global routing of the engine still overflows in the pin channels of its
-register-file rows, and the top's tree is far over its insertion budget; see the runs below.
+register-file rows, where the store's buses reach every bank.
+The top's tree is far over its insertion budget, and its global routing stalled until the engine's abstract left
+the pin strip open on M5 (probe R9: 1,319 overflow edges without iterations); see `runs/first_route.rst`.
 The mutant scores are below the bar at both levels.
 
 The table gives the specification's targets against the measured figures and the run that made each.
@@ -46,6 +48,7 @@ the runs in `runs/runs.rst`.
 | Top insertion to each engine pin | at most 320 ps | 448 ps; top registers at 1,067 ps | run R5, f6c3177 |
 | SLVT share | at most 32% of cells | engine 7.6%, top 8.8% | runs R3, R5 |
 | Scan chains | at most 400 flops | 384 (engine), 379 (top) | `check_floorplan`, runs R3, R5 |
+| Top global routing | no overflow | 1,319 edges without iterations, engine pin strip open | probe R9 |
 | Routing violations, DRC, LVS, IR drop, flat timing, flat skew, rule report | see `doc/physical.rst` | not measured: no routed level | |
 
 Open items stand in `signoff/pending` with their figures.
