@@ -78,3 +78,24 @@ again with it, and global routing without iterations then left only 1,319 overfl
 M6 1,150, against capacities of about one to five million), so the engine's pin strip was the cause.
 The abstract stage now cuts the obstruction back that way (commit b6ba2de); the top has not been
 routed with it yet.
+
+Engine detailed routing (R10)
+=============================
+
+Run R10 routed the engine globally again with the stage of commit b6ba2de (the tree's rule taken off, five
+congestion iterations, no repair, ``GROUTE_REPAIR=0``), which left the same 8,863 overflow edges, placed 79,686
+filler and decap cells of both flavours, and started detailed routing with a limit of 30 iterations.
+The first iteration reached 80% of the engine with 17,329 violations after about 30 minutes, and had not ended
+when the session stopped, so no routed database exists.
+With this overflow the detailed router cannot be expected to converge; the floorplan change above comes first.
+
+Top global routing with the pin strip open (R11)
+================================================
+
+Run R11 took the top of probe R9 through the tree (scripts of commit b6ba2de; engine pins at 446.4 ps, top
+registers at 1,070.0 ps) and into global routing without repair.
+With the trunk rule of 0.160 um kept on 381 nets, global routing again spent its rounds relaxing the rule: 97
+nets had lost it after the first round, one more in each later round.
+It had not ended when the session stopped.
+Keeping the rule needs room for it where the trunks meet the engines' pin rows, or a narrower rule; both are
+for the next pass.

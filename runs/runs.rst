@@ -21,7 +21,7 @@ P4     2530aca  tdec_cluster   placement   -84.8      -435.4     +2.6        n/a
 P5     ccda167  tdec_engine    placement   0          0          +7.6        n/a       n/a  5,077 um2, 33,332 cells   ``engine_first_placement.rst``
 P5     615299a  tdec_cluster   placement   -62.0      -515.7     +17.6       n/a       n/a  2,004 um2, 10,948 cells   ``cluster_reset_synchronizer.rst``
 P6     b03a9d9  tdec_cluster   placement   0          0          +18.1       n/a       n/a  1,947 um2, 10,565 cells   ``cluster_reset_synchronizer.rst``
-R1     7cb8b48  tdec_engine    tree        0          0          -78.6       72,000    n/a  P5 placement, 274 hold buffers ``engine_macro_ring.rst``
+R1     7cb8b48  tdec_engine    tree        0          0          -78.6       72,000    n/a  274 hold buffers          ``engine_macro_ring.rst``
 R2     e784d8a  tdec_engine    placement   0          0          +13.1       30,121    n/a  5,098 um2, 33,470 cells   ``engine_macro_ring.rst``
 R3     e784d8a  tdec_engine    placement   0          0          +11.6       27,899    n/a  5,088 um2, 33,399 cells   ``engine_macro_ring.rst``
 R4     78dba3f  tdec_engine    tree        0          0          -57.1       n/a       n/a  4,076 hold buffers        ``engine_clock_groups.rst``
@@ -30,6 +30,8 @@ R6     149c402  tdec_engine    global      n/a        n/a        n/a         8,8
 R7     830d475  tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped after 50 minutes  ``first_route.rst``
 R8     (b)      tdec_engine    placement   0          0          n/a         28,394    n/a  all register files MY     ``first_route.rst``
 R9     (c)      tdec_cluster   placement   n/a        n/a        n/a         1,319     n/a  engine M5 pin strip open  ``first_route.rst``
+R10    b6ba2de  tdec_engine    detailed    n/a        n/a        n/a         8,863     n/a  17,329 at 80% of iter. 0  ``first_route.rst``
+R11    (c)      tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped, trunk rule kept  ``first_route.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -38,7 +40,7 @@ R9     (c)      tdec_cluster   placement   n/a        n/a        n/a         1,3
 describes; its WNS is 0 with a worst slack of +182.2 ps.
 
 (c) R9 placed the top with the flow of commit f4be96b and an engine abstract edited as ``first_route.rst``
-describes, which the abstract stage now does itself.
+describes, which the abstract stage now does itself; R11 continued it with the flow of commit b6ba2de.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.

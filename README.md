@@ -43,12 +43,13 @@ the runs in `runs/runs.rst`.
 | Engine insertion delay | at most 280 ps | about 580 ps (mean register arrival at SS) | run R4, 78dba3f |
 | Engine SRAM clock lead | about 40 ps | 27.5 ps | run R4, 78dba3f |
 | Engine utilization | 52% | 52.2% (172.80 um square) | run R3, e784d8a |
-| Engine global routing | no overflow | 27,899 edges before iterations, 8,054 after eight | run R3, e784d8a |
+| Engine global routing | no overflow | 8,863 edges after five iterations | run R6, 149c402 |
+| Engine detailed routing | no violation | 17,329 at 80% of the first iteration, not finished | run R10, b6ba2de |
 | Top outline | 2:1, channels at most 12 um | 737.28 x 368.64 um, channels 7.68 um | run P6, b03a9d9 |
 | Top insertion to each engine pin | at most 320 ps | 448 ps; top registers at 1,067 ps | run R5, f6c3177 |
 | SLVT share | at most 32% of cells | engine 7.6%, top 8.8% | runs R3, R5 |
 | Scan chains | at most 400 flops | 384 (engine), 379 (top) | `check_floorplan`, runs R3, R5 |
-| Top global routing | no overflow | 1,319 edges without iterations, engine pin strip open | probe R9 |
+| Top global routing | no overflow | 1,319 edges without iterations with the engine's pin strip open; with the trunk rule kept, iterations relaxed it net by net and did not end | probes R9, R11 |
 | Routing violations, DRC, LVS, IR drop, flat timing, flat skew, rule report | see `doc/physical.rst` | not measured: no routed level | |
 
 Open items stand in `signoff/pending` with their figures.
