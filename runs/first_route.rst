@@ -85,8 +85,8 @@ Engine detailed routing (R10)
 Run R10 routed the engine globally again with the stage of commit b6ba2de (the tree's rule taken off, five
 congestion iterations, no repair, ``GROUTE_REPAIR=0``), which left the same 8,863 overflow edges, placed 79,686
 filler and decap cells of both flavours, and started detailed routing with a limit of 30 iterations.
-The first iteration reached 80% of the engine with 17,329 violations after about 30 minutes, and had not ended
-when the session stopped, so no routed database exists.
+The first iteration ended after about 35 minutes with 26,360 violations, and the second had started when the
+session stopped, so no routed database exists.
 With this overflow the detailed router cannot be expected to converge; the floorplan change above comes first.
 
 Top global routing with the pin strip open (R11)

@@ -30,7 +30,7 @@ R6     149c402  tdec_engine    global      n/a        n/a        n/a         8,8
 R7     830d475  tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped after 50 minutes  ``first_route.rst``
 R8     (b)      tdec_engine    placement   0          0          n/a         28,394    n/a  all register files MY     ``first_route.rst``
 R9     (c)      tdec_cluster   placement   n/a        n/a        n/a         1,319     n/a  engine M5 pin strip open  ``first_route.rst``
-R10    b6ba2de  tdec_engine    detailed    n/a        n/a        n/a         8,863     n/a  17,329 at 80% of iter. 0  ``first_route.rst``
+R10    b6ba2de  tdec_engine    detailed    n/a        n/a        n/a         8,863     n/a  26,360 after iteration 0  ``first_route.rst``
 R11    (c)      tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped, trunk rule kept  ``first_route.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 

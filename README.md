@@ -44,7 +44,7 @@ the runs in `runs/runs.rst`.
 | Engine SRAM clock lead | about 40 ps | 27.5 ps | run R4, 78dba3f |
 | Engine utilization | 52% | 52.2% (172.80 um square) | run R3, e784d8a |
 | Engine global routing | no overflow | 8,863 edges after five iterations | run R6, 149c402 |
-| Engine detailed routing | no violation | 17,329 at 80% of the first iteration, not finished | run R10, b6ba2de |
+| Engine detailed routing | no violation | 26,360 after the first of 30 iterations, not finished | run R10, b6ba2de |
 | Top outline | 2:1, channels at most 12 um | 737.28 x 368.64 um, channels 7.68 um | run P6, b03a9d9 |
 | Top insertion to each engine pin | at most 320 ps | 448 ps; top registers at 1,067 ps | run R5, f6c3177 |
 | SLVT share | at most 32% of cells | engine 7.6%, top 8.8% | runs R3, R5 |
