@@ -88,6 +88,10 @@ filler and decap cells of both flavours, and started detailed routing with a lim
 The first iteration ended after about 35 minutes with 26,360 violations, and the second had started when the
 session stopped, so no routed database exists.
 With this overflow the detailed router cannot be expected to converge; the floorplan change above comes first.
+The placement picture (``doc/images/engine_placed.png``, run R3) also shows the logic packed into the middle and
+east of the engine while about a fifth of the core, west of the middle, stays empty, so the cells near the pin
+channels sit denser than the 52% average; a lower placement density in those areas is a second lead, not yet
+tried.
 
 Top global routing with the pin strip open (R11)
 ================================================
