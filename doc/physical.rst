@@ -450,28 +450,22 @@ to R0 and moved back against the core edge gave two misses (``pin-edges`` and ``
 ------------------
 
 The table gives both levels after detailed placement at SS, with parasitics estimated from placement and ideal
-clocks.
-The top's figures rest on the engine's timing model from its placed database.
+clocks: the engine with its macros at the core edges (run R3) and the top placed with the engine's pin strip
+open (probe R9).
+The runs that followed, through the clock trees and into routing, are in ``runs/runs.rst``.
 
 =====================  ==================  ==================
-Figure                 Engine              Top
+Figure                 Engine (R3)         Top (R9)
 =====================  ==================  ==================
 die                    172.80 x 172.80 um  737.28 x 368.64 um
-cells                  33,354              10,674
-flops                  6,131               3,455
-SLVT share of cells    7.6%                7.4%
-utilization            52.1%               not a target
-setup WNS              +143.0 ps           -84.8 ps
-setup TNS              0 ps                -435.4 ps
-hold worst slack       +6.8 ps             +2.6 ps
-synthesis              2.2 minutes         0.5 minutes
-floorplan to global    7.6 minutes         5.3 minutes
-global to placed       0.5 minutes         0.4 minutes
+cells                  33,399              10,370
+flops                  6,131               3,457
+SLVT share of cells    7.6%                8.5%
+utilization            52.2%               not a target
+setup worst slack      +202.1 ps           see runs R5, R11
+hold worst slack       +11.6 ps            see runs R5, R11
 =====================  ==================  ==================
 
-The top's failing paths run in ``func`` from the scan ports on the west edge into the scan inputs of the two
-eastern engines, about 700 um away, and fail by up to 85 ps behind the 445 ps input delay.
-The engine's timing model gives those inputs a setup check even though ``scan_en`` is 0 in ``func``.
 These are placement figures with ideal clocks, and the SRAM timing rests on their typical-only models, so they
 are estimates.
 

@@ -47,7 +47,7 @@ the runs in `runs/runs.rst`.
 | Engine detailed routing | no violation | 26,360 after the first of 30 iterations, not finished | run R10, b6ba2de |
 | Top outline | 2:1, channels at most 12 um | 737.28 x 368.64 um, channels 7.68 um | run P6, b03a9d9 |
 | Top insertion to each engine pin | at most 320 ps | 448 ps; top registers at 1,067 ps | run R5, f6c3177 |
-| SLVT share | at most 32% of cells | engine 7.6%, top 8.8% | runs R3, R5 |
+| SLVT share | at most 32% of cells | placed: engine 7.6%, top 8.8%; after the tree: engine 6.9%, top 14.9%, flat 7.2% | runs R3 to R5, `make slvt-share` |
 | Scan chains | at most 400 flops | 384 (engine), 379 (top) | `check_floorplan`, runs R3, R5 |
 | Top global routing | no overflow | 1,319 edges without iterations with the engine's pin strip open; with the trunk rule kept, iterations relaxed it net by net and did not end | probes R9, R11 |
 | Routing violations, DRC, LVS, IR drop, flat timing, flat skew, rule report | see `doc/physical.rst` | not measured: no routed level | |
