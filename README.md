@@ -37,7 +37,7 @@ the runs in `runs/runs.rst`.
 | Full iteration of a 6,144-bit block, stalls included | at most 6,800 cycles | 6,452 cycles | bench `test=workload`, bf40638 |
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | bench `test=workload`, bf40638 |
 | Line and branch coverage | at least 90% | engine 99.1% / 98.3%, cluster 99.3% / 98.4% | coverage check, bf40638 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | engine 24 / 15, cluster 25 / 17 | mutants check; engine on the bench just before bf40638, cluster at bf40638 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | engine 24 / 16, cluster 25 / 17 | mutants check; engine at 1555f82, cluster at bf40638 (same RTL and bench) |
 | Core clock at SS, engine, placed | 900 MHz | worst setup slack +202.1 ps, hold +11.6 ps | run R3, e784d8a |
 | Engine after the clock tree, SS and FF | setup and hold not negative | setup +25.4 ps, hold -57.1 ps | run R4, 78dba3f |
 | Engine insertion delay | at most 280 ps | about 580 ps (mean register arrival at SS) | run R4, 78dba3f |
