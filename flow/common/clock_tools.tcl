@@ -118,7 +118,7 @@ proc macro_subtree_roots {pins} {
       set net  [[input_iterm $inst] getNet]
     }
     if {$root eq ""} {
-      set root [split_clock_pin $iterm BUFx4_ASAP7_75t_L]
+      set root [split_clock_pin $iterm BUFx4_ASAP7_75t_SL]
     }
     if {$root ni $roots} {
       lappend roots $root
@@ -235,7 +235,7 @@ proc register_subtree_roots {pins} {
       $iterm disconnect
       $iterm connect $own
     }
-    lappend roots [place_clock_buffer ${name}_buffer BUFx8_ASAP7_75t_L $net $own [$box xMin] [$box yMin]]
+    lappend roots [place_clock_buffer ${name}_buffer BUFx8_ASAP7_75t_SL $net $own [$box xMin] [$box yMin]]
   }
   return $roots
 }

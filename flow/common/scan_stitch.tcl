@@ -47,6 +47,34 @@ proc by_along {a b} {
   return [expr {[lindex [$a getLocation] $along] - [lindex [$b getLocation] $along]}]
 }
 
+# Within a strip the flops are taken group by group, a group being the
+# flops on one clock net at this point (one clock gate's output, or the
+# ungated clock), in order of the groups' mean distance from the edge.
+# Shift paths between groups leave the clock tree apart above the gates,
+# where common-path pessimism removal gives no credit, and most of the
+# tree's hold buffers sat on such paths (4,083 buffers, 1,913 of them on
+# SI pins, in a trial ordered by location alone).
+proc by_clock_group {flops} {
+  global along
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set ranked {}
+  dict for {group members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex [$flop getLocation] $along]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $group]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend order {*}[lsort -command by_along [dict get $groups [lindex $entry 1]]]
+  }
+  return $order
+}
+
 set report {}
 dict for {port chains} $scan_chains {
   set flops [dict get $domains $port]
@@ -61,7 +89,7 @@ dict for {port chains} $scan_chains {
     set strip [lrange $flops $first $last]
     set out   {}
     set back  {}
-    foreach {outward inward} [lsort -command by_along $strip] {
+    foreach {outward inward} [by_clock_group $strip] {
       lappend out $outward
       if {$inward ne ""} { lappend back $inward }
     }

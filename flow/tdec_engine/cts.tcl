@@ -14,6 +14,21 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # ------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------
+# Synthesis maps every gate to ICGx1 LVT. The idle gate drives the whole
+# engine and took 94 ps with a 204 ps slew, so it becomes ICGx5, and the
+# enable gates ICGx2, all SLVT like the tree. Mean register insertion
+# fell from 643 to 436 ps at SS in a trial with this change.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  set size [expr {[$inst getName] eq "u_idle_gate.u_icg" ? "ICGx5_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+  $inst swapMaster [[ord::get_db] findMaster $size]
+}
+detailed_placement
+
+# ------------------------------------------------------------
 # Root buffer at the clock pin
 # ------------------------------------------------------------
 # The port then drives one short net, and the tree starts from a strong
@@ -27,19 +42,19 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $tree_net
 }
-place_clock_buffer core_clk_root_buffer BUFx16f_ASAP7_75t_L $port_net $tree_net \
+place_clock_buffer core_clk_root_buffer BUFx16f_ASAP7_75t_SL $port_net $tree_net \
   [$pin_box xMin] [expr {[$pin_box yMax] + 1080}]
 
 # ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
 # Trunks run on M4 and M5 (rules.tcl), and leaves drive clusters of at
-# most 30 flops within 50 um. The buffers are LVT like the clock gates:
-# with SLVT buffers, the chains that balance the free branches against
-# the gated ones scaled less from SS to FF than the gates did, and
+# most 30 flops within 50 um. Buffers and clock gates are all SLVT: with
+# SLVT buffers behind LVT gates, the chains that balance the free branches
+# against the gated ones scaled less from SS to FF than the gates did, and
 # registers of the two kinds were 130 ps apart at FF.
-set tree_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -balance_levels -repair_clock_nets
 
@@ -76,13 +91,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set gate_inst [$block findInst $gate]
     if {$gate_inst ne "NULL" && [string match ICG* [[$gate_inst getMaster] getName]] &&
         [gate_drives_only $gate_inst $iterms]} {
-      pad_clock_output $gate_inst BUFx8_ASAP7_75t_L $count
+      pad_clock_output $gate_inst BUFx8_ASAP7_75t_SL $count
       incr padded $count
       continue
     }
     foreach root [register_subtree_roots $iterms] {
       for {set index 0} {$index < $count} {incr index} {
-        pad_clock_input $root BUFx4_ASAP7_75t_L
+        pad_clock_input $root BUFx4_ASAP7_75t_SL
         incr padded
       }
     }
@@ -136,7 +151,7 @@ foreach root [macro_subtree_roots $sram_pins] {
   $carrier_net setSigType CLOCK
   [input_iterm $root] disconnect
   [input_iterm $root] connect $carrier_net
-  place_clock_buffer [$root getName]_lead_buffer BUFx4_ASAP7_75t_L $best $carrier_net \
+  place_clock_buffer [$root getName]_lead_buffer BUFx4_ASAP7_75t_SL $best $carrier_net \
     [$driver_box xMax] [$driver_box yMin]
   puts "cts: [$root getName] ([llength $cone] SRAM clock pins) moved to [$best getName]"
 }

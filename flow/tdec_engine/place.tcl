@@ -30,7 +30,14 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # ------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------
-global_placement -timing_driven -density 0.55
+# The cells fill about 30% of the core left free by the macros and their
+# halos. At a density of 0.55 the placer packed them into the middle and
+# east of the engine and into the pin channels, a fifth of the core stayed
+# empty, and global routing overflowed in the channels and under the rows
+# (runs R3, R6). A density of 0.40 spreads them over about three quarters
+# of the free core, and routability-driven placement inflates the cells
+# where the router's estimate is short of tracks.
+global_placement -timing_driven -routability_driven -density 0.40
 
 # ------------------------------------------------------------
 # Scan chains
