@@ -54,7 +54,7 @@
       "+test=short",
       "+test=short +gaps +backpressure +seed=3",
       "+test=mixed",
-      "+test=maxiter",
+      "+test=maxiter +append=conflict",
       "+test=minimal +gaps +backpressure +seed=7",
       "+test=repeat +append=marginal",
       "+test=errors +gaps +backpressure +seed=5",

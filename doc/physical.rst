@@ -255,30 +255,38 @@ The insertion delay budget is 320 ps in the top and 280 ps in the engine.
 Clock nets are routed on M4 and M5 in the engine and on M6 and M7 at the top, and delays are estimated with the
 trunk layer's own resistance (M5 in the engine, M7 at the top) instead of the platform's average clock wire.
 
-Registers with a common enable are clock gated by ``ICGx1_ASAP7_75t_L``, which synthesis infers for groups of
-four or more.
+Registers with a common enable are clock gated by an ICG, which synthesis infers as ``ICGx1_ASAP7_75t_L`` for
+groups of four or more and the engine's tree stage resizes.
 The floorplan stage joins the SE pin of every inferred gate to ``scan_en``.
 In the engine these gates stand behind the idle gate, so a register passes at most two gates in series.
 
 4.1 Engine Tree
 ---------------
 
-``flow/tdec_engine/cts.tcl`` builds the engine's tree in four steps.
+``flow/tdec_engine/cts.tcl`` builds the engine's tree in five steps.
 
-1. A BUFx16f root buffer is placed at the clock pin, so the port drives one short net.
-2. The tree builder builds the tree from LVT buffers (BUFx16f, BUFx12f, BUFx8, BUFx4), with leaf clusters of
-   at most 30 flops within 50 um. The buffers are LVT like the clock gates, so that gated and free branches
-   scale alike between SS and FF.
-3. The registers behind each clock gate, and the free ones, form groups whose mean arrivals the tree builder
-   leaves up to 130 ps apart. Every group is padded to the latest group's mean by a buffer chain behind its
+1. Every clock gate becomes SLVT: the idle gate ICGx5, the inferred gates ICGx2. As ICGx1 the idle gate drove
+   the whole engine with a 204 ps output slew.
+2. A BUFx16f root buffer is placed at the clock pin, so the port drives one short net.
+3. The tree builder builds the tree from SLVT buffers (BUFx16f, BUFx12f, BUFx8, BUFx4), with leaf clusters of
+   at most 30 flops within 50 um. Gates and buffers share one threshold voltage, so that gated and free
+   branches scale alike between SS and FF.
+4. The registers behind each clock gate, and the free ones, form groups whose mean arrivals the tree builder
+   leaves up to 70 ps apart. Every group is padded to the latest group's mean by a buffer chain behind its
    gate, or in front of the subtrees that hold only its registers.
-4. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs about
-   40 ps ahead of the registers' mean arrival, so that their 50 ps hold need is met without chains of hold
-   buffers.
+5. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs ahead
+   of the registers' mean arrival, so that their 50 ps hold need is met without chains of hold buffers.
 
-The result of the first pass is in ``runs/engine_clock_groups.rst``.
-The mean insertion delay is about 580 ps, twice the budget, because two gates in series, the balancing of the
-gated branches against the free ones, and the padding add up; the budget is not met.
+Scan chains are stitched group by group (section 6), so that shift paths seldom join two groups, whose clock
+paths part above the gates where common-path pessimism removal gives no credit.
+
+The mean register insertion delay is 436 ps at SS (run R13), against the budget of 280 ps, and the SRAMs lead
+by 19 ps, against about 40 ps.
+The largest gated group, 2,525 registers behind one gate, sets the insertion: its gate is reached through the
+idle gate and three tree levels at 224 ps, and its own tree adds about 200 ps.
+Meeting the budget needs the idle gate beside the clock pin and that group split over cloned gates; the budget
+is not met.
+The trials are recorded in ``runs/second_pass.rst``.
 
 4.2 Top Tree
 ------------
@@ -288,11 +296,14 @@ tree from SLVT buffers.
 The eight engine clock pins form the tree builder's macro tree, which it balances with the insertion delay that
 the engine's timing view states, so the top's registers come out near the engines' own registers.
 The script then checks the top registers' mean arrival against the engines' pins plus the engine's mean
-insertion delay (``tdec_engine_clock.txt`` beside the views), and pads the top's register subtrees if they are
-early.
-Trunks, the clock nets that drive a buffer or an engine, take a non-default rule of 0.160 um width and double
-spacing on M6 and M7, because the kit's width table for these layers allows 0.032 um and then 0.160 um, so a
-double-width wire of 0.064 um is not legal.
+insertion delay (``tdec_engine_clock.txt`` beside the views), delays the top's register subtrees if they are
+early on average, and pads each gated group whose mean lies below that target.
+
+The trunks route at the default width of 0.032 um on M6 and M7.
+The kit's width table for these layers allows 0.032 um and then 0.160 um, so a double-width wire of 0.064 um is
+not legal, and global routing with a 0.160 um rule on the trunks stopped with an internal error (GRT-0228,
+``runs/second_pass.rst``).
+The double-width trunks of the clock plan are therefore not met.
 
 5. Manufacturability Rules
 ==========================
@@ -320,8 +331,11 @@ The reset synchronizers' flops have no scan twin and stay off the chains.
 After global placement, ``flow/common/scan_stitch.tcl`` orders each clock domain's flops into chains by location.
 The flops are cut into strips of equal count along the edge that holds the scan ports, one strip for each chain
 in the order of the ports.
-Taken in order of distance from that edge, a chain visits every other flop of its strip on the way out and the
-rest on the way back, so both its ends are the flops nearest its ports.
+Within a strip the flops are taken group by group, a group being the flops on one clock net at that point (one
+gate's output, or the ungated clock), the groups in order of their mean distance from that edge and each group's
+flops in order of their own.
+A chain visits every other flop of that order on the way out and the rest on the way back, so both its ends lie
+near its ports.
 The engine's ports are on its south edge, so its strips run from west to east.
 The top's ports are on its west edge, so its strips run from south to north and each chain crosses the die and
 comes back.

@@ -111,6 +111,15 @@ def restart_case():
     return blocks
 
 
+def conflict_case():
+    # Both blocks use non-table coefficients that crowd the SISO2 writes of 16 consecutive
+    # indices into the bank of a SISO1 word write. The next SISO1 write to that bank finds
+    # its queue full and stalls the engine in the cycle before a seed read, five times per
+    # iteration at K = 1,024 (f1 = 464, f2 = 512) and twice at K = 896 (f1 = 48, f2 = 0).
+    return [BlockSetup(1024, 3, ebn0=0.0, f1=464, f2=512),
+            BlockSetup(896, 4, f1=48, f2=0, uniform=True)]
+
+
 def errors_case():
     return [BlockSetup(40, 2),
             BlockSetup(40, 0),
@@ -134,6 +143,7 @@ CASES = {
     "workload": (workload_case, 17),
     "marginal": (marginal_case, 18),
     "restart":  (restart_case,  19),
+    "conflict": (conflict_case, 20),
 }
 
 # ------------------------------------------------------------

@@ -32,6 +32,8 @@ R8     (b)      tdec_engine    placement   0          0          n/a         28,
 R9     (c)      tdec_cluster   placement   n/a        n/a        n/a         1,319     n/a  engine M5 pin strip open  ``first_route.rst``
 R10    b6ba2de  tdec_engine    detailed    n/a        n/a        n/a         8,863     n/a  26,360 after iteration 0  ``first_route.rst``
 R11    (c)      tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped, trunk rule kept  ``first_route.rst``
+R12    28e5a3c  tdec_engine    placement   0          0          n/a         18,040    n/a  52.3%, 33,578 cells      ``second_pass.rst``
+R13    28e5a3c  tdec_engine    tree        0          0          +9.7        n/a       n/a  3,101 hold buffers        ``second_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.

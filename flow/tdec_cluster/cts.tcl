@@ -127,7 +127,7 @@ foreach clock {core_clk reg_clk} {
 set tree_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -balance_levels -repair_clock_nets
+  -apply_ndr none -repair_clock_nets
 
 # ------------------------------------------------------------
 # Top registers behind the engines' own trees
@@ -166,26 +166,50 @@ while {1} {
 puts "cts: $step delay stages in front of [llength $roots] subtrees"
 
 # ------------------------------------------------------------
-# Trunk rule
+# Gated groups at the engines' arrival
 # ------------------------------------------------------------
-# The kit's M6 and M7 width table allows 0.032 um and then 0.160 um, so
-# trunks, the clock nets that drive a buffer or an engine, take 0.160 um
-# with twice the normal spacing.
-create_ndr -name clock_trunk -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]] || [$master getName] eq "tdec_engine"} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunks
-      break
+# The tree builder balanced the top's gated groups only coarsely: with
+# the mean on target, the top's registers spread from 532 to 974 ps at SS,
+# and hold repair stopped at its cap with -82 ps at FF. Each group whose
+# mean lies below the target is padded up to it, as in the engine.
+set pad_step 18.0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set groups {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq "tdec_engine"} continue
+    dict lappend groups [clock_gate_above $iterm] $iterm
+  }
+  set padded 0
+  set means {}
+  dict for {gate iterms} $groups {
+    set mean [mean_pin_arrival $iterms]
+    lappend means $mean
+    set count [expr {int(round(($target - $mean) / $pad_step))}]
+    if {$count < 1} continue
+    foreach root [register_subtree_roots $iterms] {
+      for {set index 0} {$index < $count} {incr index} {
+        pad_clock_input $root BUFx4_ASAP7_75t_SL
+        incr padded
+      }
     }
   }
+  puts [format "cts: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps, %d pad buffers" $pass \
+    [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $padded]
+  estimate_parasitics -placement
 }
-puts "cts: $trunks trunk nets on the 0.160 um rule"
+
+# ------------------------------------------------------------
+# Trunk rule
+# ------------------------------------------------------------
+# The kit's M6 and M7 width table allows 0.032 um and then 0.160 um, so a
+# double-width trunk takes 0.160 um. With that rule on the 381 nets that
+# drive a buffer or an engine, global routing spent its rounds relaxing
+# it net by net (runs R7, R11). With it on the 80 of them that span 40 um
+# or more, global routing stopped at once with GRT-0228 (an edge's usage
+# read 65,445 against a limit of 3,300, an underflow). The trunks
+# therefore route at the default width on M6 and M7, and the tree builder
+# is told to add no rule of its own.
 
 # ------------------------------------------------------------
 # Post-tree repair

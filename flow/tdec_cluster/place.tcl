@@ -59,7 +59,12 @@ puts "place: $fixed cells of the output reset synchronizer fixed at the east edg
 # ------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------
-global_placement -timing_driven -density 0.60
+# The top's cells fill about a quarter of the channel between the engine
+# rows and the strips along the die's edges. At a density of 0.60 the
+# placer packed the output FIFO's entries into the east end of the
+# channel, and global routing without iterations overflowed 7,259 edges,
+# most of them there (probe C1, clocks free to use any layer).
+global_placement -timing_driven -routability_driven -density 0.40
 
 # ------------------------------------------------------------
 # Scan chains
