@@ -55,3 +55,57 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# ------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------
+# Register port: a four-phase handshake on levels (interface.rst 6.1).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_bridge.request"]
+to     = ["u_regs.u_request_sync.meta"]
+reason = "request level of the register handshake, two flops in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge"]
+reason = "acknowledge level of the register handshake, two flops in reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_bridge.command_write", "u_regs.u_bridge.command_index", "u_regs.u_bridge.command_hit", "u_regs.u_bridge.command_data"]
+to     = ["u_regs.access_write", "u_regs.access_index", "u_regs.access_hit", "u_regs.access_data"]
+reason = "command held by reg_clk from the request until the acknowledge; taken once the synchronised request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_data"]
+to     = ["u_regs.u_bridge.reg_rdata"]
+reason = "read data held by core_clk while the acknowledge is high; taken once the synchronised acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage_n", "u_output_reset_sync.stage_n"]
+modes  = ["func"]
+reason = "asynchronous core reset into its synchronisers (interface.rst 7)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.stage_n"]
+modes  = ["func"]
+reason = "asynchronous register-port reset into its synchroniser (interface.rst 7)"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "scan inputs are sampled only with scan_en = 1 in mode shift; in func the engines' scan inputs are never read"
+
+# ------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map's writable fields are bits 7:0 (interface.rst 6.2); upper write-data bits are ignored"

@@ -36,6 +36,11 @@ proc worst_slacks {} {
   return $slacks
 }
 
+# extract_parasitics drops the router's patches from the wires in
+# memory, so the database is written before every extraction. Written
+# after it, both levels' final databases lost every patch (run R17).
+check_placement -verbose
+write_db [file join $build_dir eco.odb]
 set spef [file join $build_dir eco_routed.spef]
 extract_both_corners $spef
 set before [worst_slacks]
@@ -44,11 +49,22 @@ puts "eco: before, with scan_en and test_mode free: $before"
 # ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
-# Unchanged cells are locked, so only new and resized cells move, and
-# only nets whose pins changed or moved lose their wires.
+# The detailed router reroutes every net that has a guide, and every net
+# keeps its global-routing guide in the database. With the wires of only
+# the changed nets removed, the first ECO round of both levels (commit
+# 4c6308d) therefore routed every net a second time over its old wires,
+# and the router counted 695,470 violations in the engine and 720,051 in
+# the top a few minutes in. A repair round therefore removes every signal
+# wire and routes the whole level again from the guides. That costs a
+# full detailed routing (42 and 56 minutes on eight threads), so the round
+# runs only with ECO_REPAIR=1.
 set repair 0
 dict for {slack_corner slacks} $before {
   if {[dict get $slacks setup] < 0 || [dict get $slacks hold] < 0} { set repair 1 }
+}
+if {$repair && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
+  puts "eco: repair needed, not run (ECO_REPAIR is not 1)"
+  set repair 0
 }
 if {$repair} {
   set block [ord::get_db_block]
@@ -81,26 +97,20 @@ if {$repair} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  global_route -end_incremental
 
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] &&
-        [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
-      }
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
     }
   }
-  puts "eco: wires of $touched nets removed for rerouting"
-  global_route -end_incremental
+  puts "eco: wires of $removed nets removed for rerouting"
   detailed_route \
-    -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 30 -verbose 1
+    -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 8 -verbose 1
   set fillers {}
   foreach flavour {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -109,13 +119,12 @@ if {$repair} {
   }
   filler_placement $fillers
   global_connect
+  check_placement -verbose
+  write_db [file join $build_dir eco.odb]
 
   extract_both_corners $spef
   puts "eco: after: [worst_slacks]"
 }
-
-check_placement -verbose
-write_db [file join $build_dir eco.odb]
 
 # ------------------------------------------------------------
 # Reports
