@@ -34,6 +34,9 @@ R10    b6ba2de  tdec_engine    detailed    n/a        n/a        n/a         8,8
 R11    (c)      tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped, trunk rule kept  ``first_route.rst``
 R12    28e5a3c  tdec_engine    placement   0          0          n/a         18,040    n/a  52.3%, 33,578 cells      ``second_pass.rst``
 R13    28e5a3c  tdec_engine    tree        0          0          +9.7        n/a       n/a  3,101 hold buffers        ``second_pass.rst``
+R14    4c6308d  tdec_cluster   global      -13.9      -13.9      -200.5      508       n/a  hold left to the ECO      ``second_pass.rst``
+R15    4c6308d  tdec_engine    detailed    n/a        n/a        n/a         2,397     758  8 iterations              ``second_pass.rst``
+R16    4c6308d  tdec_cluster   detailed    n/a        n/a        n/a         508       0    9 iterations              ``second_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.

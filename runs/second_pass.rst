@@ -85,6 +85,44 @@ The usage figure is an underflow.
 The top's trunks now route at the default width, and the tree builder adds no rule of its own
 (``-apply_ndr none``), so the double-width trunks of the clock plan are not met.
 
+The tree (commit 4c6308d) put the engines' clock pins at 444.1 ps on average and the top's registers at 925.7 ps,
+against the engines' registers at 867.7 ps, so no group needed padding.
+Hold repair stopped at its cap of a tenth of the cells (2,567 buffers) with -204.9 ps left at FF, and the
+worst endpoints show why: the flop ``u_spine_pipe.frame_stage_word[265]``, placed at x = 555 um, hangs on a
+leaf buffer at x = 128 um whose other sinks lie in the west edge strip, through three repair buffers and
+427 um of wire, so its clock comes 150 ps after its neighbours'.
+The tree builder's clustering in the long, thin spine left such outliers; reattaching every sink to the
+nearest leaf of its group after the tree is the fix for the next pass.
+Global routing (R14) leaves hold repair to the ECO, because its hold repair had not ended its first round
+after 17 minutes.
+
+Detailed routing of both levels (R15, R16)
+==========================================
+
+Both levels were routed from the global routes of commit 4c6308d, the engine on eight threads beside the top.
+A first engine run with a limit of 30 iterations fell from 13,233 violations to 760 in eight iterations and by
+about ten an iteration after that, at six minutes each, so it was stopped and the limit set to eight.
+The rerun repeated the same counts.
+
+==========================================  ===============  ===============
+Figure                                      Engine (R15)     Top (R16)
+==========================================  ===============  ===============
+global-routing overflow, five iterations    2,397            508
+violations after iteration 0                13,233           11,203
+violations at the end                       758 (8 of 8)     0 (after 9)
+wire length                                 423,809 um       433,169 um
+vias                                        424,114          237,041
+wall time, eight threads                    42 min           56 min
+==========================================  ===============  ===============
+
+The engine's violations are mostly shorts on M4 (461) and M3 (62), and 466 of the 758 lie between x = 70 and
+100 um, at the pin edges of the four middle register files (banks 3, 4, 9 and 10) and in the strips below and
+above them.
+Those two pairs face each other across one shared pin channel of 7.4 um, so 424 pins enter it.
+The register file's pins are 24 nm squares on M4 at a pitch of 0.144 um along its edge, and its M4 supply bars
+begin 24 nm inside the pin column.
+The next floorplan gives the middle pair a channel each, as the other register files have.
+
 Mutants (M1)
 ============
 

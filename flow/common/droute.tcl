@@ -27,10 +27,12 @@ global_connect
 # ------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------
-# The layers are those of rules.tcl. Thirty iterations bound the run;
-# violations left after them are reported in droute_violations.rpt and
+# The layers are those of rules.tcl. In the engine the violations fell
+# from 13,233 to 760 in eight iterations and by about ten an iteration
+# after that, at six minutes each (run R15), so eight iterations bound
+# the run. What they leave is reported in droute_violations.rpt and
 # judged by sign-off.
 detailed_route \
   -output_drc [file join $report_dir droute_violations.rpt] \
-  -droute_end_iter 30 -verbose 1
+  -droute_end_iter 8 -verbose 1
 write_db [file join $build_dir routed.odb]
