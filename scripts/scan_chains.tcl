@@ -92,15 +92,43 @@ proc chain_step {start} {
   return [list $found $blocks]
 }
 
-# clock_port walks the whole clock net, which before the tree holds
-# every flop, so domains are kept by net.
+# The trace walks back through buffers, inverters and clock gates to a
+# port. clock_port of the flow stops after 32 cells, and the top's routed
+# tree puts 1,512 flops deeper than that (run R17), so the trace here
+# allows 512.
+proc clock_port_deep {iterm} {
+  for {set depth 0} {$depth < 512} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Before the tree a clock net holds every flop, so domains are kept by net.
 proc domain_of {iterm} {
   global domain_cache
   set net [$iterm getNet]
   if {$net eq "NULL"} { return "" }
   set key [$net getName]
   if {![info exists domain_cache($key)]} {
-    set domain_cache($key) [clock_port $iterm]
+    set domain_cache($key) [clock_port_deep $iterm]
   }
   return $domain_cache($key)
 }
