@@ -146,9 +146,24 @@ dict for {port chains} $scan_chains {
       insert_buffer -net [get_nets [$net getName]] -load_pins [get_ports "scan_out\[$chain\]"] \
         -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_out_buffer_$chain
     }
-    if {$placeholder ne "NULL" && [llength [$placeholder getITerms]] == 0 \
-        && [llength [$placeholder getBTerms]] == 0} {
-      delete_net [get_nets [$placeholder getName]]
+    # Buffers that only carried the freed placeholder to the port buffer
+    # are left without loads; they are removed with their nets, since
+    # their inputs are undriven (16 in the engine of run R15).
+    while {$placeholder ne "NULL" && [llength [$placeholder getBTerms]] == 0} {
+      set loads 0
+      set driver ""
+      foreach iterm [$placeholder getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+      }
+      if {$loads > 0} break
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} { odb::dbNet_destroy $placeholder }
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $placeholder
+      set placeholder $upstream
     }
 
     lappend report $chain [llength $order]
