@@ -525,3 +525,25 @@ A padded cell counts when its neighbour in the row is closer than one site, fill
 Each check was seen to fail on a bad input: a lowered limit, a netlist without a clock tree, a copy of the top
 with an engine moved 5 um east, a report with a summed drop of 2.52%, and database copies with a trunk segment off
 its layers, a cell against a padded flop and a wire on a reserved M7 track.
+
+8.5 Routed Results
+------------------
+
+The table gives both levels after detailed routing and the first full sign-off run (run R17), timed with
+extracted parasitics and 5% derates; the top was laid out on the engine's tree views and timed with its final
+views.
+The SRAM timing rests on typical-only models, so paths through the SRAMs are estimates.
+
+==============================  ====================  =========================
+Figure                          Engine                Top
+==============================  ====================  =========================
+cells, placed                   39,089                14,176
+utilization                     54.3%                 not a target
+routing violations              847                   0
+setup worst slack, func SS      +63.4 ps              -18.4 ps
+hold worst slack, func FF       -8.6 ps               -294.3 ps
+static IR drop                  VDD 1.30%             VDD 3.61%, VSS 12.61%
+power, workload at TT           143.2 mW              see ``runs/second_pass.rst``
+==============================  ====================  =========================
+
+Every failed check is listed with its figure in ``signoff/pending`` and discussed in ``runs/second_pass.rst``.

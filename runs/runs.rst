@@ -35,8 +35,10 @@ R11    (c)      tdec_cluster   global      n/a        n/a        n/a         n/a
 R12    28e5a3c  tdec_engine    placement   0          0          n/a         18,040    n/a  52.3%, 33,578 cells      ``second_pass.rst``
 R13    28e5a3c  tdec_engine    tree        0          0          +9.7        n/a       n/a  3,101 hold buffers        ``second_pass.rst``
 R14    4c6308d  tdec_cluster   global      -13.9      -13.9      -200.5      508       n/a  hold left to the ECO      ``second_pass.rst``
-R15    4c6308d  tdec_engine    detailed    n/a        n/a        n/a         2,397     758  8 iterations              ``second_pass.rst``
+R15    4c6308d  tdec_engine    detailed    n/a        n/a        n/a         2,397     758  9 iterations              ``second_pass.rst``
 R16    4c6308d  tdec_cluster   detailed    n/a        n/a        n/a         508       0    9 iterations              ``second_pass.rst``
+R17    b0f3e7f  tdec_engine    sign-off    +63.4      0          -8.6        n/a       65   54.3%, 39,089 cells      ``second_pass.rst``
+R17    b0f3e7f  tdec_cluster   sign-off    -18.4      -18.4      -302.2      n/a       n/a  14,176 cells             ``second_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -49,6 +51,9 @@ describes, which the abstract stage now does itself; R11 continued it with the f
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
+
+``runs/signoff.csv`` holds the main figures of run R17, written by ``signoff run --record``; the check
+``record`` of later runs compares them.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

@@ -101,7 +101,7 @@ Detailed routing of both levels (R15, R16)
 
 Both levels were routed from the global routes of commit 4c6308d, the engine on eight threads beside the top.
 A first engine run with a limit of 30 iterations fell from 13,233 violations to 760 in eight iterations and by
-about ten an iteration after that, at six minutes each, so it was stopped and the limit set to eight.
+about ten an iteration after that, at six minutes each, so it was stopped and the limit set to eight (iterations 0 to 8).
 The rerun repeated the same counts.
 
 ==========================================  ===============  ===============
@@ -109,7 +109,7 @@ Figure                                      Engine (R15)     Top (R16)
 ==========================================  ===============  ===============
 global-routing overflow, five iterations    2,397            508
 violations after iteration 0                13,233           11,203
-violations at the end                       758 (8 of 8)     0 (after 9)
+violations at the end                       758 (after 9)    0 (after 9)
 wire length                                 423,809 um       433,169 um
 vias                                        424,114          237,041
 wall time, eight threads                    42 min           56 min
@@ -122,6 +122,84 @@ Those two pairs face each other across one shared pin channel of 7.4 um, so 424 
 The register file's pins are 24 nm squares on M4 at a pitch of 0.144 um along its edge, and its M4 supply bars
 begin 24 nm inside the pin column.
 The next floorplan gives the middle pair a channel each, as the other register files have.
+
+First sign-off runs (R17)
+=========================
+
+The ECO stage extracts the routed database at both corners and, where timing misses, repairs it.
+A first repair round on both levels removed only the changed nets' wires before detailed routing, and the router
+then routed every net again from its guide over the old wires; it counted 695,470 violations in the engine and
+720,051 in the top a few minutes in, and both runs were stopped.
+A repair round now removes every signal wire first and routes the whole level again, which costs a full detailed
+routing, so it runs only with ``ECO_REPAIR=1`` and has not been run yet.
+Without it the ECO stage passes the routed database on.
+
+A first sign-off attempt on those databases failed the top's routing check on 13,787 M2 minimum-area
+violations, and the engine's DRC on 12,123 V1 enclosure markers, with this note:
+
+::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage wrote its database after extracting.
+It now writes it before, and with the patches kept the top's routing check passes and the engine's DRC markers
+beyond a stock block fell from 12,910 to 65.
+Run R17 is ``signoff run --record`` on both levels at commit b0f3e7f, the top laid out on the engine's tree views.
+
+==========================  =====================================  =====================================
+Check                       Engine                                 Top
+==========================  =====================================  =====================================
+lock, design, bench         pass                                   pass
+coverage                    99.1% / 98.3%                          99.35% / 98.35%
+mutants                     open: 25 of 30, 16 of 20               open: 25 of 30, 17 of 20
+gatesim, equiv              pass                                   pass
+rtl                         fail: 524 registers, 1,496 macro pins  pass
+structure                   fail: 16 undriven buffer inputs        fail: 10 undriven, 8 unread inputs
+crossings                   pass                                   fail: request synchroniser gating
+placement, grid, macros     pass                                   macros fail: engine LEF obstructions
+routing                     fail: 847 violations                   pass
+drc                         fail: 65 markers in 3 rules            fail: 1,383 markers in 5 rules
+lvs                         fail: 22 shorts                        fail: 8 shorts
+slack                       fail: hold -8.6 ps at FF               fail: hold -302.2 ps, setup -18.4 ps
+clocks                      fail: port skew 55.56 ps (55.55)       fail: clock slew 258 ps at TT
+electrical                  fail: slew 337 ps on 38 pins           fail: slew 615 ps, 16 capacitance
+power                       pass, 143.2 mW                         pass
+ir                          fail: VDD 1.30%                        fail: VDD 3.61%, VSS 12.61%
+sdc, constrained            pass                                   pass
+exceptions, corners         pass                                   pass
+levels                      n/a                                    fail: the engine's run is not PASS
+verdict                     SIGNOFF FAIL (18 passed, 9 failed)     SIGNOFF FAIL (18 passed, 10 failed)
+==========================  =====================================  =====================================
+
+The engine's ``rtl`` check is the one failure whose cause is not understood: ``equiv`` proves the final netlist
+equal to the synthesized one, and the bench passes on both netlists, yet 524 registers of the extrinsic store
+and 1,496 write-port pins of its banks read as different from the RTL.
+The top's hold misses come from the flops that the tree builder hung on far leaf buffers (section R14); the
+flat clock check shows the top's flops from 905 to 1,220 ps at SS while the engines' flops lie from 830 to
+966 ps.
+
+The project's checks on the same databases:
+
+=====================================  =====================================================================
+Check                                  Result
+=====================================  =====================================================================
+scan chains and flush                  pass: 16 and 138 chains, both flushed in 544 cycles
+flat timing, setup                     func SS -64.0 ps; func FF +270.8 ps; shift +4,743 and +4,816 ps
+flat timing, hold                      -235.4 ps at SS and -229.2 ps at FF, both modes
+flat insertion and skew, SS            1,220.2 ps and 424.9 ps (limits 600 and 100 ps)
+flat insertion and skew, FF            910.4 ps and 327.6 ps
+SLVT share                             engine 9.1%, top 11.0%, flat 9.2% of cells
+engine utilization                     54.3% (target 52% within 2 points)
+top outline and channels               2:1, widest channel 11.52 um
+rule report, trunk layers              engine 2,400 shapes off M4-M5, top 6,593 off M6-M7
+rule report, padding and reserved M7   0 and 0
+IR sum                                 VDD 4.90%, VSS 13.52% (limit 2.5%)
+=====================================  =====================================================================
+
+The scan trace first read six of the top's chains as mixed domains, because the flow's clock tracer stops after
+32 cells and 1,512 of the top's flops lie deeper; the trace now walks up to 512 cells (commit 335ce44).
+Both levels' structure checks found the scan-port buffers that stitching had left with undriven inputs; the
+flow removes them from commit 0df053a on, and the databases of R17 still hold them.
 
 Mutants (M1)
 ============

@@ -8,49 +8,62 @@ Each engine decodes a codeblock of up to 6,144 bits with two radix-2 max-log SIS
 extrinsics every cycle (shuffled schedule).
 The core clock is 900 MHz at SS, 0.63 V, 100 C.
 
-![Placed engine](doc/images/engine_placed.png)
+![Routed engine, M2 to M5](doc/images/engine_routed.png)
+
+![Routed cluster, M2 to M7](doc/images/cluster_routed.png)
 
 ## Status
 
-The design is not signed off, and no level has a routed GDS yet.
-The RTL is frozen at commit bf40638 (`doc/spec.rst` section 11).
+The design is not signed off.
+Both levels are routed to GDS, and `signoff run` has run in full on both (run R17, `runs/second_pass.rst`):
+the engine ends in SIGNOFF FAIL with 18 checks passed and nine failed, the top in SIGNOFF FAIL with 18 passed
+and ten failed.
+Every failed check stands in `signoff/pending` with its figure.
+The RTL is frozen at commit bf40638 (`doc/spec.rst` section 11); the bench has since gained one case.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
-testbench with coverage in CI, both levels placed at full size within the period, the clock-tree, global and
-detailed routing, ECO, GDS and view stages as scripts, the project's own scan and layout checks, the
-integration notes (`doc/integration.rst`) and `make signoff`.
+testbench with coverage in CI, both levels placed, clock-tree built, routed and streamed at full size, a full
+sign-off run of both levels, the scan trace and flush on the routed netlists, the project's layout checks on the
+routed databases, the integration notes (`doc/integration.rst`) and `make signoff`.
 
-Open: the first full pass of both levels through detailed routing, GDS and a full `signoff run`.
-The engine's clock tree is built, but global routing of the engine still overflows in the pin channels of its
-register-file rows, where the store's buses reach every bank.
-The top's tree is far over its insertion budget, and its global routing stalled until the engine's abstract left
-the pin strip open on M5 (probe R9: 1,319 overflow edges without iterations); see `runs/first_route.rst`.
-The mutant scores are below the bar at both levels.
+Open, with the largest first:
+hold at the top (-302 ps, 1,214 endpoints at FF), where the tree builder hung far-away flops on leaf buffers
+hundreds of microns off, and whose ECO repair round has not been run;
+the engine's 758 routing violations at the shared pin channel of its four middle register files;
+static IR drop at the top (VSS 12.6%, VDD 3.6%) and in the engine (VDD 1.30% against 1.0%);
+the clock insertion budgets (engine about 404 ps against 280 ps, top engine pins 444 ps against 320 ps);
+the double-width trunk rule, which global routing could not take;
+the engine's `rtl` check (524 registers' next states differ from the RTL, while `equiv` and gate-level
+simulation pass); 16 and 10 dangling scan-port buffers (fixed in the flow after R17, not yet rebuilt);
+slew at the top's input buffers; and the mutant scores, one below the bar at each level.
 
 The table gives the specification's targets against the measured figures and the run that made each.
-Bench, coverage and mutant figures come from `signoff run ... --only` at commit bf40638; layout figures from
-the runs in `runs/runs.rst`.
+Bench, coverage and mutant figures come from the sign-off runs of R17 (commit b0f3e7f, with the top laid out on
+the engine's tree views, `ENGINE_VIEW_SOURCE=cts`), the layout checks from `make layout-checks` and
+`make scan-checks` on those databases at commit 335ce44.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Sustained throughput, 8 engines, 6,144-bit blocks, 6 iterations | at least 1,000 Mb/s | 1,116 Mb/s | bench `test=workload`, bf40638 |
-| Full iteration of a 6,144-bit block, stalls included | at most 6,800 cycles | 6,452 cycles | bench `test=workload`, bf40638 |
-| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | bench `test=workload`, bf40638 |
-| Line and branch coverage | at least 90% | engine 99.1% / 98.3%, cluster 99.3% / 98.4% | coverage check, bf40638 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | engine 24 / 16, cluster 25 / 17 | mutants check; engine at 1555f82, cluster at bf40638 (same RTL and bench) |
-| Core clock at SS, engine, placed | 900 MHz | worst setup slack +202.1 ps, hold +11.6 ps | run R3, e784d8a |
-| Engine after the clock tree, SS and FF | setup and hold not negative | setup +25.4 ps, hold -57.1 ps | run R4, 78dba3f |
-| Engine insertion delay | at most 280 ps | about 580 ps (mean register arrival at SS) | run R4, 78dba3f |
-| Engine SRAM clock lead | about 40 ps | 27.5 ps | run R4, 78dba3f |
-| Engine utilization | 52% | 52.2% (172.80 um square) | run R3, e784d8a |
-| Engine global routing | no overflow | 8,863 edges after five iterations | run R6, 149c402 |
-| Engine detailed routing | no violation | 26,360 after the first of 30 iterations, not finished | run R10, b6ba2de |
-| Top outline | 2:1, channels at most 12 um | 737.28 x 368.64 um, channels 7.68 um | run P6, b03a9d9 |
-| Top insertion to each engine pin | at most 320 ps | 448 ps; top registers at 1,067 ps | run R5, f6c3177 |
-| SLVT share | at most 32% of cells | placed: engine 7.6%, top 8.8%; after the tree: engine 6.9%, top 14.9%, flat 7.2% | runs R3 to R5, `make slvt-share` |
-| Scan chains | at most 400 flops | 384 (engine), 379 (top) | `check_floorplan`, runs R3, R5 |
-| Top global routing | no overflow | 1,319 edges without iterations with the engine's pin strip open; with the trunk rule kept, iterations relaxed it net by net and did not end | probes R9, R11 |
-| Routing violations, DRC, LVS, IR drop, flat timing, flat skew, rule report | see `doc/physical.rst` | not measured: no routed level | |
+| Target | Specification | Engine | Top | Source |
+|---|---|---|---|---|
+| Sustained throughput, 8 engines, 6,144-bit blocks | at least 1,000 Mb/s | | 1,116 Mb/s | bench `test=workload`, R17 |
+| Full iteration of a 6,144-bit block | at most 6,800 cycles | 6,452 cycles | | bench, R17 |
+| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench, R17 |
+| Line and branch coverage | at least 90% | 99.1% / 98.3% | 99.35% / 98.35% | coverage, R17 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 / 16 | 25 / 17 | mutants, R17 |
+| Setup WNS, func SS / TT / FF | not negative | +63.4 / +289.0 / +350.8 ps | -18.4 / +162.7 / +259.7 ps | slack, R17 |
+| Hold WNS, func SS / TT / FF | not negative | +26.8 / +10.8 / -8.6 ps | -302.2 / -290.8 / -294.3 ps | slack, R17 |
+| Setup / hold WNS, shift, worst corner | not negative | +4,773 ps / -8.6 ps | +4,743 ps / -302.2 ps | slack, R17 |
+| Routing violations | none | 758 (router), 847 (sign-off) | 0 | R15, R16, routing R17 |
+| DRC beyond a stock block | none | 65 markers in 3 rules | 1,383 markers in 5 rules (548 of 2,738 windows) | drc, R17 |
+| LVS | clean | 22 shorts | 8 shorts | lvs, R17 |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 1.30%, VSS 0.92% | VDD 3.61%, VSS 12.61%; summed 4.90% and 13.52% | ir, R17; `make ir-sum` |
+| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | 404 ps mean at SS | engine pins 444 ps; flat 1,220 ps at SS | clocks R17; tree R14; `make clock-flat` |
+| Skew | at most 100 ps flat | 79.9 ps | top registers 313.5 ps; flat 424.9 ps at SS | clocks R17, `make clock-flat` |
+| SLVT share | at most 32% of cells | 9.1% | 11.0%, flat 9.2% | `make slvt-share` |
+| Engine utilization | 52% within 2 points | 54.3% | | `make utilization` |
+| Top outline and channels | 2:1, at most 12 um | | 737.28 x 368.64 um, widest 11.52 um | `make outline` |
+| Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 379 longest, flushed | `make scan-checks` |
+| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 2,400 shapes, 0, 0 | 6,593 shapes, 0, 0 | `make rule-report-*` |
+| Flat timing, setup / hold, worst of both modes and corners | not negative | -64.0 ps (func SS) / -235.4 ps (SS), whole hierarchy | | `make flat-timing` |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -92,4 +105,9 @@ floorplan check, and the early sign-off checks of both levels.
 | `make engine-place`, `make cluster-place` | one level through placement; `-cts`, `-groute`, `-route`, `-eco`, `-final` for later stages |
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
-`make signoff` and `make views` have not yet run to the end, because no level has been routed (runs R6 and R7).
+`make ENGINE_VIEW_SOURCE=cts cluster-route` lays the top out on views of the engine's tree database, so it can
+run beside the engine's routing; `make ECO_REPAIR=1 engine-eco` (or `cluster-eco`) runs the ECO's repair round,
+which routes the whole level again.
+`make pictures` draws the routed levels into `doc/images/`.
+`make signoff` has not run to the end in one go: the stages, the sign-off runs and the checks of R17 were run one
+by one, as `runs/second_pass.rst` records.
