@@ -110,4 +110,5 @@ run beside the engine's routing; `make ECO_REPAIR=1 engine-eco` (or `cluster-eco
 which routes the whole level again.
 `make pictures` draws the routed levels into `doc/images/`.
 `make signoff` has not run to the end in one go: the stages, the sign-off runs and the checks of R17 were run one
-by one, as `runs/second_pass.rst` records.
+by one, as `runs/second_pass.rst` records, and the hand-off views of R17 were collected by the recipe of
+`make views` run by hand, since `make` would first have rebuilt both levels after commit 0df053a.
