@@ -171,9 +171,14 @@ levels                      n/a                                    fail: the eng
 verdict                     SIGNOFF FAIL (18 passed, 9 failed)     SIGNOFF FAIL (18 passed, 10 failed)
 ==========================  =====================================  =====================================
 
-The engine's ``rtl`` check is the one failure whose cause is not understood: ``equiv`` proves the final netlist
+The engine's ``rtl`` check is the one failure whose cause is not settled: ``equiv`` proves the final netlist
 equal to the synthesized one, and the bench passes on both netlists, yet 524 registers of the extrinsic store
 and 1,496 write-port pins of its banks read as different from the RTL.
+Its ``points.txt`` lists 202 differing and 322 unmatched bits of the store's packed entry arrays, with bits from
+100 up found only in the netlist, and 82 undecided bits of the SISOs' alpha registers, which reads as a
+difference in how the packed arrays' bits are named rather than in logic; that is not proved.
+Keeping the flops' names in synthesis (``splitnets`` and ``rename -wire`` ahead of ``dfflibmap``) is the next
+step.
 The top's hold misses come from the flops that the tree builder hung on far leaf buffers (section R14); the
 flat clock check shows the top's flops from 905 to 1,220 ps at SS while the engines' flops lie from 830 to
 966 ps.
