@@ -24,18 +24,21 @@ The RTL is frozen at commit bf40638 (`doc/spec.rst` section 11); the bench has s
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
 testbench with coverage in CI, both levels placed, clock-tree built, routed and streamed at full size, a full
 sign-off run of both levels, the scan trace and flush on the routed netlists, the project's layout checks on the
-routed databases, the integration notes (`doc/integration.rst`) and `make signoff`.
+routed databases, the integration notes (`doc/integration.rst`), and the `make signoff` and `make views` targets,
+which have not yet run end to end in one go.
 
 Open, with the largest first:
-hold at the top (-302 ps, 1,214 endpoints at FF), where the tree builder hung far-away flops on leaf buffers
-hundreds of microns off, and whose ECO repair round has not been run;
-the engine's 758 routing violations at the shared pin channel of its four middle register files;
-static IR drop at the top (VSS 12.6%, VDD 3.6%) and in the engine (VDD 1.30% against 1.0%);
-the clock insertion budgets (engine about 404 ps against 280 ps, top engine pins 444 ps against 320 ps);
-the double-width trunk rule, which global routing could not take;
-the engine's `rtl` check (524 registers' next states differ from the RTL, while `equiv` and gate-level
-simulation pass); 16 and 10 dangling scan-port buffers (fixed in the flow after R17, not yet rebuilt);
-slew at the top's input buffers; and the mutant scores, one below the bar at each level.
+
+- Hold at the top, -302 ps with 1,214 endpoints missing at FF. The tree builder hung some flops on leaf buffers
+  hundreds of microns away, and the ECO's repair round has not been run.
+- The engine's 758 routing violations, most at the pin channel shared by its four middle register files.
+- Static IR drop at the top (VSS 12.6%, VDD 3.6%) and in the engine (VDD 1.30% against 1.0%).
+- Clock insertion, engine about 404 ps against 280 ps and top 444 ps to the engine pins against 320 ps, and the
+  double-width trunk rule, which global routing could not take.
+- The engine's `rtl` check, where 524 registers read as different from the RTL while `equiv` and gate-level
+  simulation pass.
+- 16 and 10 scan-port buffers with undriven inputs, removed by the flow after R17 but not yet rebuilt.
+- Slew at the top's input buffers, and the mutant scores, one below the bar at each level.
 
 The table gives the specification's targets against the measured figures and the run that made each.
 Bench, coverage and mutant figures come from the sign-off runs of R17 (commit b0f3e7f, with the top laid out on
