@@ -9,9 +9,12 @@ TDEC Design Review
 The plan was reviewed before design work against the requirements, by working concrete cases through it.
 Each finding below gives the failing case, its severity, the fix taken into the specification and the test or
 run that covers it.
+Findings DR17 to DR21 come from a second review, against the budgets, of the plan's design, floorplan, clock and
+power sections as they were revised after the first routed layout (run R17).
 A status of "open" means the covering test or run does not yet exist or has not yet passed. "Passes" refers to
 the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``,
 and for DR12 to DR15 to the bench runs, four-state check and model self-test of the RTL that carries their fixes.
+Figures and results of run R17 are those of ``runs/second_pass.rst``.
 
 1. Findings
 ===========
@@ -45,7 +48,7 @@ The table lists every finding with its fix and coverage.
      - high
      - The first iteration reads no seed, and every window but the last starts from equal metrics
      - bench run ``test=repeat`` (one block on two engines with different histories), gate-level simulation from random starts
-     - bench passes, gate-level open
+     - covered, passes (gate-level simulation of both levels from three random starts and from all ones in run R17)
    * - DR4
      - Idle clock gates shut during reset, so synchronous resets never act
      - high
@@ -57,7 +60,7 @@ The table lists every finding with its fix and coverage.
      - high
      - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are exempt from pin registers
      - scan shift simulation through every chain, sign-off timing in mode ``shift``
-     - open
+     - open: the scan shift simulation passes in run R17, and sign-off timing in mode ``shift`` fails on hold at both levels
    * - DR6
      - A port accepts a beat in the cycle reset falls, and the beat is lost
      - medium
@@ -69,19 +72,19 @@ The table lists every finding with its fix and coverage.
      - high
      - SLVT trunk drivers, double-width trunks, at most two gates in series, 320 ps top and 280 ps engine
      - flat insertion and skew script on the routed top
-     - open
+     - open: 1,220 ps flat insertion at SS in run R17 (DR17)
    * - DR8
      - A 160 um engine gives 31.6% with cells over core less macros, and sizing to 52% then leaves no room for the macros
      - medium
      - Utilization counts cells, taps and macros over the core, and the engine is about 165 um a side
      - floorplan check script in CI on the placed engine
-     - covered, passes
+     - placed engine passes, routed engine open at 54.3% against 52% within 2 points (run R17)
    * - DR9
      - 2,858 macro inputs need 2 to 5 hold buffers each at FF, outside the size budget
      - medium
      - Macro clock pins are clocked about 40 ps early from the engine tree
      - sign-off hold at FF on the routed engine, placed cell count by class in the run record
-     - open
+     - open: engine hold -8.6 ps at FF on 17 endpoints in run R17
    * - DR10
      - Six or seven engines cannot keep a 2:1 outline with channels of at most 12 um
      - medium
@@ -123,4 +126,60 @@ The table lists every finding with its fix and coverage.
      - high
      - Each engine is loaded in the top's IR analysis with its full power, taken from the engine's own sign-off run, and the top is fed at the bump array of the integration notes; the summed drop of both levels is checked
      - the sign-off command loads a hardened block with its own run's power unless ``macro_mw`` names another figure; ``signoff/tdec_cluster.bumps.toml`` gives the bump feed points and ``make ir-sum`` the summed drop
-     - not run: neither level is routed yet
+     - open: run R17 sums to 4.90% on VDD (engine 1.30%, top 3.61%) and 13.52% on VSS (0.92%, 12.61%)
+   * - DR17
+     - Engine pins within 20 ps and macro clocks about 40 ps ahead of the registers that feed them leave 40 ps of the
+       100 ps window for the register spread of eight engines and the top, where the first routed engine spread its
+       registers over 136 ps. A gate level less or cloned gates lower the insertion delay without narrowing the spread
+     - high
+     - The 100 ps window is divided between the engine pins (20 ps), the macro lead and the register spread, and the
+       engine tree gets a register-skew target of its own. RVT launch flops in front of the macros can halve the lead
+       (TDEC cluster architecture, section 7.1)
+     - flat clock script ``make clock-flat`` at SS and FF over every register and macro clock pin, register spread of
+       the engine on its routed database
+     - open: run R17 gives 1,220 ps flat insertion (limit 600 ps) and 424.9 ps flat skew (limit 100 ps) at SS, and
+       79.9 ps register skew in the engine
+   * - DR18
+     - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
+       is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves
+       idle. The same holds for ``ctl_`` inputs written while idle and for a descriptor in the first cycle after
+       ``core_rst_n`` ends
+     - high
+     - The idle term goes only into groups that never load while idle (SISOs, QPP generator, extrinsic store, stacks,
+       seed stores). The pin, descriptor, control and read-out registers keep their own enables, and an assertion
+       checks that no idle-gated group is enabled while idle (TDEC cluster architecture, section 7.1)
+     - the assertion, active in every bench run, bench runs that offer a descriptor in the first cycle after a core
+       reset (``test=short``, ``mixed`` and ``minimal`` after the first reset, ``test=reset_core`` after its resets
+       in mid-traffic), gate-level simulation of the new gating
+     - open: the new gating is not yet in the RTL, so none of these has run on it. The RTL of run R17 has one idle
+       gate in front of the group gates, opened by every load beat
+   * - DR19
+     - M4 straps run parallel to the M1 and M2 rails and cross none of them, so each rail still reaches the grid only
+       through single-cut M2 to M5 via stacks under the M5 straps (about 46 ohm). The engine then stays near its 1.30%
+       against a share of 1.0%, or 2.80% summed with the top at its share
+     - high
+     - Vertical M3 straps over the standard-cell area cross the rails, vias are multi-cut, and strap pitch and cut
+       counts are sized from the 1.0% share. The split between the levels moves only if the top shows less than its
+       share (TDEC cluster architecture, section 7.2)
+     - sign-off IR analysis of the routed engine on each rail, summed drop of both levels (``make ir-sum``)
+     - open: run R17 gives 1.30% on the engine's VDD and 4.90% summed on VDD
+   * - DR20
+     - The 21 macros are 217 um wide and carry 4,431 signal pins. The north and south edges alone (345.6 um) leave
+       about 6 um per channel and 35 pins per um, about 71% of the vertical tracks, and no room on the south edge for
+       the engine's pins. A 7.4 um channel for every macro needs 374 um of edge
+     - high
+     - Macros use the west and east edges as well, every macro pin edge has a channel of its own, sized so that the
+       pins take about half of its vertical tracks, and the south edge keeps room for the engine's pins and port
+       registers (TDEC cluster architecture, section 6.2)
+     - global-routing overflow and detailed-routing violations of the engine, floorplan check script (keep-outs,
+       channels, pin sides)
+     - open: detailed routing left 758 violations (run R15), 466 of them at the channel shared by the four middle
+       register files, and the sign-off routing check of run R17 counts 847
+   * - DR21
+     - On the cycle budget six engines give 6 x 6,144 / (42,800 x 1.111 ns) = 775 Mb/s, not the 840 Mb/s first
+       stated, which mixed the budgeted and the measured cycle counts
+     - low
+     - Both figures are stated, 775 Mb/s on the budget and about 837 Mb/s at the measured rate (TDEC cluster
+       architecture, section 1)
+     - nothing to test, since the cluster keeps eight engines
+     - closed

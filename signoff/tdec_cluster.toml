@@ -109,3 +109,8 @@ reason = "scan inputs are sampled only with scan_en = 1 in mode shift; in func t
 what   = "unread_input"
 names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register map's writable fields are bits 7:0 (interface.rst 6.2); upper write-data bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_cb_tdata[120]", "s_axis_cb_tdata[121]", "s_axis_cb_tdata[122]", "s_axis_cb_tdata[123]", "s_axis_cb_tdata[124]", "s_axis_cb_tdata[125]", "s_axis_cb_tdata[126]", "s_axis_cb_tdata[127]"]
+reason = "a codeblock beat carries its eight 15-bit triples in bits 119:0 (interface.rst 2); bits 127:120 hold no data and are not read"
