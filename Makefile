@@ -36,14 +36,29 @@ ci:
 	bash .ci/run
 
 # Every level from the netlist to GDS and views, then the sign-off command
-# and the project's own checks on the routed levels. A failing check stops
+# and the project's own checks on the routed levels. The engine's sign-off
+# runs beside the top's layout under make -j2. A failing check stops
 # nothing after it, so the whole picture is printed, and make fails at the
 # end if any of them failed.
-signoff: views
+.PHONY: signoff-engine signoff-cluster
+SIGNOFF_STATUS := build/signoff_status
+
+signoff-engine: build/tdec_engine/views/tdec_engine.lef
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/tdec_engine.toml; echo $$? > $(SIGNOFF_STATUS)/engine
+
+signoff-cluster: views
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/tdec_cluster.toml; echo $$? > $(SIGNOFF_STATUS)/cluster
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
 	@status=0; \
-	$(SIGNOFF) run signoff/tdec_engine.toml || status=1; \
-	$(SIGNOFF) run signoff/tdec_cluster.toml || status=1; \
+	$(MAKE) -j2 signoff-engine signoff-cluster || status=1; \
 	$(MAKE) -k scan-checks layout-checks || status=1; \
+	for level in engine cluster; do \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
+	done; \
 	exit $$status
 
 # Function checks at both levels, the engine through placement with its

@@ -18,6 +18,19 @@ foreach module {tdec_sync tdec_reset_sync} {
 }
 
 # ------------------------------------------------------------
+# Register arrays
+# ------------------------------------------------------------
+# Unpacked register arrays become flops word by word before the coarse
+# pass. Its memory_share step merges the words of an array into one wide
+# word, which renames every flop (entry0[2][10] became entry0[0][100])
+# and leaves the sign-off rtl check without partners for them (run R17).
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
+# ------------------------------------------------------------
 # Coarse and fine synthesis
 # ------------------------------------------------------------
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \

@@ -14,13 +14,13 @@ source [file join $common_dir clock_tools.tcl]
 # The LEF blocks every layer the engine uses, so the top routes over
 # it on M6 and M7 only.
 file mkdir $engine_dir
-# The bloated M5 obstruction also covers the pins on the south edge,
-# which the top can then reach only through it, and the top's global
-# routing spent its iterations there (run R7). The obstruction is cut back
-# to the pins' depth (0.192 um), so the top's M5 wires reach each pin from
-# outside the engine. This assumes that the engine has no M5 shape below
-# that line but its pins; a clash would show in the top's DRC and LVS of
-# the merged GDS.
+# The obstructions are written as whole-die rectangles on every layer up
+# to M5, rather than the bloated extent of what each database happens to
+# use, so the LEF is the same from the clock-tree and the routed engine.
+# The top laid out on one and signed off with the other then sees one LEF
+# (run R17's macros check found 9 layers' obstructions changed). The M5
+# obstruction starts at the pins' depth (0.192 um), so the top's M5 wires
+# reach each pin on the south edge from outside the engine (run R7).
 if {$corner eq "SS"} {
   set lef [file join $engine_dir tdec_engine.lef]
   write_abstract_lef -bloat_occupied_layers $lef
@@ -28,11 +28,19 @@ if {$corner eq "SS"} {
   set text [read $channel]
   close $channel
   set obs [string first "\n  OBS\n" $text]
-  set tail [string range $text $obs end]
-  if {$obs < 0 || ![regsub {(LAYER M5 ;\n\s+RECT\s+\S+\s+)0(\s)} $tail {\10.2\2} tail]} {
-    error "abstract: no M5 obstruction from y = 0 found in $lef"
+  if {$obs < 0} {
+    error "abstract: no obstruction section in $lef"
   }
-  set text "[string range $text 0 [expr {$obs - 1}]]$tail"
+  set die   [[ord::get_db_block] getDieArea]
+  set width [format %.3f [expr {[$die xMax] / 1000.0}]]
+  set height [format %.3f [expr {[$die yMax] / 1000.0}]]
+  set section "\n  OBS\n"
+  foreach layer {LVTN LVTP SLVTN SLVTP M1 M2 M3 M4 M5} {
+    set bottom [expr {$layer eq "M5" ? "0.2" : "0"}]
+    append section "    LAYER $layer ;\n     RECT  0 $bottom $width $height ;\n"
+  }
+  append section "  END\nEND tdec_engine\nEND LIBRARY\n"
+  set text "[string range $text 0 [expr {$obs - 1}]]$section"
   set channel [open $lef w]
   puts -nonewline $channel $text
   close $channel

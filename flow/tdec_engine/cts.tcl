@@ -9,6 +9,10 @@ source [file join $common_dir rules.tcl]
 source [file join $common_dir clock_tools.tcl]
 set_dont_use $dont_use
 
+# The platform estimates clock wires at 51 ohm/um, M5 has 19, and the
+# trunks route on M4 and M5, so the tree is built with M5's figures.
+set_wire_rc -clock -layer M5
+
 read_sdc_strictly $func_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -16,16 +20,75 @@ unset_case_analysis [get_ports test_mode]
 # ------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------
-# Synthesis maps every gate to ICGx1 LVT. The idle gate drives the whole
-# engine and took 94 ps with a 204 ps slew, so it becomes ICGx5, and the
-# enable gates ICGx2, all SLVT like the tree. Mean register insertion
-# fell from 643 to 436 ps at SS in a trial with this change.
+# Synthesis maps every gate to ICGx1 LVT. The gates become ICGx2 SLVT,
+# like the tree, and an idle gate in front of them ICGx5. Mean register
+# insertion fell from 643 to 436 ps at SS in a trial with this change.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
   set size [expr {[$inst getName] eq "u_idle_gate.u_icg" ? "ICGx5_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
   $inst swapMaster [[ord::get_db] findMaster $size]
 }
+
+# A gate of more than 500 registers is split into clones of at most 400,
+# each over one vertical strip of its registers and placed in the strip's
+# middle. The largest group (2,525 registers) set the latest group
+# arrival in run R17, and every other group was padded up to it.
+set clone_limit 500
+set clone_size  400
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getInst] ne $gate} { lappend sinks $iterm }
+    }
+  }
+  if {[llength $sinks] <= $clone_limit} continue
+
+  set by_x {}
+  foreach iterm $sinks {
+    lappend by_x [list [lindex [$iterm getAvgXY] 1] $iterm]
+  }
+  set by_x   [lsort -integer -index 0 $by_x]
+  set clones [expr {int(ceil(double([llength $sinks]) / $clone_size))}]
+  set share  [expr {int(ceil(double([llength $sinks]) / $clones))}]
+  for {set clone 0} {$clone < $clones} {incr clone} {
+    set strip [lrange $by_x [expr {$clone * $share}] [expr {($clone + 1) * $share - 1}]]
+    set x_sum 0
+    set y_sum 0
+    foreach entry $strip {
+      lassign [[lindex $entry 1] getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set x [expr {$x_sum / [llength $strip]}]
+    set y [expr {$y_sum / [llength $strip]}]
+    if {$clone == 0} {
+      $gate setLocation $x $y
+      continue
+    }
+    set name  "[$gate getName]_clone$clone"
+    set net   [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    set copy  [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach entry $strip {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  puts "cts: [$gate getName] split over $clones gates for [llength $sinks] registers"
+}
+global_connect
 detailed_placement
 
 # ------------------------------------------------------------

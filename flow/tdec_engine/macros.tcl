@@ -81,52 +81,46 @@ if {$y > $core_y1} {
   error "macros: the east wall ends at $y um, above the core"
 }
 
-# The register files stand along the north and south edges, each with a
-# pin channel of its own on its pin edge, where its pin registers and hold
-# buffers go. Its rows, 7.4 um less the keep-outs, are wider than the
-# 5.12 um strap pitch, so a VDD and a VSS strap cross every one of them.
-# The west half is MY and the east half R0, so every pin edge
-# faces the middle, and the two middle channels join. Eight banks stand
-# along the north edge; the four other banks and the SISOs' stacks,
-# SISO1's on the west and SISO2's on the east, along the south edge. Two
-# pin edges facing one narrow channel left more than 290 nets to leave it
-# through 6 to 8 um of vertical tracks, which global routing overflowed.
-set pin_channel 7.4
-set north_row   [lrange $banks 0 7]
-set south_row   [list {*}$siso1_stacks {*}[lrange $banks 8 11] {*}$siso2_stacks]
-set wall_x0     [expr {$core_x0 + [on_sites $channel_w]}]
-set wall_x1     $east_x
-
-# The two middle channels join into one of the same width, which leaves
-# the strips between the rows and the walls wide enough for both straps.
-proc row_channels {count width} {
-  set channels {}
-  for {set index 0} {$index < $count} {incr index} {
-    set middle [expr {$index == $count / 2 - 1 || $index == $count / 2}]
-    lappend channels [on_sites [expr {$middle ? $width / 2 : $width}]]
-  }
-  return $channels
-}
+# The register files stand along the north and south edges. Every pin
+# edge faces a channel of its own, because two pin edges across one
+# 7.4 um channel left 466 of the first routed engine's 758 violations
+# there (run R17). The west half of a row is R0 and the east half MY, so
+# the two middle macros stand back to back and the end macros face the
+# walls. The end channels also take the wall macros' pins in that band,
+# about 110 of them, so they are wider. Widths are set so that pins take
+# about 27 of the 48 vertical M3 and M5 tracks per um in every channel.
+set north_row [lrange $banks 0 7]
+set south_row [list {*}$siso1_stacks {*}[lrange $banks 8 11] {*}$siso2_stacks]
+set wall_x0   [expr {$core_x0 + [on_sites $channel_w]}]
+set wall_x1   $east_x
+set row_pins  210
+set wall_pins 110
+set bank_x    [on_sites $bank_w]
 
 foreach edge {north south} {
-  set macros   [set ${edge}_row]
-  set channels [row_channels [llength $macros] $pin_channel]
-  set row_w    [expr {[llength $macros] * [on_sites $bank_w] + [tcl::mathop::+ {*}$channels]}]
-  set margin   [expr {($wall_x1 - $wall_x0 - $row_w) / 2}]
-  if {$margin < 2 * 1.08 + 5.12} {
-    error "macros: the $edge row leaves $margin um to the walls, too little for a strap of each supply"
+  set macros [set ${edge}_row]
+  set count  [llength $macros]
+  set free   [expr {$wall_x1 - $wall_x0 - $count * $bank_x}]
+  set inner  [expr {$free * $row_pins / ($count * $row_pins + 2 * $wall_pins)}]
+  set outer  [expr {($free - ($count - 2) * $inner) / 2}]
+  if {$inner < 7.4} {
+    error "macros: the $edge row leaves $inner um for each inner channel"
   }
-  set x    [expr {$wall_x0 + $margin}]
-  set half [expr {[llength $macros] / 2}]
-  foreach macro $macros channel $channels {
+  puts [format "macros: %s row channels %.2f um, end channels %.2f um" $edge $inner $outer]
+
+  set x    [expr {$wall_x0 + $outer}]
+  set half [expr {$count / 2}]
+  foreach macro $macros {
+    set index  [lsearch -exact $macros $macro]
     set height [lindex [master_size [[[$block findInst $macro] getMaster] getName]] 1]
     set y [expr {$edge eq "north" ? floor(($core_y1 - $height) / 0.048) * 0.048 : $core_y0}]
-    if {[lsearch -exact $macros $macro] < $half} {
-      put $macro $x $y MY
+    if {$index < $half} {
+      put $macro $x $y R0
+      set x [expr {$x + $bank_x + ($index < $half - 1 ? $inner : 0)}]
     } else {
-      put $macro [expr {$x + $channel}] $y R0
+      put $macro $x $y MY
+      set x [expr {$x + $bank_x + $inner}]
     }
-    set x [expr {$x + [on_sites $bank_w] + $channel}]
   }
 }
 

@@ -49,6 +49,98 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_macros \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# ------------------------------------------------------------
+# Channel straps
+# ------------------------------------------------------------
+# A rail in a channel between macros is cut at both halos, and the strap
+# pitch can leave one of its nets fed from one end only. In run R17 the
+# worst drop of both nets (1.30% and 0.92%) was at clock leaf buffers
+# 4 um from the only strap of their net in such a channel. Every rail run
+# longer than half a pitch without a strap of its own net gets one more
+# M5 strap near its far end, with the same via stack as the grid's.
+set half_pitch [expr {$m5_pitch / 2}]
+set dbu        [$block getDbUnitsPerMicron]
+set vias {}
+foreach pattern {VIA23* VIA34* VIA45*} {
+  foreach via [$block getVias] {
+    if {[string match $pattern [$via getName]]} { lappend vias $via; break }
+  }
+}
+if {[llength $vias] != 3} {
+  error "pdn: the grid's M2 to M5 via stack was not found"
+}
+
+proc net_shapes {net layer} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set all_straps {}
+foreach name {VDD VSS} {
+  foreach shape [net_shapes [$block findNet $name] M5] {
+    lappend all_straps [expr {([lindex $shape 0] + [lindex $shape 2]) / 2}]
+  }
+}
+
+set added 0
+foreach name {VDD VSS} {
+  set net    [$block findNet $name]
+  set straps {}
+  foreach shape [net_shapes $net M5] {
+    lappend straps [expr {([lindex $shape 0] + [lindex $shape 2]) / 2}]
+  }
+
+  # Rail runs that need a strap, grouped by their x extent
+  set runs {}
+  foreach rail [net_shapes $net M2] {
+    lassign $rail x0 y0 x1 y1
+    set inside {}
+    foreach x $straps {
+      if {$x > $x0 && $x < $x1} { lappend inside $x }
+    }
+    set inside [lsort -integer $inside]
+    if {![llength $inside]} continue
+    foreach {end near} [list $x0 [lindex $inside 0] $x1 [lindex $inside end]] {
+      if {abs($near - $end) > $half_pitch * $dbu} {
+        dict lappend runs [list $x0 $x1 $end] [expr {($y0 + $y1) / 2}]
+      }
+    }
+  }
+
+  set swire [lindex [$net getSWires] 0]
+  set width [expr {round($m5_width * $dbu)}]
+  dict for {key rails} $runs {
+    lassign $key x0 x1 end
+    set grid   [expr {round(0.256 * $dbu)}]
+    set origin [expr {round($m5_centre * $dbu)}]
+    set target [expr {$end == $x0 ? $x0 + round(0.4 * $dbu) : $x1 - round(0.4 * $dbu)}]
+    set x      [expr {$origin + round(double($target - $origin) / $grid) * $grid}]
+    set inward [expr {$end == $x0 ? $grid : -$grid}]
+    while {[lsearch -exact -integer [lmap strap $all_straps {expr {abs($strap - $x) < 0.36 * $dbu}}] 1] >= 0} {
+      set x [expr {$x + $inward}]
+    }
+    lappend all_straps $x
+    set rails  [lsort -integer $rails]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] \
+      [expr {$x - $width / 2}] [expr {[lindex $rails 0] - $width / 2}] \
+      [expr {$x + $width / 2}] [expr {[lindex $rails end] + $width / 2}] STRIPE
+    foreach y $rails {
+      foreach via $vias {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      }
+    }
+    incr added
+  }
+}
+puts "pdn: $added channel straps added"
 check_supplies
 
 write_db [file join $build_dir pdn.odb]
