@@ -62,14 +62,25 @@ signoff:
 	exit $$status
 
 # Function checks at both levels, the engine through placement with its
-# floorplan check, and the early sign-off checks of both levels.
+# floorplan check, and the early sign-off checks of both levels. The three
+# groups share no files and run side by side under make -j3; the early
+# runs keep their reports apart from the function checks'.
+.PHONY: ci-engine-function ci-cluster-function ci-layout
+
 ci-checks:
+	$(MAKE) -j3 --output-sync=target ci-engine-function ci-cluster-function ci-layout
+
+ci-engine-function:
 	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench,coverage,mutants
+
+ci-cluster-function:
 	$(SIGNOFF) run signoff/tdec_cluster.toml --only lock,design,bench,coverage,mutants
+
+ci-layout:
 	$(MAKE) engine-place engine-sdc engine-check
-	$(SIGNOFF) run signoff/tdec_engine.toml --early build/tdec_engine/placed.odb
+	$(SIGNOFF) run signoff/tdec_engine.toml --early build/tdec_engine/placed.odb --out build/signoff/early_engine
 	$(MAKE) cluster-synth
-	$(SIGNOFF) run signoff/tdec_cluster.toml --early build/tdec_cluster/synth.v
+	$(SIGNOFF) run signoff/tdec_cluster.toml --early build/tdec_cluster/synth.v --out build/signoff/early_cluster
 
 include flow/Makefile.inc
 include scripts/checks.mk

@@ -20,7 +20,12 @@ unset_case_analysis [get_ports test_mode]
 # Electrical repair and legal placement
 # ------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+
+# Routed nets are longer than placement estimates them, and run R17's
+# routed levels broke the 320 ps slew limit on port buffers' nets (up to
+# 615 ps at the top) and the 92 fF load limit, so repair keeps a fifth
+# of each limit in hand.
+repair_design -slew_margin 20 -cap_margin 20
 
 # The top's long nets (the core reset to the east synchronizer, west scan
 # ports to the far engines) need sized repeaters, which repair_design does
