@@ -148,6 +148,7 @@ module tdec_cluster #(
   ) u_regs (
     .clk              (core_clk),
     .rst_n            (top_rst_n),
+    .sync_rst_n       (core_rst_sync_n),
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_sync_n),
     .reg_req          (reg_req),

@@ -80,24 +80,19 @@ module tdec_engine (
   end
 
   // ============================================================
-  // Idle clock gate
+  // Idle condition
   // ============================================================
 
-  // The pin registers stay on core_clk. A beat in a pin register opens
-  // the gate for the edge at which the units take it, and reset holds
-  // the gate open so that the synchronous resets see clock edges.
+  // Every unit clocks from core_clk, and synthesis gates its registers by
+  // their enables, one gate deep. The SISOs, the QPP generator and the
+  // extrinsic store load nothing while the engine is idle, so active is
+  // folded into their enables, and their checks fail on a load while idle.
+  // The control, channel buffer and read-out registers load while idle and
+  // keep their own enables.
   logic ctrl_busy;
-  logic gate_enable;
-  logic clk;
+  logic active;
 
-  assign gate_enable = ctrl_busy | ld_valid_q | stat_clear_q | ~rst_n;
-
-  tdec_clock_gate u_idle_gate (
-    .clk         (core_clk),
-    .enable      (gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk)
-  );
+  assign active = ctrl_busy;
 
   // ============================================================
   // Block control
@@ -126,7 +121,7 @@ module tdec_engine (
   logic [15:0]  iter_max;
 
   tdec_engine_ctrl u_ctrl (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .ld_valid     (ld_valid_q),
     .ld_desc      (ld_desc_q),
@@ -202,7 +197,7 @@ module tdec_engine (
   logic [63:0]  ro_data;
 
   tdec_chanbuf u_chanbuf (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst_n           (rst_n),
     .load_write      (load_write),
     .load_beat       (load_beat),
@@ -250,8 +245,9 @@ module tdec_engine (
   logic [12:0]  pi_delayed;
 
   tdec_qpp u_qpp (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_n),
+    .active     (active),
     .k          (block_bits),
     .f1         (qpp_f1),
     .f2         (qpp_f2),
@@ -294,8 +290,9 @@ module tdec_engine (
   tdec_siso #(
     .SISO_ID (1)
   ) u_siso1 (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_n),
+    .active     (active),
     .step       (step),
     .step_count (step_count),
     .block_k    (block_bits),
@@ -326,8 +323,9 @@ module tdec_engine (
   tdec_siso #(
     .SISO_ID (2)
   ) u_siso2 (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_n),
+    .active     (active),
     .step       (step),
     .step_count (step_count),
     .block_k    (block_bits),
@@ -360,8 +358,9 @@ module tdec_engine (
   // ============================================================
 
   tdec_extstore u_extstore (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (rst_n),
+    .active      (active),
     .clear       (block_start),
     .step        (step),
     .rd2_valid   (rd2_valid),
@@ -394,7 +393,7 @@ module tdec_engine (
   logic [15:0]  frame_user;
 
   tdec_hd_out u_hd_out (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst_n           (rst_n),
     .block_bits      (block_bits),
     .tag             (tag),

@@ -5,6 +5,7 @@
 module tdec_extstore (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         active,
   input  logic         clear,
   input  logic         step,
 
@@ -58,6 +59,23 @@ module tdec_extstore (
   endfunction
 
   // ============================================================
+  // Clock gate enables
+  // ============================================================
+
+  // The engine's idle condition is folded into every enable, and reset
+  // holds the gates open. Registers without an enable of their own take
+  // open.
+  logic open;
+  logic step_open;
+  logic issue_open;
+  logic load_open;
+
+  assign open       = ~rst_n | active;
+  assign step_open  = ~rst_n | (active & step);
+  assign issue_open = ~rst_n | (active & (clear | step));
+  assign load_open  = ~rst_n | (active & ld_wr_valid);
+
+  // ============================================================
   // Input register
   // ============================================================
 
@@ -80,17 +98,19 @@ module tdec_extstore (
   request_t   issue;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      issue_valid <= 1'b0;
-      issue_tag   <= '0;
-    end else if (step) begin
-      issue_valid <= 1'b1;
-      issue_tag   <= issue_tag + 2'd1;
+    if (issue_open) begin
+      if (!rst_n || clear) begin
+        issue_valid <= 1'b0;
+        issue_tag   <= '0;
+      end else begin
+        issue_valid <= 1'b1;
+        issue_tag   <= issue_tag + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       issue.rd2_valid <= rd2_valid;
       issue.rd2_index <= rd2_index;
       issue.rd1_valid <= rd1_valid;
@@ -170,15 +190,17 @@ module tdec_extstore (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      decoded_valid <= 1'b0;
-    end else if (step) begin
-      decoded_valid <= issue_valid;
+    if (issue_open) begin
+      if (!rst_n || clear) begin
+        decoded_valid <= 1'b0;
+      end else begin
+        decoded_valid <= issue_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       decoded <= decode;
     end
   end
@@ -328,35 +350,41 @@ module tdec_extstore (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      pending_valid <= '0;
-      head_done     <= '0;
-    end else begin
-      pending_valid <= pending_valid_next;
-      if (complete || !pending_valid[0]) begin
-        head_done <= '0;
+    if (open) begin
+      if (!rst_n || clear) begin
+        pending_valid <= '0;
+        head_done     <= '0;
       end else begin
-        head_done <= head_done | {wr2_enqueue, wr1_enqueue, rd1_launch, rd2_launch};
+        pending_valid <= pending_valid_next;
+        if (complete || !pending_valid[0]) begin
+          head_done <= '0;
+        end else begin
+          head_done <= head_done | {wr2_enqueue, wr1_enqueue, rd1_launch, rd2_launch};
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (load_new[i]) begin
-        pending[i] <= decoded;
-      end else if (complete && i < 2) begin
-        pending[i] <= pending[i+1];
+    if (open) begin
+      for (int i = 0; i < 3; i++) begin
+        if (load_new[i]) begin
+          pending[i] <= decoded;
+        end else if (complete && i < 2) begin
+          pending[i] <= pending[i+1];
+        end
       end
     end
   end
 
   // Stall while a step could leave more than two bundles waiting for service
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      stall <= 1'b0;
-    end else begin
-      stall <= pending_valid_next[2] | (pending_valid_next[1] & ~stall);
+    if (open) begin
+      if (!rst_n || clear) begin
+        stall <= 1'b0;
+      end else begin
+        stall <= pending_valid_next[2] | (pending_valid_next[1] & ~stall);
+      end
     end
   end
 
@@ -399,32 +427,34 @@ module tdec_extstore (
       next0       = entry0[b];
       next1       = entry1[b];
 
-      if (!rst_n || clear) begin
-        entry0_valid[b] <= 1'b0;
-        entry1_valid[b] <= 1'b0;
-        next0.held      = 1'b0;
-        next1.held      = 1'b0;
-        entry0[b]       <= next0;
-        entry1[b]       <= next1;
-      end else begin
-        entry0_valid[b] <= stay0_valid | add_w1 | add_e2;
-        entry1_valid[b] <= stay1_valid | (stay0_valid & (add_w1 | add_e2)) | (add_w1 & add_e2);
+      if (open) begin
+        if (!rst_n || clear) begin
+          entry0_valid[b] <= 1'b0;
+          entry1_valid[b] <= 1'b0;
+          next0.held      = 1'b0;
+          next1.held      = 1'b0;
+          entry0[b]       <= next0;
+          entry1[b]       <= next1;
+        end else begin
+          entry0_valid[b] <= stay0_valid | add_w1 | add_e2;
+          entry1_valid[b] <= stay1_valid | (stay0_valid & (add_w1 | add_e2)) | (add_w1 & add_e2);
 
-        if (stay0_valid) begin
-          next0      = stay0;
-          next0.held = stay0.held & ~complete;
-          entry0[b]  <= next0;
-        end else if (add_w1 || add_e2) begin
-          entry0[b] <= first_new;
-        end
+          if (stay0_valid) begin
+            next0      = stay0;
+            next0.held = stay0.held & ~complete;
+            entry0[b]  <= next0;
+          end else if (add_w1 || add_e2) begin
+            entry0[b] <= first_new;
+          end
 
-        if (stay1_valid) begin
-          next1.held = next1.held & ~complete;
-          entry1[b]  <= next1;
-        end else if (stay0_valid && (add_w1 || add_e2)) begin
-          entry1[b] <= first_new;
-        end else if (add_w1 && add_e2) begin
-          entry1[b] <= new_e2;
+          if (stay1_valid) begin
+            next1.held = next1.held & ~complete;
+            entry1[b]  <= next1;
+          end else if (stay0_valid && (add_w1 || add_e2)) begin
+            entry1[b] <= first_new;
+          end else if (add_w1 && add_e2) begin
+            entry1[b] <= new_e2;
+          end
         end
       end
     end
@@ -446,15 +476,17 @@ module tdec_extstore (
   assign load_place = place(ld_wr_word);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      load_valid <= 1'b0;
-    end else begin
-      load_valid <= ld_wr_valid;
+    if (open) begin
+      if (!rst_n || clear) begin
+        load_valid <= 1'b0;
+      end else begin
+        load_valid <= ld_wr_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ld_wr_valid) begin
+    if (load_open) begin
       load_bank <= BANKS'(3) << load_place.number;
       load_addr <= load_place.addr;
       load_data <= ld_wr_data;
@@ -511,17 +543,19 @@ module tdec_extstore (
   logic [1:0]       return1_tag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      return2_valid <= 1'b0;
-      return1_valid <= 1'b0;
-    end else begin
-      return2_valid <= rd2_launch;
-      return1_valid <= rd1_launch;
+    if (open) begin
+      if (!rst_n || clear) begin
+        return2_valid <= 1'b0;
+        return1_valid <= 1'b0;
+      end else begin
+        return2_valid <= rd2_launch;
+        return1_valid <= rd1_launch;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd2_launch) begin
+    if (open && rd2_launch) begin
       return2_bank    <= head.rd2_bank;
       return2_lane    <= head.rd2_lane;
       return2_forward <= head.rd2_forward;
@@ -532,7 +566,7 @@ module tdec_extstore (
         end
       end
     end
-    if (rd1_launch) begin
+    if (open && rd1_launch) begin
       return1_bank <= head.rd1_bank;
       return1_tag  <= head.tag;
     end
@@ -570,23 +604,25 @@ module tdec_extstore (
   assign read_pointer_next = read_pointer + {1'b0, step};
 
   always_ff @(posedge clk) begin
-    if (return2_valid) begin
+    if (open && return2_valid) begin
       slot2[return2_tag] <= rd2_merged;
     end
-    if (return1_valid) begin
+    if (open && return1_valid) begin
       slot1[return1_tag] <= rd1_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      read_pointer <= 2'd2;
-      rd2_data     <= '0;
-      rd1_data     <= '0;
-    end else begin
-      read_pointer <= read_pointer_next;
-      rd2_data     <= slot2[read_pointer_next];
-      rd1_data     <= slot1[read_pointer_next];
+    if (open) begin
+      if (!rst_n || clear) begin
+        read_pointer <= 2'd2;
+        rd2_data     <= '0;
+        rd1_data     <= '0;
+      end else begin
+        read_pointer <= read_pointer_next;
+        rd2_data     <= slot2[read_pointer_next];
+        rd1_data     <= slot1[read_pointer_next];
+      end
     end
   end
 
@@ -612,6 +648,19 @@ module tdec_extstore (
         else $error("tdec_extstore: service queue overflow");
       assert (!(load_valid && (|(load_bank & drain))))
         else $error("tdec_extstore: load write meets a queued write");
+    end
+  end
+
+  // While the engine is idle, nothing may start and nothing may be in
+  // flight, since the gates hold every register. The read data and slots
+  // may go stale, because the clear of the next block resets them.
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && !active) begin
+      assert (!step && !clear && !ld_wr_valid)
+        else $error("tdec_extstore: step, clear or load write while the engine is idle");
+      assert (!load_valid && !(|pending_valid) && !(|head_done) && !stall && !return2_valid && !return1_valid
+              && !(|entry0_valid) && !(|entry1_valid))
+        else $error("tdec_extstore: access in flight while the engine is idle");
     end
   end
 `endif

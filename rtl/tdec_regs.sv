@@ -7,6 +7,7 @@ module tdec_regs #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   sync_rst_n,
 
   input  logic                   reg_clk,
   input  logic                   reg_rst_n,
@@ -83,9 +84,14 @@ module tdec_regs #(
   logic [2:0] access_index;
   logic [7:0] access_data;
 
+  // The synchronizer is cleared by the synchronized core reset itself and
+  // not by rst_n, which also waits for the settle counter, because logic
+  // between its stages would break the crossing. A request that is
+  // synchronized while rst_n still holds the access logic stays high until
+  // it is acknowledged, so it is served once rst_n is released.
   tdec_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (sync_rst_n),
     .d     (request),
     .q     (request_sync)
   );

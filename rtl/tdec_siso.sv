@@ -7,6 +7,7 @@ module tdec_siso #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        active,
 
   // Step and block
   input  logic        step,
@@ -59,6 +60,17 @@ module tdec_siso #(
   endfunction
 
   // ============================================================
+  // Clock gate enable
+  // ============================================================
+
+  // Every register of the SISO loads on a step, and the engine's idle
+  // condition is folded into that enable. Reset holds the gate open, so
+  // the synchronous resets see clock edges.
+  logic step_open;
+
+  assign step_open = ~rst_n | (active & step);
+
+  // ============================================================
   // Forward path
   // ============================================================
 
@@ -79,15 +91,17 @@ module tdec_siso #(
   logic [25:0] input_fields;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else if (step) begin
-      input_valid <= forward_valid;
+    if (step_open) begin
+      if (!rst_n) begin
+        input_valid <= 1'b0;
+      end else begin
+        input_valid <= forward_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       input_first <= forward_valid && (forward_index == 13'd0);
       input_slot  <= forward_index[5:0];
     end
@@ -101,7 +115,7 @@ module tdec_siso #(
     logic [23:0] extrinsic_hold;
 
     always_ff @(posedge clk) begin
-      if (step) begin
+      if (step_open) begin
         sys    <= ch_sys;
         parity <= ch_par1;
         if (word_start) begin
@@ -117,7 +131,7 @@ module tdec_siso #(
     assign input_fields = {8'd0, extrinsic, parity, sys};
   end else begin : g_input_siso2
     always_ff @(posedge clk) begin
-      if (step) begin
+      if (step_open) begin
         input_fields <= {pi_delayed, ch_par2, rd2_data};
       end
     end
@@ -145,15 +159,17 @@ module tdec_siso #(
   logic [7:0][9:0] alpha_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_write <= 1'b0;
-    end else if (step) begin
-      forward_write <= input_valid;
+    if (step_open) begin
+      if (!rst_n) begin
+        forward_write <= 1'b0;
+      end else begin
+        forward_write <= input_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       forward_slot       <= input_slot;
       forward_fields     <= input_fields;
       forward_branch     <= input_branch;
@@ -230,15 +246,17 @@ module tdec_siso #(
   logic [3:0][7:0] stage_window;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else if (step) begin
-      stage_valid <= {stage_valid[2:0], next_valid};
+    if (step_open) begin
+      if (!rst_n) begin
+        stage_valid <= '0;
+      end else begin
+        stage_valid <= {stage_valid[2:0], next_valid};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       stage_first       <= {stage_first[1:0], next_first};
       stage_last        <= {stage_last[2:0], next_last};
       stage_last_window <= {stage_last_window[1:0], next_last_window};
@@ -256,7 +274,7 @@ module tdec_siso #(
   logic [25:0]     entry_fields;
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       entry_alpha  <= stack_data[79:0];
       entry_fields <= stack_data[105:80];
     end
@@ -282,7 +300,7 @@ module tdec_siso #(
 
   tdec_siso_term u_term (
     .clk         (clk),
-    .step        (step),
+    .enable      (step_open),
     .step_count  (step_count),
     .tail_sys    (tail_sys),
     .tail_par    (tail_par),
@@ -301,7 +319,7 @@ module tdec_siso #(
   logic [7:0][9:0] beta_next;
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       backward_branch     <= entry_branch;
       backward_difference <= entry_difference;
       beta                <= load_start ? start_metric : beta_next;
@@ -327,6 +345,7 @@ module tdec_siso #(
   tdec_siso_seed u_seed (
     .clk          (clk),
     .rst_n        (rst_n),
+    .active       (active),
     .step         (step),
     .first_iter   (first_iter),
     .read_request (next_valid & next_first & ~next_last_window & ~first_iter),
@@ -344,7 +363,7 @@ module tdec_siso #(
 
   tdec_siso_llr u_llr (
     .clk       (clk),
-    .step      (step),
+    .enable    (step_open),
     .alpha     (entry_alpha),
     .parity    (field_parity(entry_fields)),
     .beta      (beta),
@@ -357,7 +376,7 @@ module tdec_siso #(
   logic signed [8:0] a_priori_delay [5];
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       a_priori_delay[0] <= field_a_priori(entry_fields);
       for (int stage = 1; stage < 5; stage++) begin
         a_priori_delay[stage] <= a_priori_delay[stage-1];
@@ -377,7 +396,7 @@ module tdec_siso #(
   assign a_posteriori = 14'(extrinsic) + 14'(a_priori_delay[4]);
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       scaled <= 12'(scaled_sum >>> 2);
       hard   <= a_posteriori[13];
     end
@@ -393,7 +412,7 @@ module tdec_siso #(
     logic [4:0] sys_delay [6];
 
     always_ff @(posedge clk) begin
-      if (step) begin
+      if (step_open) begin
         sys_delay[0] <= entry_fields[4:0];
         for (int stage = 1; stage < 6; stage++) begin
           sys_delay[stage] <= sys_delay[stage-1];
@@ -407,7 +426,7 @@ module tdec_siso #(
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       if (written > 13'sd127) begin
         value <= 8'sd127;
       end else if (written < -13'sd127) begin
@@ -425,7 +444,7 @@ module tdec_siso #(
   logic [2:0]      hard_delay;
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       value_delay <= {value_delay[0], value};
       hard_delay  <= {hard_delay[1:0], hard};
     end
@@ -453,17 +472,19 @@ module tdec_siso #(
     // Indices 4m + 3 down to 4m arrive on consecutive steps, so the word
     // and its hard decisions are shifted in and issued with index 4m.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wr1_valid <= 1'b0;
-        hd_valid  <= 1'b0;
-      end else if (step) begin
-        wr1_valid <= out_valid & (out_index[1:0] == 2'd0);
-        hd_valid  <= out_valid & (out_index[1:0] == 2'd0) & last_iter;
+      if (step_open) begin
+        if (!rst_n) begin
+          wr1_valid <= 1'b0;
+          hd_valid  <= 1'b0;
+        end else begin
+          wr1_valid <= out_valid & (out_index[1:0] == 2'd0);
+          hd_valid  <= out_valid & (out_index[1:0] == 2'd0) & last_iter;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (step) begin
+      if (step_open) begin
         wr1_word <= out_index[12:2];
         wr1_data <= {wr1_data[23:0], value_delay[1]};
         hd_bits  <= {hd_bits[2:0], hard_delay[2]};
@@ -476,17 +497,19 @@ module tdec_siso #(
     assign wr2_data  = '0;
   end else begin : g_write_siso2
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wr2_valid <= 1'b0;
-      end else if (step) begin
-        wr2_valid <= out_valid;
+      if (step_open) begin
+        if (!rst_n) begin
+          wr2_valid <= 1'b0;
+        end else begin
+          wr2_valid <= out_valid;
+        end
       end
     end
 
     logic [12:0] index_delay [9];
 
     always_ff @(posedge clk) begin
-      if (step) begin
+      if (step_open) begin
         index_delay[0] <= entry_fields[25:13];
         for (int stage = 1; stage < 9; stage++) begin
           index_delay[stage] <= index_delay[stage-1];
@@ -524,6 +547,14 @@ module tdec_siso #(
     if (reset_seen && rst_n && step) begin
       assert (ch_valid == forward_valid)
         else $error("tdec_siso: ch_valid disagrees with step %0d", step_count);
+    end
+  end
+
+  // A step while the engine is idle would be lost in the gate enable
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (active || !step)
+        else $error("tdec_siso: step while the engine is idle");
     end
   end
 `endif

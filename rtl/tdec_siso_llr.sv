@@ -4,7 +4,7 @@
 
 module tdec_siso_llr (
   input  logic                clk,
-  input  logic                step,
+  input  logic                enable,
   input  logic [7:0][9:0]     alpha,
   input  logic signed [4:0]   parity,
   input  logic [7:0][9:0]     beta,
@@ -27,7 +27,7 @@ module tdec_siso_llr (
   // The parity term is added to alpha a step early to keep the path sums
   // at two operands ahead of the first compare.
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (enable) begin
       for (int state = 0; state < 8; state++) begin
         alpha_relative[state] <= alpha[state] - alpha[0];
         beta_relative[state]  <= beta[state] - beta[0];
@@ -60,7 +60,7 @@ module tdec_siso_llr (
     end
 
     always_ff @(posedge clk) begin
-      if (step) begin
+      if (enable) begin
         for (int pair = 0; pair < 4; pair++) begin
           level_one[bit_value][pair] <= (path[bit_value][2*pair] > path[bit_value][2*pair+1])
                                       ? path[bit_value][2*pair] : path[bit_value][2*pair+1];
@@ -83,7 +83,7 @@ module tdec_siso_llr (
   assign maximum_one  = (level_two[1][0] > level_two[1][1]) ? level_two[1][0] : level_two[1][1];
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (enable) begin
       extrinsic <= 13'(maximum_zero) - 13'(maximum_one);
     end
   end

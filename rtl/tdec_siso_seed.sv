@@ -5,6 +5,7 @@
 module tdec_siso_seed (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            active,
   input  logic            step,
   input  logic            first_iter,
   input  logic            read_request,
@@ -14,6 +15,11 @@ module tdec_siso_seed (
   input  logic [7:0][9:0] end_metric,
   output logic [7:0][9:0] seed_metric
 );
+
+  // Idle condition folded into the step enable, open in reset
+  logic step_open;
+
+  assign step_open = ~rst_n | (active & step);
 
   // ------------------------------------------------------------
   // Window end capture
@@ -25,15 +31,17 @@ module tdec_siso_seed (
   logic [7:0][9:0] capture_metric;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-    end else if (step) begin
-      capture_valid <= end_valid;
+    if (step_open) begin
+      if (!rst_n) begin
+        capture_valid <= 1'b0;
+      end else begin
+        capture_valid <= end_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step && end_valid) begin
+    if (step_open && end_valid) begin
       capture_window <= end_window;
       capture_metric <= end_metric;
     end
@@ -54,7 +62,7 @@ module tdec_siso_seed (
   logic            max_valid;
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       half_max[0] <= modulo_max(modulo_max(capture_metric[0], capture_metric[1]),
                                 modulo_max(capture_metric[2], capture_metric[3]));
       half_max[1] <= modulo_max(modulo_max(capture_metric[4], capture_metric[5]),
@@ -64,12 +72,14 @@ module tdec_siso_seed (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      half_valid <= 1'b0;
-      max_valid  <= 1'b0;
-    end else if (step) begin
-      half_valid <= capture_valid;
-      max_valid  <= half_valid;
+    if (step_open) begin
+      if (!rst_n) begin
+        half_valid <= 1'b0;
+        max_valid  <= 1'b0;
+      end else begin
+        half_valid <= capture_valid;
+        max_valid  <= half_valid;
+      end
     end
   end
 
@@ -84,7 +94,7 @@ module tdec_siso_seed (
     assign relative = capture_metric[state] - vector_max;
 
     always_ff @(posedge clk) begin
-      if (step) begin
+      if (step_open) begin
         if (!relative[9]) begin
           seed_word[8*state +: 8] <= 8'd0;
         end else if (relative[9:7] != 3'b111) begin
@@ -108,17 +118,19 @@ module tdec_siso_seed (
   logic        read_issued;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access      <= 1'b0;
-      read_issued <= 1'b0;
-    end else if (step) begin
-      access      <= read_request | max_valid;
-      read_issued <= access & ~access_write;
+    if (step_open) begin
+      if (!rst_n) begin
+        access      <= 1'b0;
+        read_issued <= 1'b0;
+      end else begin
+        access      <= read_request | max_valid;
+        read_issued <= access & ~access_write;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       access_write  <= max_valid;
       access_window <= max_valid ? capture_window : read_window;
     end
@@ -140,7 +152,7 @@ module tdec_siso_seed (
   logic [63:0] seed_read;
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step_open) begin
       if (first_iter) begin
         seed_read <= '0;
       end else if (read_issued) begin

@@ -4,7 +4,7 @@
 
 module tdec_siso_term (
   input  logic            clk,
-  input  logic            step,
+  input  logic            enable,
   input  logic [12:0]     step_count,
   input  logic [14:0]     tail_sys,
   input  logic [14:0]     tail_par,
@@ -44,7 +44,7 @@ module tdec_siso_term (
     assign branch = ((INPUT != 0) ? 10'd0 : a_value) + ((PARITY != 0) ? 10'd0 : p_value);
 
     always_ff @(posedge clk) begin
-      if (step && active) begin
+      if (enable && active) begin
         term_metric[state] <= following[state >> 1] + branch;
       end
     end

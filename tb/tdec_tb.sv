@@ -721,6 +721,9 @@ module tdec_tb;
   bit          core_checks      = 1'b0;
   bit          core_reset_seen  = 1'b0;
   longint      reopen_deadline  = 0;
+  bit          reopen_offered   = 1'b0;
+  longint      reopen_cycle     = 0;
+  int          reopen_taken     = 0;
   bit          output_held      = 1'b0;
   logic [88:0] output_held_word = '0;
   int          core_reset_edges = 0;
@@ -797,10 +800,18 @@ module tdec_tb;
       output_held_word = {m_axis_hd_tlast, m_axis_hd_tuser, m_axis_hd_tkeep, m_axis_hd_tdata};
       core_reset_seen  = !core_rst_n;
 
-      // Descriptor port open again within 20 cycles of the reset's rise
+      // Descriptor port open again within 20 cycles of the reset's rise. A descriptor offered
+      // from the first cycle after the rise is counted when the port takes it in its first
+      // open cycle.
       if (reopen_deadline > 0 && core_rst_n) begin
+        if (cycle > reopen_cycle) begin
+          reopen_offered = reopen_offered && s_axis_desc_tvalid;
+        end
         if (s_axis_desc_tready) begin
           reopen_deadline = 0;
+          if (reopen_offered) begin
+            reopen_taken++;
+          end
         end else if (cycle > reopen_deadline) begin
           fail("s_axis_desc_tready is still low 20 cycles after core_rst_n rose");
         end
@@ -1022,6 +1033,8 @@ module tdec_tb;
     #(period_ns * 0.3);
     core_rst_n      = 1'b1;
     reopen_deadline = cycle + 21;
+    reopen_offered  = 1'b1;
+    reopen_cycle    = cycle;
   endtask
 
   task automatic reg_reset_assert();
@@ -1234,6 +1247,9 @@ module tdec_tb;
   // The blocks were queued during the initial reset and are offered in the first cycle after it.
   task automatic run_stream();
     wait_frames(test_name);
+    if (!gaps && reopen_taken == 0) begin
+      fail("the first descriptor, offered from the first cycle after reset, was not taken in the port's first open cycle");
+    end
     check_quiet();
     check_idle_registers();
   endtask
@@ -1562,7 +1578,7 @@ module tdec_tb;
     logic [7:0]  enable;
     int          first;
 
-    begin_step("reset during a load, with an access started in reset");
+    begin_step("reset during a load, with an access started in reset and descriptors waiting at the release");
     set_control(8'h3C);
     queue_case(2);
     wait_received(3);
@@ -1587,6 +1603,9 @@ module tdec_tb;
       fail($sformatf("CONTROL reads %h after core reset, expected %h", value, engine_mask));
     end
     wait_frames("reset_core after the first reset");
+    if (!gaps && reopen_taken == 0) begin
+      fail("no descriptor offered from the first cycle after the core reset was taken in the port's first open cycle");
+    end
 
     begin_step("reset while a frame is sent, with a write in progress");
     hold_after_word = 1'b1;

@@ -21,13 +21,12 @@ unset_case_analysis [get_ports test_mode]
 # Clock gates
 # ------------------------------------------------------------
 # Synthesis maps every gate to ICGx1 LVT. The gates become ICGx2 SLVT,
-# like the tree, and an idle gate in front of them ICGx5. Mean register
-# insertion fell from 643 to 436 ps at SS in a trial with this change.
+# like the tree. Mean register insertion fell from 643 to 436 ps at SS in
+# a trial with this change.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
-  set size [expr {[$inst getName] eq "u_idle_gate.u_icg" ? "ICGx5_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
-  $inst swapMaster [[ord::get_db] findMaster $size]
+  $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 }
 
 # A gate of more than 500 registers is split into clones of at most 400,
@@ -175,9 +174,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # SRAM clock lead
 # ------------------------------------------------------------
 # The tree builder gives the SRAMs a subtree of their own, balanced with
-# the registers. Its root is moved up the chain of buffers behind the
-# idle gate, to the tap that clocks the SRAMs about 40 ps ahead of the
-# registers' mean arrival, which is the lead their read paths need.
+# the registers. Its root is moved up the chain of tree buffers above it,
+# to the tap that clocks the SRAMs about 40 ps ahead of the registers'
+# mean arrival, which is the lead their read paths need.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_macros} continue

@@ -232,9 +232,11 @@ module engine_tb;
     errors         = 0;
     frames_checked = 0;
 
+    // The first descriptor reaches the pin registers in the first cycle in
+    // which they leave reset, two edges after core_rst_n rises.
     repeat (10) @(posedge core_clk);
     core_rst_n <= 1'b1;
-    repeat (10) @(posedge core_clk);
+    @(posedge core_clk);
 
     beat_base = 0;
     word_base = 0;

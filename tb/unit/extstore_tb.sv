@@ -9,6 +9,7 @@ module extstore_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         active = 1'b1;
   logic         clear = 1'b0;
   logic         step = 1'b0;
   logic         rd2_valid = 1'b0;

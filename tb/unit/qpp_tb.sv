@@ -6,6 +6,7 @@ module qpp_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        active = 1'b1;
   logic        restart = 1'b0;
   logic        step = 1'b0;
   logic [12:0] k = '0;

@@ -45,7 +45,7 @@ module siso_tb;
   logic        idle2_hd_valid;
 
   tdec_siso #(.SISO_ID(1)) u_siso1 (
-    .clk, .rst_n, .step, .step_count, .block_k, .block_w, .block_l, .first_iter, .last_iter,
+    .clk, .rst_n, .active (1'b1), .step, .step_count, .block_k, .block_w, .block_l, .first_iter, .last_iter,
     .tail_sys (tail_sys[1]), .tail_par (tail_par[1]),
     .ch_valid, .ch_sys, .ch_par1, .ch_par2, .rd1_data, .rd2_data, .pi_delayed,
     .wr1_valid, .wr1_word, .wr1_data, .hd_valid, .hd_word, .hd_bits,
@@ -53,7 +53,7 @@ module siso_tb;
   );
 
   tdec_siso #(.SISO_ID(2)) u_siso2 (
-    .clk, .rst_n, .step, .step_count, .block_k, .block_w, .block_l, .first_iter, .last_iter,
+    .clk, .rst_n, .active (1'b1), .step, .step_count, .block_k, .block_w, .block_l, .first_iter, .last_iter,
     .tail_sys (tail_sys[2]), .tail_par (tail_par[2]),
     .ch_valid, .ch_sys, .ch_par1, .ch_par2, .rd1_data, .rd2_data, .pi_delayed,
     .wr1_valid (idle2_wr1_valid), .wr1_word (), .wr1_data (), .hd_valid (idle2_hd_valid),
