@@ -1,5 +1,5 @@
 # ============================================================
-# cts.tcl  Top clock trees, trunk rules and post-tree repair
+# cts.tcl  Top clock trunk, local trees and post-tree repair
 # ============================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
@@ -13,203 +13,547 @@ read_sdc_strictly $func_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 # ------------------------------------------------------------
-# Tree walking through buffers and clock gates
+# Trunk settings
 # ------------------------------------------------------------
-proc clock_cell {inst} {
-  return [string match {[BI][UC][FG]*} [[$inst getMaster] getName]]
+# Six BUFx12f stages of 136 um gave the earliest far engine pins on the
+# placement estimate. Stages of 102, 116 and 163 um and BUFx16f repeaters
+# were 6 to 10 ps later, and inverter lines 17 to 30 ps later.
+set root_master     BUFx12f_ASAP7_75t_SL
+set repeater_master BUFx12f_ASAP7_75t_SL
+set tap_master      BUFx12f_ASAP7_75t_SL
+set pad_master      BUFx2_ASAP7_75t_SL
+set trim_masters    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                     BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set repeater_step   [expr {136 * $dbu}]
+set feed_step       [expr {60 * $dbu}]
+set region_size     [expr {90 * $dbu}]
+
+# ------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc clock_input {inst} {
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_at {name master input_net output_net point} {
+  set cell [[ord::get_db] findMaster $master]
+  set x [expr {[lindex $point 0] - [$cell getWidth] / 2}]
+  set y [expr {[lindex $point 1] - [$cell getHeight] / 2}]
+  return [place_clock_buffer $name $master $input_net $output_net $x $y]
+}
+
+# Delay buffers go in front of the clock input of a group's root buffer
+# or clock gate, and behind a tap, so that the trunk's loads stay fixed.
+# Legalization spreads a chain out and lengthens it, so chains are also
+# shortened again.
+proc clock_input_of {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     return [$inst findITerm CLK]
   }
   return [input_iterm $inst]
 }
 
-# Whether a tree cell reaches any of the excluded pins, remembered for
-# each cell. The tree builder's dummy loads have no output net.
-proc reaches_excluded {inst excluded} {
-  global reach_cache
-  set key [$inst getName]
-  if {[info exists reach_cache($key)]} {
-    return $reach_cache($key)
-  }
-  set found 0
-  set net [[output_iterm $inst] getNet]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set load [$iterm getInst]
-      if {[clock_cell $load] && $iterm eq [clock_input $load]} {
-        if {[reaches_excluded $load $excluded]} { set found 1; break }
-      } elseif {[dict exists $excluded [$iterm getId]]} {
-        set found 1
-        break
-      }
-    }
-  }
-  set reach_cache($key) $found
-  return $found
+proc new_pad {master input_net output_net inst} {
+  global pad_count
+  incr pad_count
+  set box [$inst getBBox]
+  return [place_clock_buffer clock_pad_$pad_count $master $input_net $output_net [$box xMin] [$box yMax]]
 }
 
-# The highest buffers or gates above the pins whose subtrees reach none
-# of the excluded pins.
-proc subtree_roots_without {pins excluded_pins} {
-  set excluded {}
-  foreach iterm $excluded_pins {
-    dict set excluded [$iterm getId] 1
-  }
-  set roots {}
-  foreach iterm $pins {
-    set root ""
-    set net  [$iterm getNet]
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {![clock_cell $inst] || [string match *_root_buffer [$inst getName]]} break
-      if {[reaches_excluded $inst $excluded]} break
-      set root $inst
-      set net  [[clock_input $inst] getNet]
-    }
-    if {$root ne "" && $root ni $roots} {
-      lappend roots $root
-    }
-  }
-  return $roots
-}
-
-proc core_clock_sinks {} {
-  set found {}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    lappend found [sta::sta_to_db_pin $pin]
-  }
-  return $found
-}
-
-# A buffer in front of the clock input of a tree cell, placed beside it.
-proc delay_clock_input {inst master name} {
-  set block   [ord::get_db_block]
-  set input   [clock_input $inst]
+proc pad_in_front {inst master} {
+  global pad_count
+  set input   [clock_input_of $inst]
   set net     [$input getNet]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $new_net setSigType CLOCK
+  set new_net [clock_net clock_pad_[expr {$pad_count + 1}]_net]
   $input disconnect
   $input connect $new_net
-  set box [$inst getBBox]
-  return [place_clock_buffer $name $master $net $new_net [$box xMin] [$box yMax]]
+  new_pad $master $net $new_net $inst
 }
 
-# ------------------------------------------------------------
-# Root buffers at the clock pins
-# ------------------------------------------------------------
-set block [ord::get_db_block]
-foreach clock {core_clk reg_clk} {
-  set bterm    [$block findBTerm $clock]
-  set port_net [$bterm getNet]
-  set pin_box  [[lindex [$bterm getBPins] 0] getBBox]
-  set tree_net [odb::dbNet_create $block ${clock}_root]
-  $tree_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $tree_net
+proc pad_behind {inst master} {
+  global pad_count
+  set output  [output_iterm $inst]
+  set net     [$output getNet]
+  set new_net [clock_net clock_pad_[expr {$pad_count + 1}]_net]
+  $output disconnect
+  $output connect $new_net
+  new_pad $master $new_net $net $inst
+}
+
+proc is_pad {inst} {
+  return [string match clock_pad_* [$inst getName]]
+}
+
+proc unpad_in_front {inst} {
+  set input [clock_input_of $inst]
+  set net   [$input getNet]
+  set pad   [[$net getFirstOutput] getInst]
+  if {![is_pad $pad]} { return 0 }
+  set above [[input_iterm $pad] getNet]
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $above
+  return 1
+}
+
+proc unpad_behind {inst} {
+  set output [output_iterm $inst]
+  set net    [$output getNet]
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
   }
-  place_clock_buffer ${clock}_root_buffer BUFx24_ASAP7_75t_SL $port_net $tree_net \
-    [expr {[$pin_box xMax] + 1080}] [$pin_box yMin]
+  if {[llength $loads] != 1 || ![is_pad [lindex $loads 0]]} { return 0 }
+  set pad    [lindex $loads 0]
+  set below  [[output_iterm $pad] getNet]
+  $output disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $output connect $below
+  return 1
+}
+
+# Adds or removes delay buffers, by the sign of count, and returns the
+# change made.
+proc adjust_pads {inst side count master} {
+  set done 0
+  for {set index 0} {$index < abs($count)} {incr index} {
+    if {$count > 0} {
+      pad_$side $inst $master
+    } elseif {![unpad_$side $inst]} {
+      break
+    }
+    incr done [expr {$count > 0 ? 1 : -1}]
+  }
+  return $done
+}
+
+# Register clock pins below a buffer or clock gate, through the buffers
+# of its tree. The tree builder's dummy loads have no output net.
+proc register_pins_below {inst} {
+  set found {}
+  set net [[output_iterm $inst] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[dummy_load $load]} continue
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      lappend found {*}[register_pins_below $load]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc arrival_range {iterms} {
+  set arrivals [lmap iterm $iterms {pin_arrival [sta_pin $iterm]}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # ------------------------------------------------------------
-# Clock trees
+# Clock sinks
 # ------------------------------------------------------------
-# Trunks run on M6 and M7 (rules.tcl) with SLVT buffers. The tree builder
-# gives the eight engine clock pins a macro tree of their own.
-set tree_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -apply_ndr none -repair_clock_nets
+set clock_port    [$block findBTerm core_clk]
+set port_net      [$clock_port getNet]
+set engine_pins   {}
+set register_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend engine_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+puts "cts: [llength $engine_pins] engine clock pins, [llength $register_pins] other core_clk sinks"
+
+# The engine pins of one column, north and south of the spine, share a
+# tap, so columns are found by the pins' x.
+set columns {}
+foreach iterm $engine_pins {
+  set key [expr {int(round(double([lindex [box_center [$iterm getBBox]] 0]) / (10 * $dbu)))}]
+  dict lappend columns $key $iterm
+}
+set column_keys [lsort -integer [dict keys $columns]]
 
 # ------------------------------------------------------------
-# Top registers behind the engines' own trees
+# Trunk path
 # ------------------------------------------------------------
-# Port budgets of the engine count from the mean arrival at its own
-# registers, which lie a whole engine tree behind its clock pin. The
-# top's core_clk registers are therefore delayed by buffers in front of
-# each subtree that holds no engine pin, to that same arrival.
-set engine_pins {}
+# The trunk runs north from the corner pin in the middle of the west
+# strip, turns on the row of engine clock pins and runs east along the
+# spine to the farthest engine column. Distances along it are counted
+# from the pin.
+set die       [$block getDieArea]
+set west_edge [$die xMax]
+set pin_y_sum 0
+foreach iterm $engine_pins {
+  set west_edge [expr {min($west_edge, [[[$iterm getInst] getBBox] xMin])}]
+  incr pin_y_sum [lindex [box_center [$iterm getBBox]] 1]
+}
+set strip_x   [expr {([$die xMin] + $west_edge) / 2}]
+set spine_y   [expr {$pin_y_sum / [llength $engine_pins]}]
+set start_y   [lindex [box_center [[lindex [$clock_port getBPins] 0] getBBox]] 1]
+set end_x     [lindex [box_center [[lindex [dict get $columns [lindex $column_keys end]] 0] getBBox]] 0]
+set north_leg [expr {$spine_y - $start_y}]
+set length    [expr {$north_leg + $end_x - $strip_x}]
+
+proc trunk_point {distance} {
+  global strip_x start_y spine_y north_leg
+  set distance [expr {int($distance)}]
+  if {$distance <= $north_leg} {
+    return [list $strip_x [expr {$start_y + $distance}]]
+  }
+  return [list [expr {$strip_x + $distance - $north_leg}] $spine_y]
+}
+
+# Distance along the trunk of its nearest point, and the Manhattan
+# offset from there.
+proc nearest_trunk_point {x y} {
+  global strip_x start_y spine_y north_leg end_x
+  set north_y   [expr {min(max($y, $start_y), $spine_y)}]
+  set north_off [expr {abs($x - $strip_x) + abs($y - $north_y)}]
+  set east_x    [expr {min(max($x, $strip_x), $end_x)}]
+  set east_off  [expr {abs($x - $east_x) + abs($y - $spine_y)}]
+  if {$north_off < $east_off} {
+    return [list [expr {$north_y - $start_y}] $north_off]
+  }
+  return [list [expr {$north_leg + $east_x - $strip_x}] $east_off]
+}
+
+# ------------------------------------------------------------
+# Root buffer and repeaters
+# ------------------------------------------------------------
+# The stages are evened out so that the last one ends exactly on the
+# farthest engine column.
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+}
+set stages     [expr {max(1, int(round(double($length) / $repeater_step)))}]
+set stage      [expr {double($length) / $stages}]
+set trunk_nets [list [clock_net core_clk_trunk_0]]
+place_at core_clk_root_buffer $root_master $port_net [lindex $trunk_nets 0] [trunk_point 0]
+for {set index 1} {$index < $stages} {incr index} {
+  set net [clock_net core_clk_trunk_$index]
+  place_at core_clk_repeater_$index $repeater_master [lindex $trunk_nets end] $net \
+    [trunk_point [expr {$index * $stage}]]
+  lappend trunk_nets $net
+}
+puts [format "cts: trunk %.1f um north and %.1f um east, %d stages of %.1f um" \
+  [expr {double($north_leg) / $dbu}] [expr {double($end_x - $strip_x) / $dbu}] \
+  $stages [expr {$stage / $dbu}]]
+
+proc trunk_net_at {distance} {
+  global trunk_nets stage
+  return [lindex $trunk_nets [expr {min(int($distance / $stage), [llength $trunk_nets] - 1)}]]
+}
+
+# ------------------------------------------------------------
+# Engine taps
+# ------------------------------------------------------------
+# Every column has a tap buffer on the spine. With the engine pins right
+# on the last trunk net, placement estimates read 209 ps of slew at them,
+# so the pins stay on short tap nets.
+set engine_taps {}
+foreach key $column_keys {
+  set iterms   [dict get $columns $key]
+  set column_x [lindex [box_center [[lindex $iterms 0] getBBox]] 0]
+  set index    [llength $engine_taps]
+  set tap_net  [clock_net core_clk_engine_tap_$index]
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  lappend engine_taps [place_at core_clk_engine_tap_$index $tap_master \
+    [trunk_net_at [expr {$north_leg + $column_x - $strip_x}]] $tap_net [list $column_x $spine_y]]
+}
+set far_tap [lindex $engine_taps end]
+
+# ------------------------------------------------------------
+# Register regions
+# ------------------------------------------------------------
+# Registers and clock gates are grouped in square regions on a grid
+# centred on the spine. Each region is fed from the nearest trunk point
+# through repeaters. Its free registers hang from a root buffer at their
+# centroid, and its clock gates sit on the feed itself, so each can be
+# delayed on its own.
+set regions {}
+foreach iterm $register_pins {
+  lassign [box_center [[$iterm getInst] getBBox]] x y
+  set column [expr {int(floor(double($x - $strip_x) / $region_size))}]
+  set row    [expr {int(round(double($y - $spine_y) / $region_size))}]
+  dict lappend regions "$column,$row" $iterm
+}
+
+proc centroid {iterms} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [box_center [[$iterm getInst] getBBox]] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  return [list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]]
+}
+
+set region_roots {}
+set region_nets  {}
+set clock_gates  {}
+set region_heads {}
+set region_index 0
+foreach key [lsort -dictionary [dict keys $regions]] {
+  set iterms [dict get $regions $key]
+  set flops  {}
+  set gates  {}
+  foreach iterm $iterms {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend flops $iterm
+    }
+  }
+  lassign [centroid $iterms] centre_x centre_y
+  lassign [nearest_trunk_point $centre_x $centre_y] distance offset
+  lassign [trunk_point $distance] tap_x tap_y
+  set name     core_clk_region_$region_index
+  set feed_net [clock_net ${name}_feed]
+  set tap      [place_at ${name}_tap $tap_master [trunk_net_at $distance] $feed_net [list $tap_x $tap_y]]
+  set heads    {}
+
+  set hops [expr {int(ceil(double($offset) / $feed_step))}]
+  for {set hop 1} {$hop < $hops} {incr hop} {
+    set fraction [expr {double($hop) / $hops}]
+    set next_net [clock_net ${name}_feed_$hop]
+    place_at ${name}_feed_$hop $tap_master $feed_net $next_net \
+      [list [expr {int($tap_x + ($centre_x - $tap_x) * $fraction)}] \
+            [expr {int($tap_y + ($centre_y - $tap_y) * $fraction)}]]
+    set feed_net $next_net
+  }
+
+  foreach iterm $gates {
+    $iterm connect $feed_net
+    lappend clock_gates [$iterm getInst]
+    lappend heads [$iterm getInst]
+  }
+  if {[llength $flops] > 0} {
+    set region_net [clock_net $name]
+    foreach iterm $flops {
+      $iterm connect $region_net
+    }
+    set root [place_at ${name}_root $tap_master $feed_net $region_net [centroid $flops]]
+    lappend region_roots $root
+    lappend region_nets $region_net
+    lappend heads $root
+  }
+  lappend region_heads [list $tap $heads]
+  puts [format "cts: %s (%s), %d registers and %d clock gates around (%.0f, %.0f) um, tapped at %.0f um, fed over %.0f um" \
+    $name $key [llength $flops] [llength $gates] [expr {double($centre_x) / $dbu}] \
+    [expr {double($centre_y) / $dbu}] [expr {double($distance) / $dbu}] [expr {double($offset) / $dbu}]]
+  incr region_index
+}
+
+# ------------------------------------------------------------
+# Local trees
+# ------------------------------------------------------------
+# The tree builder works only below the region roots and the clock
+# gates, so the trunk, the taps and the feeds stay as placed. reg_clk
+# gets a root buffer at its pin and an ordinary tree.
+set reg_port [$block findBTerm reg_clk]
+set reg_net  [$reg_port getNet]
+set reg_root [clock_net reg_clk_root]
+foreach iterm [$reg_net getITerms] {
+  $iterm disconnect
+  $iterm connect $reg_root
+}
+place_at reg_clk_root_buffer $tap_master $reg_net $reg_root \
+  [list $strip_x [lindex [box_center [[lindex [$reg_port getBPins] 0] getBBox]] 1]]
+
+set tree_nets [concat [lmap net $region_nets {$net getName}] reg_clk_root]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tdec_engine"} {
-    lappend engine_pins [$inst findITerm core_clk]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list $tree_buffers -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 -balance_levels -apply_ndr none
+
+# The tree builder leaves its leaf buffers on the branch points of its
+# H-tree, up to 70 um from their registers, which gave 117 ps of clock
+# slew at TT. Every buffer that drives registers alone is moved to the
+# centroid of its registers, with its dummy loads.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [dummy_load $inst]} continue
+  set net [[output_iterm $inst] getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks   {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[dummy_load $load]} {
+      lappend dummies $load
+    } elseif {[[$load getMaster] isSequential]} {
+      lappend sinks $iterm
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  lassign [centroid $sinks] x y
+  foreach cell [concat $inst $dummies] {
+    set master [$cell getMaster]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  incr moved
+}
+puts "cts: $moved leaf buffers moved to their registers"
+
+# Arrivals are judged on legal positions, since the stacked delay
+# buffers spread out when they are legalized.
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+settle
+
+# ------------------------------------------------------------
+# Engine pins within their window
+# ------------------------------------------------------------
+# The nearer columns get delay buffers behind their tap until they come
+# within half a buffer of the farthest column, and the last buffer of
+# each chain is then sized to close the remainder. The delay of one
+# buffer is measured on the first column.
+set far_arrival [lindex [arrival_range [register_pins_below $far_tap]] 1]
+set first_tap   [lindex $engine_taps 0]
+set first_pins  [register_pins_below $first_tap]
+set before      [lindex [arrival_range $first_pins] 1]
+set count       [adjust_pads $first_tap behind 4 $pad_master]
+estimate_parasitics -placement
+set pad_delay   [expr {([lindex [arrival_range $first_pins] 1] - $before) / $count}]
+puts [format "cts: %s adds %.1f ps" $pad_master $pad_delay]
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changes  0
+  set arrivals {}
+  foreach tap [lrange $engine_taps 0 end-1] {
+    set arrival [lindex [arrival_range [register_pins_below $tap]] 1]
+    lappend arrivals [format %.1f $arrival]
+    incr changes [expr {abs([adjust_pads $tap behind \
+      [expr {int(round(($far_arrival - $arrival) / $pad_delay))}] $pad_master])}]
+  }
+  puts [format "cts: engine columns at %s ps against %.1f ps, %d delay buffers changed" \
+    [join $arrivals {, }] $far_arrival $changes]
+  if {$changes == 0} break
+  settle
+}
+foreach tap [lrange $engine_taps 0 end-1] {
+  set pins  [register_pins_below $tap]
+  set last  [[[lindex $pins 0] getNet] getFirstOutput]
+  set last  [$last getInst]
+  if {![is_pad $last]} continue
+  set best_master [[$last getMaster] getName]
+  set best_error  1e9
+  foreach master $trim_masters {
+    $last swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {abs($far_arrival - [lindex [arrival_range $pins] 1])}]
+    if {$error < $best_error} {
+      set best_error  $error
+      set best_master $master
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best_master]
+}
+settle
+set engine_arrivals [lmap iterm $engine_pins {pin_arrival [sta_pin $iterm]}]
+puts [format "cts: engine pins from %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$engine_arrivals] [tcl::mathfunc::max {*}$engine_arrivals]]
+
+# ------------------------------------------------------------
+# Registers at the engines' arrival
+# ------------------------------------------------------------
+# The engines' port budgets count from the mean arrival at their own
+# registers, a whole engine tree behind the pin, so the top's registers
+# are delayed to that same arrival. Each region first gets the delay
+# that its latest group can take, behind its tap, and then every group,
+# the free registers of a region or those behind one clock gate, gets
+# the rest in front of its root.
 set channel [open [file join $engine_dir tdec_engine_clock.txt]]
 set engine_insertion [string trim [read $channel]]
 close $channel
+set target [expr {[mean_pin_arrival $engine_pins] + $engine_insertion}]
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set engine_mean [mean_pin_arrival $engine_pins]
-set target      [expr {$engine_mean + $engine_insertion}]
-set roots       [subtree_roots_without [core_clock_sinks] $engine_pins]
-set step        0
-while {1} {
-  set register_mean [mean_register_arrival core_clk {tdec_engine}]
-  puts [format "cts: engine pins %.1f ps, engine registers %.1f ps, top registers %.1f ps" \
-    $engine_mean $target $register_mean]
-  if {$register_mean > $target - 15 || $step >= 40} break
-  foreach root $roots {
-    delay_clock_input $root BUFx4_ASAP7_75t_SL [$root getName]_delay_$step
-  }
-  estimate_parasitics -placement
-  incr step
+proc group_mean {head} {
+  return [mean_pin_arrival [register_pins_below $head]]
 }
-puts "cts: $step delay stages in front of [llength $roots] subtrees"
 
-# ------------------------------------------------------------
-# Gated groups at the engines' arrival
-# ------------------------------------------------------------
-# The tree builder balanced the top's gated groups only coarsely: with
-# the mean on target, the top's registers spread from 532 to 974 ps at SS,
-# and hold repair stopped at its cap with -82 ps at FF. Each group whose
-# mean lies below the target is padded up to it, as in the engine.
-set pad_step 18.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set groups {}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] getName] eq "tdec_engine"} continue
-    dict lappend groups [clock_gate_above $iterm] $iterm
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changes 0
+  foreach region $region_heads {
+    lassign $region tap heads
+    set latest [tcl::mathfunc::max {*}[lmap head $heads {group_mean $head}]]
+    set count  [expr {int(floor(($target - $latest) / $pad_delay))}]
+    incr changes [expr {abs([adjust_pads $tap behind $count $pad_master])}]
   }
-  set padded 0
-  set means {}
-  dict for {gate iterms} $groups {
-    set mean [mean_pin_arrival $iterms]
+  puts "cts: pass $pass, $changes delay buffers changed behind [llength $region_heads] region taps"
+  if {$changes == 0} break
+  settle
+}
+
+set heads [concat $region_roots $clock_gates]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changes 0
+  set means   {}
+  foreach head $heads {
+    set mean [group_mean $head]
     lappend means $mean
-    set count [expr {int(round(($target - $mean) / $pad_step))}]
-    if {$count < 1} continue
-    foreach root [register_subtree_roots $iterms] {
-      for {set index 0} {$index < $count} {incr index} {
-        pad_clock_input $root BUFx4_ASAP7_75t_SL
-        incr padded
-      }
-    }
+    incr changes [expr {abs([adjust_pads $head in_front \
+      [expr {int(round(($target - $mean) / $pad_delay))}] $pad_master])}]
   }
-  puts [format "cts: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps, %d pad buffers" $pass \
-    [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $padded]
-  estimate_parasitics -placement
+  puts [format "cts: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps, %d delay buffers changed" \
+    $pass [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $changes]
+  if {$changes == 0} break
+  settle
 }
 
 # ------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------
-# The kit's M6 and M7 width table allows 0.032 um and then 0.160 um, so a
-# double-width trunk takes 0.160 um. With that rule on the 381 nets that
-# drive a buffer or an engine, global routing spent its rounds relaxing
-# it net by net (runs R7, R11). With it on the 80 of them that span 40 um
-# or more, global routing stopped at once with GRT-0228 (an edge's usage
-# read 65,445 against a limit of 3,300, an underflow). The trunks
-# therefore route at the default width on M6 and M7, and the tree builder
-# is told to add no rule of its own.
+# The trunk and the region feeds get double spacing on M6 and M7 at the
+# default width, because the kit's next width (0.160 um) stopped global
+# routing with GRT-0228. The tool has no layer range of its own for a
+# net, so their layers come from the clock layer range that rules.tcl
+# sets for global routing.
+create_ndr -name clock_trunk -spacing {M6 *2 M7 *2}
+set trunk_count 0
+foreach net [$block getNets] {
+  if {[string match core_clk_trunk_* [$net getName]] || [string match core_clk_region_*_feed* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+  }
+}
+puts "cts: trunk rule on $trunk_count nets"
 
 # ------------------------------------------------------------
 # Post-tree repair
