@@ -42,7 +42,8 @@ the slow corner's clock-to-output delay.
 3. Power
 ========
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide, in VDD and VSS pairs 2.56 um apart.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide and 2.56 um apart, in groups of VDD, VSS, VDD and VSS
+that repeat every 12.032 um.
 The chip must feed them from a bump array no coarser than the one assumed in the block's IR analysis:
 
 =========================================  ===================================================
@@ -55,6 +56,7 @@ feed points in the analysis                every 4 um along each M9 strap of the
 =========================================  ===================================================
 
 ``scripts/bumps.tcl`` writes the feed points into ``signoff/tdec_cluster.bumps.toml`` from the top's database.
+The analysis loads each engine with the total power of its own sign-off run.
 The static drop budget of 2.5% of the supply is shared as 1.0% inside each engine and 1.5% in the top.
 
 4. Clocks and Resets

@@ -82,28 +82,34 @@ horizontal wire between the two SISOs, and global routing overflowed on 72,000 g
 The three channel buffers and the two seed stores, each 16.72 um wide, form the west and east walls.
 Two channel buffers stand on the west edge (MY), and the third with the two seed stores on the east edge (R0),
 so their pins face the middle.
-The register files stand along the north and south edges, each with a pin channel of its own on its pin edge,
-where its pin registers and hold buffers go.
-The channel is 7.40 um wide, so its rows, less the keep-outs, are wider than the 5.12 um strap pitch and are
-crossed by a strap of each supply.
-The west half of each row is MY and the east half R0, so every pin edge faces the middle of the row, and the
-two middle channels join.
+The register files stand along the north and south edges, eight in each row, and every pin edge faces a channel
+of its own, where its pin registers and hold buffers go.
+The west half of each row is R0 and the east half MY, so the two middle macros stand back to back and each end
+macro faces the wall beside it.
 Eight banks stand along the north edge.
 The other four banks stand in the middle of the south edge, with SISO1's two stacks west of them and SISO2's
 east of them.
-A trial with two pin edges facing one 6 to 8 um channel left more than 290 nets to leave each channel through
-its vertical tracks, and global routing overflowed there.
 The engine's pins on the south edge reach the logic over the south row on M5.
+
+A channel's width follows from the pins that leave through it.
+M3 and M5 give about 48 vertical tracks per um, and the 70.2 um that each row leaves between the walls carry
+1,900 macro pins: eight pin edges of about 210 pins, and in each end channel also about 110 pins of the wall
+macros beside it.
+Each channel therefore gets about 27 pins per um, so pins take about 56% of its vertical tracks, a little over
+the half that the plan aims at; a wider share does not fit inside the locked outline.
+In runs R15 and R17 two pin edges faced one 7.40 um channel in the middle of each row, and 466 of the detailed
+router's 758 violations stood there.
 
 The sizes below follow from the macro sizes and the 172.80 um die.
 
 ========================================  ==============
 Item                                      Value
 ========================================  ==============
-west and east walls, width                16.72 um
+west and east walls, width                16.74 um
 north row, eight banks                    y 138.10 to 171.70 um
 south row, eight register files           y 1.10 to 34.70 um
-pin channel of each register file         7.40 um (wider in the middle)
+inner channel (one pin edge)              7.76 um
+end channel (pin edge and wall pins)      11.82 um
 logic area between the rows               about 136 x 103 um
 keep-out around every macro (rows cut)    1.08 um
 ========================================  ==============
@@ -155,6 +161,16 @@ The core has no M4 straps.
 An M4 strap of either net blocks the M2 to M5 via stacks of the rails beside it, and pdngen then leaves rails
 in the channels between macros unconnected (PDN-0179).
 M4 is therefore kept for signals and for access to the macro pins.
+The via stacks from M2 to M5 have three V2, two V3 and two V4 cuts each.
+
+A rail inside a channel is cut at both keep-outs, and the strap pitch can leave one of its nets fed from one
+end only.
+In run R17 the worst drop of both nets (1.30% on VDD, 0.92% on VSS) stood at clock leaf buffers about 4 um from
+the only strap of their net in such a channel, while fewer than 60 of the grid's nodes dropped more than 0.7%.
+The stage therefore adds an M5 strap, with the grid's own via stack, near the far end of every rail that runs
+more than half a pitch (2.56 um) past its last strap of the same net, 26 such straps in all.
+These straps are not supply pins.
+
 The stage checks that every supply pin is connected and runs ``check_power_grid`` on both nets.
 
 3. Top Floorplan

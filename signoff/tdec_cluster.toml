@@ -12,6 +12,15 @@ odb   = "build/tdec_cluster/final.odb"
 gds   = "build/tdec_cluster/final.gds"
 
 # ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+# The engine's Liberty views state no power, so each engine is loaded
+# with the total of its own sign-off run. The feed points under the
+# bumps are in the included bumps file.
+[power]
+macro_mw.tdec_engine = 143.2
+
+# ------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------
 [[mode]]

@@ -11,21 +11,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------
-# Mesh
+# M9 groups
 # ------------------------------------------------------------
-# The top's rails reach the M9 straps and the engines' M5 straps reach
-# the M8 straps by via stacks. Their M7 pads must miss the reserved M7
-# tracks, every fourth from x = 0.016 um, 0.256 um apart. The rail
-# stacks are one cut wide on the M9 straps' centre lines, which lie
-# midway between two reserved tracks; the engines' straps are placed
-# the same way inside the engine. Cuts above M5 are 0.114 um apart,
-# because pdngen's default arrays break the V6 and V8 spacing rules.
-#
-# M9 runs in VDD and VSS pairs, 2.56 um apart. The pair pitch is the
-# divisor of the engine pitch nearest 20 um that keeps the reserved
-# track grid, so a pair stands in the middle of every channel between
-# engines and of both edge strips. The short rail pieces there have no
-# other way up.
+# M9 runs in groups of VDD, VSS, VDD and VSS straps, 2.56 um apart, so
+# every centre line lies midway between two reserved M7 tracks (every
+# fourth from x = 0.016 um, 0.256 um apart). The groups repeat at a
+# fifteenth of the engine pitch, and the first pair of a group stands in
+# the middle of every channel and of both edge strips, where the short
+# rail pieces have no other way up.
 set block        [ord::get_db_block]
 set core_x0      [expr {[[$block getCoreArea] xMin] / 1000.0}]
 set engine_side  [expr {[[[ord::get_db] findMaster tdec_engine] getWidth] / 1000.0}]
@@ -33,55 +26,77 @@ set channel      7.68
 set strip        11.52
 set engine_pitch [expr {$engine_side + $channel}]
 set m9_pitch     0
-for {set pairs 4} {$pairs <= 20} {incr pairs} {
-  set pitch [expr {$engine_pitch / $pairs}]
-  if {round($engine_pitch * 1000) % ($pairs * 256) == 0 && abs($pitch - 20) < abs($m9_pitch - 20)} {
+for {set groups 4} {$groups <= 20} {incr groups} {
+  set pitch [expr {$engine_pitch / $groups}]
+  if {round($engine_pitch * 1000) % ($groups * 256) == 0 && abs($pitch - 12) < abs($m9_pitch - 12)} {
     set m9_pitch $pitch
   }
 }
 if {$m9_pitch == 0} {
-  error "pdn: no M9 pair pitch divides the engine pitch of $engine_pitch um on the reserved track grid"
+  error "pdn: no M9 group pitch divides the engine pitch of $engine_pitch um on the reserved track grid"
 }
-set m9_width  1.6
-set m9_pair   2.56
-set pair_x    [expr {$strip + $engine_side + $channel / 2 + 0.144}]
-set vdd_x     [expr {$pair_x - $m9_pair / 2}]
-set vdd_x     [expr {$vdd_x - floor(($vdd_x - $core_x0 - $m9_width) / $m9_pitch) * $m9_pitch}]
-set cut_pitch {0.114 0.114}
-puts [format "pdn: M9 pairs every %.2f um, first VDD strap at x = %.3f um" $m9_pitch $vdd_x]
+set m9_width 1.6
+set m9_pair  2.56
+set pair_x   [expr {$strip + $engine_side + $channel / 2 + 0.144}]
+set vdd_x    [expr {$pair_x - $m9_pair / 2}]
+set vdd_x    [expr {$vdd_x - floor(($vdd_x - $core_x0 - $m9_width) / $m9_pitch) * $m9_pitch}]
+puts [format "pdn: M9 groups every %.3f um, first VDD strap at x = %.3f um" $m9_pitch $vdd_x]
 
+# ------------------------------------------------------------
+# Rails
+# ------------------------------------------------------------
+# Each rail meets every M9 strap of its net in a stack two cuts wide
+# (pdngen gives V5 one cut). With the cuts 0.100 um apart the M6 and M7
+# pads are 0.154 and 0.132 um wide, so they keep the M7 spacing to both
+# reserved tracks beside the strap's centre line, and the V8 cuts still
+# keep theirs.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pair - $m9_width}] \
-  -pitch $m9_pitch -offset [expr {$vdd_x - $core_x0}] -starts_with POWER
+  -pitch $m9_pitch -offset [expr {$vdd_x - $core_x0}] -nets {VDD VSS VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -cut_pitch $cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.100 0.114}
 
 # ------------------------------------------------------------
 # Engines
 # ------------------------------------------------------------
-# M8 straps run over every engine only, where they drop onto its M5
-# pins and meet the M9 straps. Between the engines, an M8 strap would
-# only run along the rails and never cross them.
-define_pdn_grid -name engine -voltage_domains CORE -macro -cells tdec_engine \
-  -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing [expr {20.16 / 2 - 1.6}] -pitch 20.16 \
-  -offset 5.04 -starts_with POWER
-add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch $cut_pitch
-add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch $cut_pitch
+# M8 runs over every engine in straps 0.8 um wide, VDD and VSS
+# alternating 1.28 um apart, and drops onto each of the engine's M5
+# pins, which sit midway between reserved tracks. The IR analysis loads
+# a macro at the midpoint of each supply pin (86.4 um up the engine), so
+# a VDD and a VSS strap lie 0.64 um either side of it. The stacks have
+# at most eight cuts, 0.078 um apart, so their M6 pads stay under the
+# kit's 0.64 um maximum width of M6. M8 meets M9 through cuts 0.114 um
+# apart, because pdngen's default array breaks the V8 spacing rule.
+#
+# The grid has no halo, because a halo takes the vias off the rails of
+# the top's rows next to the engines. M8 stays off those rows: lying
+# along the rails, an M8 strap would stop every stack of the other
+# net's rails under it.
+set m8_width 0.8
+set m8_pitch 2.56
+define_pdn_grid -name engine -voltage_domains CORE -macro -cells tdec_engine -halo {0 0 0 0}
+add_pdn_stripe -grid engine -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 1.28 -starts_with POWER
+add_pdn_connect -grid engine -layers {M5 M8} -max_rows 8 -cut_pitch {0.114 0.078}
+add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 check_supplies
 
 # ------------------------------------------------------------
-# Reserved M7 tracks
+# Reserved M7 tracks and M6 pad height
 # ------------------------------------------------------------
-# No supply shape on M7 may come within the spacing rule of a reserved
-# track.
-set m7       [[[ord::get_db] getTech] findLayer M7]
-set reserved [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
-set clashes  0
+# No supply shape on M6 or M7 may come within the M7 spacing rule of a
+# reserved track, and no supply shape on M6 may be taller than the
+# kit's 0.64 um maximum width of M6.
+set m6        [[[ord::get_db] getTech] findLayer M6]
+set m7        [[[ord::get_db] getTech] findLayer M7]
+set reserved  [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set m6_height 640
+set clashes   0
+set tall      0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
@@ -91,25 +106,30 @@ foreach net {VDD VSS} {
         if {$via eq "NULL"} { set via [$wire getTechVia] }
         lassign [$wire getViaXY] via_x via_y
         foreach box [$via getBoxes] {
-          if {[$box getTechLayer] eq $m7} {
-            lappend shapes [list [expr {$via_x + [$box xMin]}] [expr {$via_x + [$box xMax]}]]
+          if {[$box getTechLayer] in [list $m6 $m7]} {
+            lappend shapes [list [$box getTechLayer] [expr {$via_x + [$box xMin]}] [expr {$via_x + [$box xMax]}] \
+              [expr {[$box yMax] - [$box yMin]}]]
           }
         }
-      } elseif {[$wire getTechLayer] eq $m7} {
-        lappend shapes [list [$wire xMin] [$wire xMax]]
+      } elseif {[$wire getTechLayer] in [list $m6 $m7]} {
+        lappend shapes [list [$wire getTechLayer] [$wire xMin] [$wire xMax] [expr {[$wire yMax] - [$wire yMin]}]]
       }
       foreach shape $shapes {
-        lassign $shape x0 x1
+        lassign $shape layer x0 x1 height
         set first [expr {int(ceil(($x0 - $reserved - 16) / 256.0))}]
         set last  [expr {int(floor(($x1 + $reserved - 16) / 256.0))}]
         if {$last >= $first} { incr clashes }
+        if {$layer eq $m6 && $height > $m6_height} { incr tall }
       }
     }
   }
 }
 if {$clashes} {
-  error "pdn: $clashes supply shapes on M7 reach a reserved track"
+  error "pdn: $clashes supply shapes on M6 or M7 reach a reserved track"
 }
-puts "pdn: no supply shape on a reserved M7 track"
+if {$tall} {
+  error "pdn: $tall supply shapes on M6 are taller than [expr {$m6_height / 1000.0}] um"
+}
+puts "pdn: no supply shape on M6 or M7 near a reserved M7 track, none on M6 too tall"
 
 write_db [file join $build_dir pdn.odb]

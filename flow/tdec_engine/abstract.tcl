@@ -41,6 +41,25 @@ if {$corner eq "SS"} {
   }
   append section "  END\nEND tdec_engine\nEND LIBRARY\n"
   set text "[string range $text 0 [expr {$obs - 1}]]$section"
+
+  # Supply straps are written as 2.56 um pieces of one pin. The top's IR
+  # analysis draws a block's current at the middle of each pin shape, so
+  # a full-height strap put each strap's share of 143 mW at one point
+  # (the top dropped 5.3% on VDD; with the pieces, 1.2%).
+  set lines {}
+  set supply 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (VDD|VSS)$} $line]} { set supply 1 }
+    if {[regexp {^  END (VDD|VSS)$} $line]} { set supply 0 }
+    if {$supply && [regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]} {
+      for {set y $y0} {$y < $y1 - 1e-6} {set y [expr {$y + 2.56}]} {
+        lappend lines [format "%s%s %.3f %s %.3f ;" $indent $x0 $y $x1 [expr {min($y + 2.56, $y1)}]]
+      }
+      continue
+    }
+    lappend lines $line
+  }
+  set text [join $lines "\n"]
   set channel [open $lef w]
   puts -nonewline $channel $text
   close $channel
