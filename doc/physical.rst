@@ -274,52 +274,58 @@ trunk layer's own resistance (M5 in the engine, M7 at the top) instead of the pl
 Registers with a common enable are clock gated by an ICG, which synthesis infers as ``ICGx1_ASAP7_75t_L`` for
 groups of four or more and the engine's tree stage resizes.
 The floorplan stage joins the SE pin of every inferred gate to ``scan_en``.
-In the engine these gates stand behind the idle gate, so a register passes at most two gates in series.
+The engine has one level of clock gating.
+Its idle condition is part of the enables of the units that never load while the engine is idle (the two SISOs
+with their stacks and seed stores, the QPP generator and the extrinsic store), and the RTL asserts in every
+bench run that none of them is enabled while idle.
+The pin, descriptor, control, channel-buffer and read-out registers keep their own enables, because they load
+while the engine is idle.
 
 4.1 Engine Tree
 ---------------
 
-``flow/tdec_engine/cts.tcl`` builds the engine's tree in five steps.
+``flow/tdec_engine/cts.tcl`` builds the engine's tree in six steps.
 
-1. Every clock gate becomes SLVT: the idle gate ICGx5, the inferred gates ICGx2. As ICGx1 the idle gate drove
-   the whole engine with a 204 ps output slew.
-2. A BUFx16f root buffer is placed at the clock pin, so the port drives one short net.
-3. The tree builder builds the tree from SLVT buffers (BUFx16f, BUFx12f, BUFx8, BUFx4), with leaf clusters of
-   at most 30 flops within 50 um. Gates and buffers share one threshold voltage, so that gated and free
+1. Every clock gate becomes ICGx2 SLVT.
+2. A gate of more than 500 registers is split into clones of at most 400, each over one vertical strip of its
+   registers and placed in the strip's middle. The largest group, 2,606 registers on the SISO step enable, is
+   spread over seven gates.
+3. A BUFx16f root buffer is placed at the clock pin, so the port drives one short net.
+4. The tree builder builds the tree from SLVT buffers (BUFx16f, BUFx12f, BUFx8, BUFx4), with leaf clusters of
+   at most 30 flops within 50 um, and estimates clock wires with M5's resistance (19 ohm/um), not the
+   platform's average of 51 ohm/um. Gates and buffers share one threshold voltage, so that gated and free
    branches scale alike between SS and FF.
-4. The registers behind each clock gate, and the free ones, form groups whose mean arrivals the tree builder
-   leaves up to 70 ps apart. Every group is padded to the latest group's mean by a buffer chain behind its
+5. The registers behind each clock gate, and the free ones, form groups whose mean arrivals the tree builder
+   leaves up to 100 ps apart. Every group is padded to the latest group's mean by a buffer chain behind its
    gate, or in front of the subtrees that hold only its registers.
-5. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs ahead
+6. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs ahead
    of the registers' mean arrival, so that their 50 ps hold need is met without chains of hold buffers.
 
 Scan chains are stitched group by group (section 6), so that shift paths seldom join two groups, whose clock
 paths part above the gates where common-path pessimism removal gives no credit.
 
-The mean register insertion delay is 436 ps at SS (run R13), against the budget of 280 ps, and the SRAMs lead
-by 19 ps, against about 40 ps.
-The largest gated group, 2,525 registers behind one gate, sets the insertion: its gate is reached through the
-idle gate and three tree levels at 224 ps, and its own tree adds about 200 ps.
-Meeting the budget needs the idle gate beside the clock pin and that group split over cloned gates; the budget
-is not met.
-The trials are recorded in ``runs/second_pass.rst``.
-
 4.2 Top Tree
 ------------
 
-``flow/tdec_cluster/cts.tcl`` places BUFx24 root buffers at the ``core_clk`` and ``reg_clk`` pins and builds the
-tree from SLVT buffers.
-The eight engine clock pins form the tree builder's macro tree, which it balances with the insertion delay that
-the engine's timing view states, so the top's registers come out near the engines' own registers.
-The script then checks the top registers' mean arrival against the engines' pins plus the engine's mean
-insertion delay (``tdec_engine_clock.txt`` beside the views), delays the top's register subtrees if they are
-early on average, and pads each gated group whose mean lies below that target.
+``flow/tdec_cluster/cts.tcl`` builds the top's core clock as a trunk placed by script, and the tree builder
+adds only local trees.
 
-The trunks route at the default width of 0.032 um on M6 and M7.
+1. A BUFx12f SLVT root buffer stands at the ``core_clk`` pin in the southwest corner.
+2. SLVT repeaters stand at equal steps of about 136 um north along the west strip and east along the spine, to
+   the farthest engine column. Their positions are computed from the pins and the engines found in the
+   database.
+3. Each engine column gets a BUFx12f tap on the spine. The nearer columns get SLVT delay buffers behind their
+   tap, and the last one is sized to trim, so that the eight engine pins arrive together at SS.
+4. The top's registers are grouped into regions of 90 um. Each region has a root buffer fed from the nearest
+   trunk point, and ``clock_tree_synthesis -clk_nets`` builds the local trees below the region roots and the
+   clock gates only. ``reg_clk`` gets a root buffer and a tree of its own.
+5. Leaf buffers are moved to the middle of their registers, and delay buffers bring every group to the
+   engines' pin arrival plus the engine's mean insertion delay (``tdec_engine_clock.txt`` beside the views).
+
+The trunk and feed nets carry a rule of double spacing at the default width on M6 and M7.
 The kit's width table for these layers allows 0.032 um and then 0.160 um, so a double-width wire of 0.064 um is
 not legal, and global routing with a 0.160 um rule on the trunks stopped with an internal error (GRT-0228,
 ``runs/second_pass.rst``).
-The double-width trunks of the clock plan are therefore not met.
 
 5. Manufacturability Rules
 ==========================
