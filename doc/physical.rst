@@ -235,31 +235,39 @@ hard-decision output          east  centred on the spine
 
 The top has M1 and M2 rails, M9 straps over the whole die and M8 straps over every engine.
 The M8 straps drop onto the engines' M5 pins, and the M9 straps reach the top's rails, both by via stacks whose
-M7 pads miss the reserved tracks.
-The rail stacks are one cut wide and lie on the centre lines of the M9 straps, which are placed midway between
-two reserved tracks.
-Cuts above M5 are 0.114 um apart, because pdngen's default via arrays break the V6 and V8 spacing rules.
+M6 and M7 pads miss the reserved tracks.
+Every rail meets every M9 strap of its net in a stack two cuts wide (one at V5), with the cuts 0.100 um apart,
+so the M6 and M7 pads (0.154 and 0.132 um) keep the M7 spacing to both reserved tracks beside the strap's centre
+line.
+The engine grid has no halo, because in run R17 the halo took the stacks off the spine's outer rails.
+M8 stays off the top's own rows, since an M8 strap along the rails would stop every stack of the other net's
+rails under it.
 
 The rail pieces in a channel between two engines have no way up but a strap inside the channel.
-The M9 straps therefore run in VDD and VSS pairs 2.56 um apart, and the pair pitch divides the engine pitch
-(E + c), so a pair stands in the middle of every channel and of both edge strips.
-The pitch is the divisor nearest 20 um that keeps the reserved-track grid.
+The M9 straps therefore run in groups of VDD, VSS, VDD and VSS 2.56 um apart, and the group pitch divides the
+engine pitch (E + c), so the first pair of a group stands in the middle of every channel and of both edge strips.
 
 ==========================  ============================================================
 Item                        Value
 ==========================  ============================================================
-M9 straps                   1.6 um wide, VDD and VSS 2.56 um apart
-M9 pair pitch               180.48 / 15 = 12.03 um
-M8 straps, over engines     1.6 um wide, VDD and VSS 10.08 um apart, pitch 20.16 um
+M9 straps                   1.6 um wide, 2.56 um apart, VDD, VSS, VDD, VSS
+M9 group pitch              180.48 / 15 = 12.032 um
+M8 straps, over engines     0.8 um wide, VDD and VSS alternating 1.28 um apart
+M5 to M8 stacks             at most 8 rows of cuts 0.078 um apart (M6 pad within 0.64 um)
+rail stacks                 two cuts 0.100 um apart, on every rail and M9 strap of its net
 supply pins                 M9
 ==========================  ============================================================
 
-The stage stops if any supply shape on M7, via pads included, comes within the spacing rule of a reserved
-track.
+The stage stops if any supply shape on M6 or M7, via pads included, comes within the M7 spacing rule of a
+reserved track, or if any M6 supply shape is taller than 0.64 um.
+The M6.W.2 markers of run R17 were the 1.536 um tall M6 pads of 14-row M5 to M8 stacks.
 
 The top's IR analysis is fed at the bump array of the integration notes (``doc/integration.rst`` section 3), not
 at every strap, and each engine is loaded at its M5 supply pins with the full power of the engine's own sign-off
-run, macros and cells, since the engines' macros alone draw about 312 mW.
+run, macros and cells (``[power] macro_mw`` in ``signoff/tdec_cluster.toml``), since the engines' Liberty views
+state no power; run R17's top analysis had loaded them at 0 W.
+The engine's abstract writes each M5 supply strap as 2.56 um pieces of one pin, because the analysis draws a
+block's current at the middle of each pin shape.
 A top run in which an engine carries no load is not a valid IR result, and the summed drop of both levels is
 held to 2.5% by ``make ir-sum``.
 
