@@ -75,6 +75,10 @@ if {$repair} {
   }
 
   global_route -start_incremental
+
+  # Slew and load first: run R21's routed top had port-buffer nets at up
+  # to 544 ps against the 320 ps limit.
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 5
