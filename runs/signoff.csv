@@ -17,20 +17,21 @@ tdec_cluster,setup_slack_ns,-0.018398
 tdec_cluster,synth_cells,8741
 tdec_cluster,timed_endpoints,16446
 tdec_cluster,wire_length_um,433170
+tdec_engine,aspect_ratio,1
 tdec_engine,bench_io_cycles,868
 tdec_engine,bench_iteration_cycles,6452
 tdec_engine,bench_throughput_mbps,1116
-tdec_engine,bench_window_end_ns,88222
-tdec_engine,bench_window_start_ns,44169
-tdec_engine,cell_area_um2,5709.95
+tdec_engine,bench_window_end_ns,88216
+tdec_engine,bench_window_start_ns,44163
+tdec_engine,cell_area_um2,5684.77
 tdec_engine,core_area_um2,29118
 tdec_engine,die_area_um2,29859.8
 tdec_engine,excepted_endpoints,0
 tdec_engine,exceptions,4
-tdec_engine,hold_slack_ns,-0.008594
+tdec_engine,hold_slack_ns,-0.00681
 tdec_engine,period_ns,1.111
-tdec_engine,power_mw,143.242
-tdec_engine,setup_slack_ns,0.063367
-tdec_engine,synth_cells,33280
-tdec_engine,timed_endpoints,29850
-tdec_engine,wire_length_um,423810
+tdec_engine,power_mw,150.087
+tdec_engine,setup_slack_ns,0.03548
+tdec_engine,synth_cells,33052
+tdec_engine,timed_endpoints,29884
+tdec_engine,wire_length_um,436304

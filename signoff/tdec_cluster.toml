@@ -18,7 +18,7 @@ gds   = "build/tdec_cluster/final.gds"
 # with the total of its own sign-off run. The feed points under the
 # bumps are in the included bumps file.
 [power]
-macro_mw.tdec_engine = 143.2
+macro_mw.tdec_engine = 150.1
 
 # ------------------------------------------------------------
 # Modes
