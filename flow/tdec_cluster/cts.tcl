@@ -39,7 +39,10 @@ proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Nets end in _net, so that no net shares its name with a buffer (run R21
+# wrote core_clk_engine_tap_0 as both, and its netlist could not be read).
 proc clock_net {name} {
+  if {![string match *_net $name]} { append name _net }
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   return $net
