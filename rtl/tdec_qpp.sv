@@ -140,14 +140,24 @@ module tdec_qpp (
   // ============================================================
 
 `ifndef SYNTHESIS
-  // Nothing is checked before the first reset of a random-start simulation.
+  // Nothing is checked before the first reset of at least four cycles in a
+  // random-start simulation. A one-cycle reset from a random start does not
+  // settle the constants, and the cluster's gate-level runs saw one.
   logic             reset_seen;
+  logic [1:0]       reset_cycles;
   logic [2:0][31:0] params_loaded;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen   = 1'b0;
+    reset_cycles = 2'd0;
+  end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end
