@@ -14,7 +14,7 @@ power sections as they were revised after the first routed layout (run R17).
 A status of "open" means the covering test or run does not yet exist or has not yet passed. "Passes" refers to
 the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``,
 and for DR12 to DR15 to the bench runs, four-state check and model self-test of the RTL that carries their fixes.
-Figures and results of run R17 are those of ``runs/second_pass.rst``.
+Figures and results of run R17 are those of ``runs/second_pass.rst``, and of run R21 those of ``runs/third_pass.rst``.
 
 1. Findings
 ===========
@@ -72,19 +72,19 @@ The table lists every finding with its fix and coverage.
      - high
      - SLVT trunk drivers, double-width trunks, at most two gates in series, 320 ps top and 280 ps engine
      - flat insertion and skew script on the routed top
-     - open: 1,220 ps flat insertion at SS in run R17 (DR17)
+     - open: 895.7 ps flat insertion at SS in run R21 (R17: 1,220 ps; DR17)
    * - DR8
      - A 160 um engine gives 31.6% with cells over core less macros, and sizing to 52% then leaves no room for the macros
      - medium
      - Utilization counts cells, taps and macros over the core, and the engine is about 165 um a side
      - floorplan check script in CI on the placed engine
-     - placed engine passes, routed engine open at 54.3% against 52% within 2 points (run R17)
+     - placed engine passes, routed engine open at 54.2% against 52% within 2 points (run R21)
    * - DR9
      - 2,858 macro inputs need 2 to 5 hold buffers each at FF, outside the size budget
      - medium
      - Macro clock pins are clocked about 40 ps early from the engine tree
      - sign-off hold at FF on the routed engine, placed cell count by class in the run record
-     - open: engine hold -8.6 ps at FF on 17 endpoints in run R17
+     - open: engine hold -6.8 ps at FF on 11 endpoints in run R21 (R17: -8.6 ps on 17)
    * - DR10
      - Six or seven engines cannot keep a 2:1 outline with channels of at most 12 um
      - medium
@@ -126,7 +126,7 @@ The table lists every finding with its fix and coverage.
      - high
      - Each engine is loaded in the top's IR analysis with its full power, taken from the engine's own sign-off run, and the top is fed at the bump array of the integration notes; the summed drop of both levels is checked
      - the sign-off command loads a hardened block with its own run's power unless ``macro_mw`` names another figure; ``signoff/tdec_cluster.bumps.toml`` gives the bump feed points and ``make ir-sum`` the summed drop
-     - open: run R17 sums to 4.90% on VDD (engine 1.30%, top 3.61%) and 13.52% on VSS (0.92%, 12.61%)
+     - open: run R21 sums to 1.84% on VDD (engine 0.64%, top 1.19%) and 2.52% on VSS (0.80%, 1.72%) against 2.5%, with each engine loaded at 150.1 mW
    * - DR17
      - Engine pins within 20 ps and macro clocks about 40 ps ahead of the registers that feed them leave 40 ps of the
        100 ps window for the register spread of eight engines and the top, where the first routed engine spread its
@@ -137,8 +137,9 @@ The table lists every finding with its fix and coverage.
        (TDEC cluster architecture, section 7.1)
      - flat clock script ``make clock-flat`` at SS and FF over every register and macro clock pin, register spread of
        the engine on its routed database
-     - open: run R17 gives 1,220 ps flat insertion (limit 600 ps) and 424.9 ps flat skew (limit 100 ps) at SS, and
-       79.9 ps register skew in the engine
+     - open: run R21 gives 895.7 ps flat insertion (limit 600 ps) and 285.7 ps flat skew (limit 100 ps) at SS
+       (R17: 1,220 and 424.9 ps), and 165.9 ps register skew in the engine, where one leaf clocks port registers
+       across the south row's macros
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves
@@ -151,8 +152,8 @@ The table lists every finding with its fix and coverage.
      - the assertion, active in every bench run, bench runs that offer a descriptor in the first cycle after a core
        reset (``test=short``, ``mixed`` and ``minimal`` after the first reset, ``test=reset_core`` after its resets
        in mid-traffic), gate-level simulation of the new gating
-     - open: the new gating is not yet in the RTL, so none of these has run on it. The RTL of run R17 has one idle
-       gate in front of the group gates, opened by every load beat
+     - passes: the RTL of commit 1e3d5c0 folds the idle condition into the SISO, QPP and store enables with
+       assertions, and every bench run and the gate-level runs of both levels pass on it in run R21
    * - DR19
      - M4 straps run parallel to the M1 and M2 rails and cross none of them, so each rail still reaches the grid only
        through single-cut M2 to M5 via stacks under the M5 straps (about 46 ohm). The engine then stays near its 1.30%
@@ -162,7 +163,9 @@ The table lists every finding with its fix and coverage.
        counts are sized from the 1.0% share. The split between the levels moves only if the top shows less than its
        share (TDEC cluster architecture, section 7.2)
      - sign-off IR analysis of the routed engine on each rail, summed drop of both levels (``make ir-sum``)
-     - open: run R17 gives 1.30% on the engine's VDD and 4.90% summed on VDD
+     - engine passes: run R21 gives 0.64% (VDD) and 0.80% (VSS) in the engine; summed VSS 2.52% against 2.5%
+       fails on the top's share. The via stacks were multi-cut already (3, 2 and 2 cuts); the engine's worst drop
+       in R17 was at one-ended rails in the macro channels, which the grid now feeds from both ends
    * - DR20
      - The 21 macros are 217 um wide and carry 4,431 signal pins. The north and south edges alone (345.6 um) leave
        about 6 um per channel and 35 pins per um, about 71% of the vertical tracks, and no room on the south edge for
@@ -173,8 +176,9 @@ The table lists every finding with its fix and coverage.
        registers (TDEC cluster architecture, section 6.2)
      - global-routing overflow and detailed-routing violations of the engine, floorplan check script (keep-outs,
        channels, pin sides)
-     - open: detailed routing left 758 violations (run R15), 466 of them at the channel shared by the four middle
-       register files, and the sign-off routing check of run R17 counts 847
+     - open: every pin edge has its own channel since run R21, and the shared-channel violations are gone;
+       detailed routing still left 554 violations at the south edge, where the engine's pin column crosses the
+       south row's channels (R15: 758)
    * - DR21
      - On the cycle budget six engines give 6 x 6,144 / (42,800 x 1.111 ns) = 775 Mb/s, not the 840 Mb/s first
        stated, which mixed the budgeted and the measured cycle counts

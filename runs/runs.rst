@@ -32,13 +32,18 @@ R8     (b)      tdec_engine    placement   0          0          n/a         28,
 R9     (c)      tdec_cluster   placement   n/a        n/a        n/a         1,319     n/a  engine M5 pin strip open  ``first_route.rst``
 R10    b6ba2de  tdec_engine    detailed    n/a        n/a        n/a         8,863     n/a  26,360 after iteration 0  ``first_route.rst``
 R11    (c)      tdec_cluster   global      n/a        n/a        n/a         n/a       n/a  stopped, trunk rule kept  ``first_route.rst``
-R12    28e5a3c  tdec_engine    placement   0          0          n/a         18,040    n/a  52.3%, 33,578 cells      ``second_pass.rst``
+R12    28e5a3c  tdec_engine    placement   0          0          n/a         18,040    n/a  52.3%, 33,578 cells       ``second_pass.rst``
 R13    28e5a3c  tdec_engine    tree        0          0          +9.7        n/a       n/a  3,101 hold buffers        ``second_pass.rst``
 R14    4c6308d  tdec_cluster   global      -13.9      -13.9      -200.5      508       n/a  hold left to the ECO      ``second_pass.rst``
 R15    4c6308d  tdec_engine    detailed    n/a        n/a        n/a         2,397     758  9 iterations              ``second_pass.rst``
 R16    4c6308d  tdec_cluster   detailed    n/a        n/a        n/a         508       0    9 iterations              ``second_pass.rst``
-R17    b0f3e7f  tdec_engine    sign-off    +63.4      0          -8.6        n/a       65   54.3%, 39,089 cells      ``second_pass.rst``
-R17    b0f3e7f  tdec_cluster   sign-off    -18.4      -18.4      -302.2      n/a       n/a  14,176 cells             ``second_pass.rst``
+R17    b0f3e7f  tdec_engine    sign-off    +63.4      0          -8.6        n/a       65   54.3%, 39,089 cells       ``second_pass.rst``
+R17    b0f3e7f  tdec_cluster   sign-off    -18.4      -18.4      -302.2      n/a       n/a  14,176 cells              ``second_pass.rst``
+R18    1eb9ba4  tdec_engine    global      +19.9      0          n/a         1,204     n/a  R17 netlist, new rows     ``third_pass.rst``
+R19    3f78fa9  tdec_cluster   tree        +24.2      0          +9.9        n/a       n/a  R17 placement, new trunk  ``third_pass.rst``
+R20    81309a9  tdec_cluster   IR only     n/a        n/a        n/a         n/a       n/a  R17 routing, new grid     ``third_pass.rst``
+R21    2b2c515  tdec_engine    sign-off    +35.5      0          -6.8        1,714     47   54.2%, 39,084 cells       ``third_pass.rst``
+R21    2b2c515  tdec_cluster   sign-off    -8.7       -8.7       -67.8       247       534  13,953 cells              ``third_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -52,8 +57,13 @@ describes, which the abstract stage now does itself; R11 continued it with the f
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
 
-``runs/signoff.csv`` holds the main figures of run R17, written by ``signoff run --record``; the check
+``runs/signoff.csv`` holds the main figures of run R21, written by ``signoff run --record``; the check
 ``record`` of later runs compares them.
+R18 ran with ``macros.tcl`` and ``pdn.tcl`` as committed in 1eb9ba4, on R17's netlist in a scratch folder; its WNS
+is the worst slack at global routing.
+R21's hold buffers were 3,108 at the tree stage and 564 at global routing in the engine, and 1,427 at the tree
+stage and 217 in the ECO round at the top; its overflow is that of global routing after five iterations.
+R21's top ran its function checks with commit 085f98f, which changed only a simulation check.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

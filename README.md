@@ -15,60 +15,69 @@ The core clock is 900 MHz at SS, 0.63 V, 100 C.
 ## Status
 
 The design is not signed off.
-Both levels are routed to GDS, and `signoff run` has run in full on both (run R17, `runs/second_pass.rst`):
-the engine ends in SIGNOFF FAIL with 18 checks passed and nine failed, the top in SIGNOFF FAIL with 18 passed
-and ten failed.
-Every failed check stands in `signoff/pending` with its figure.
-The RTL is frozen at commit bf40638 (`doc/spec.rst` section 11); the bench has since gained one case.
+Both levels were rebuilt and signed off in run R21 (`runs/third_pass.rst`): the engine from commit 2b2c515, the
+top's layout from the same commit and its function checks with commit 085f98f, which changed only a
+simulation check.
+The engine ends in SIGNOFF FAIL only on three pending rows whose checks now pass (rtl, structure, IR), and its
+open items are routing, DRC and LVS at its pin edge, hold at FF by 6.8 ps, port-register clock skew, and slew.
+The top ends in SIGNOFF OPEN: 21 checks pass, and every failed check (mutants, IR, DRC, LVS, slack, clocks, electrical, levels) stands on the pending list.
+Every failed check stands in `signoff/pending` with its figure, and the engine's three stale rows are removed.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
-testbench with coverage in CI, both levels placed, clock-tree built, routed and streamed at full size, a full
-sign-off run of both levels, the scan trace and flush on the routed netlists, the project's layout checks on the
-routed databases, the integration notes (`doc/integration.rst`), and the `make signoff` and `make views` targets,
-which have not yet run end to end in one go.
+testbench with coverage in CI, one level of clock gating in the engine (its idle condition folded into the unit
+enables, with assertions), both levels placed, clock-tree built, routed and streamed at full size, full sign-off
+runs of both levels, the scan trace and flush on the routed netlists, the project's layout checks, the
+integration notes (`doc/integration.rst`), the top's scripted clock trunk, the new power grids of both levels,
+the engine's IR drop, the rtl, structure, crossings, macros, equivalence and gate-level checks of both levels,
+and the engine's mutant bar.
 
 Open, with the largest first:
 
-- Hold at the top, -302 ps with 1,214 endpoints missing at FF. The tree builder hung some flops on leaf buffers
-  hundreds of microns away, and the ECO's repair round has not been run.
-- The engine's 758 routing violations, most at the pin channel shared by its four middle register files.
-- Static IR drop at the top (VSS 12.6%, VDD 3.6%) and in the engine (VDD 1.30% against 1.0%).
-- Clock insertion, engine about 404 ps against 280 ps and top 444 ps to the engine pins against 320 ps, and the
-  double-width trunk rule, which global routing could not take.
-- The engine's `rtl` check, where 524 registers read as different from the RTL while `equiv` and gate-level
-  simulation pass.
-- 16 and 10 scan-port buffers with undriven inputs, removed by the flow after R17 but not yet rebuilt.
-- Slew at the top's input buffers, and the mutant scores, one below the bar at each level.
+- Hold at the top's inputs from the engines, -67.8 ps at SS and -48.2 ps at FF with 250 endpoints missing at FF (R17: -302.2 ps, 1,214 endpoints). The top was laid out on the engine's tree-stage views
+  (insertion 364 ps), while the routed engine's registers arrive at 267 ps, so the engines launch about 100 ps
+  earlier than the top's tree allowed for. The top must be laid out on the final views.
+- The engine's routing violations (554), DRC (47 M4.AUX.3) and LVS (17 shorts) at its south edge, where the pin
+  column crosses the south row's channels and some pins lie under M5 supply straps.
+- Flat insertion and skew (`make clock-flat`), 895.7 ps insertion and 285.7 ps skew at SS against 600 and 100 ps (R17: 1,220 and 424.9 ps).
+- The engine's port-register clock skew (143.7 ps against 55.55 ps) from one leaf buffer clocking port
+  registers across the south row's macros; slew on the top's scan-enable tree (410 ps against 320 ps on 78 pins).
+- The top's static IR drop, VSS 1.72% against 1.5% at the first trunk repeater on the west strip (VDD 1.19% passes; summed VSS 2.52% against 2.5%).
+- The top's DRC and LVS, 534 markers in five M4, M5 and V4 rules, nearly all inside the engines at their pin edge, and 70 shorts, the engine's own in its eight copies.
+- Trunk wire off its layers at both levels (engine 2,530 shapes, top 5,875), not yet analysed shape by shape.
+- The cluster's mutant score, 24 of 30 against 26: the six survivors are, by a reading of the RTL with probe
+  simulations, out of reach of any input within the interface specification.
+- `make signoff` has not yet run from a clean checkout in one go; R21 ran its stages with `make` one by one.
 
-The table gives the specification's targets against the measured figures and the run that made each.
-Bench, coverage and mutant figures come from the sign-off runs of R17 (commit b0f3e7f, with the top laid out on
-the engine's tree views, `ENGINE_VIEW_SOURCE=cts`), the layout checks from `make layout-checks` and
-`make scan-checks` on those databases at commit 335ce44.
+The table gives the specification's targets against the measured figures of run R21.
+Bench, coverage and mutant figures come from the sign-off runs of R21, the layout checks from `make
+layout-checks` and `make scan-checks` on those databases.
 
 | Target | Specification | Engine | Top | Source |
 |---|---|---|---|---|
-| Sustained throughput, 8 engines, 6,144-bit blocks | at least 1,000 Mb/s | | 1,116 Mb/s | bench `test=workload`, R17 |
-| Full iteration of a 6,144-bit block | at most 6,800 cycles | 6,452 cycles | | bench, R17 |
-| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench, R17 |
-| Line and branch coverage | at least 90% | 99.1% / 98.3% | 99.35% / 98.35% | coverage, R17 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 / 16 | 25 / 17 | mutants, R17 |
-| Setup WNS, func SS / TT / FF | not negative | +63.4 / +289.0 / +350.8 ps | -18.4 / +162.7 / +259.7 ps | slack, R17 |
-| Hold WNS, func SS / TT / FF | not negative | +26.8 / +10.8 / -8.6 ps | -302.2 / -290.8 / -294.3 ps | slack, R17 |
-| Setup / hold WNS, shift, worst corner | not negative | +4,773 ps / -8.6 ps | +4,743 ps / -302.2 ps | slack, R17 |
-| Routing violations | none | 758 (router), 847 (sign-off) | 0 | R15, R16, routing R17 |
-| DRC beyond a stock block | none | 65 markers in 3 rules | 1,383 markers in 5 rules (548 of 2,738 windows) | drc, R17 |
-| LVS | clean | 22 shorts | 8 shorts | lvs, R17 |
-| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 1.30%, VSS 0.92% | VDD 3.61%, VSS 12.61%; summed 4.90% and 13.52% | ir, R17; `make ir-sum` |
-| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | 404 ps mean at SS | engine pins 444 ps; flat 1,220 ps at SS | clocks R17; tree R14; `make clock-flat` |
-| Skew | at most 100 ps flat | 79.9 ps | top registers 313.5 ps; flat 424.9 ps at SS | clocks R17, `make clock-flat` |
-| SLVT share | at most 32% of cells | 9.1% | 11.0%, flat 9.2% | `make slvt-share` |
-| Engine utilization | 52% within 2 points | 54.3% | | `make utilization` |
-| Top outline and channels | 2:1, at most 12 um | | 737.28 x 368.64 um, widest 11.52 um | `make outline` |
-| Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 379 longest, flushed | `make scan-checks` |
-| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 2,400 shapes, 0, 0 | 6,593 shapes, 0, 0 | `make rule-report-*` |
-| Flat timing, setup / hold, worst of both modes and corners | not negative | -64.0 ps (func SS) / -235.4 ps (SS), whole hierarchy | | `make flat-timing` |
-
-Open items stand in `signoff/pending` with their figures.
+| Sustained throughput, 8 engines, 6,144-bit blocks | at least 1,000 Mb/s | | 1,116 Mb/s | bench `test=workload` |
+| Full iteration of a 6,144-bit block | at most 6,800 cycles | 6,452 cycles | | bench |
+| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
+| Line and branch coverage | at least 90% | 99.13% / 98.45% | 99.37% / 98.47% | coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | 24 / 16 | mutants |
+| Setup WNS, func SS / TT / FF | not negative | +35.5 / +252.4 / +313.7 ps | -0.7 (gate enable), output -8.7 / +115.5 / +184.6 ps | slack |
+| Hold WNS, func SS / TT / FF | not negative | +23.7 / +5.9 / -6.8 ps | -67.8 / -54.4 / -48.2 ps | slack |
+| Routing violations | none | 554 (router), 484 M4 shorts (sign-off) | 0 | routing |
+| DRC beyond a stock block | none | 47 markers in 1 rule | 534 markers in 5 rules (548 of 2,738 windows) | drc |
+| LVS | clean | 17 shorts | 70 shorts | lvs |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.64%, VSS 0.80% | VDD 1.19%, VSS 1.72%; summed VDD 1.84%, VSS 2.52% | ir; `make ir-sum` |
+| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 267.4 ps, port registers 366.7 ps | flat 895.7 ps (flops), 763.1 ps (SRAMs) at SS | clocks, abstract stage; `make clock-flat` |
+| Skew | at most 100 ps flat | 165.9 ps (sign-off register skew) | flat 285.7 ps at SS over flops and SRAMs | clocks, `make clock-flat` |
+| Port skew at port registers | 55.55 ps | 143.7 ps at SS | 52.3 / 66.9 / 78.1 ps at SS / TT / FF | clocks |
+| SLVT share | at most 32% of cells | 10.5% | 15.1%, flat 10.7% | `make slvt-share` |
+| Engine utilization | 52% within 2 points | 54.2% (sign-off), 54.2% (`make utilization`) | | sign-off, `make utilization` |
+| Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
+| Placed cells | | 39,084 | 13,953 (top logic) | sign-off |
+| Hold buffers | hundreds a level | 3,108 (tree) + 564 (global routing) | 1,427 (tree) + 217 (ECO) | stage logs |
+| Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 379 longest, flushed in 544 cycles | `make scan-checks` |
+| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 2,530 shapes, 0, 0 | 5,875 shapes, 0, 0 | `make rule-report-*` |
+| Flat timing, setup / hold | not negative | -87.8 ps (func SS) / -6.8 ps (FF, both modes), whole hierarchy | | `make flat-timing` |
+| Power at TT, workload | | 150.1 mW | 1,207 mW (engines at 150.1 mW each) | power |
+| CI time, clean clone | about 20 minutes | 849 s (14 minutes) for `.ci/run` from a clean clone of commit 2b2c515 | | `.ci/run` |
 
 ## Layout of the repository
 
@@ -96,7 +105,8 @@ Python 3 with NumPy. `make model` also needs Debian's `rumur` package.
     bash .ci/run
 
 It runs the function checks of both levels with coverage and mutants, the engine flow through placement with its
-floorplan check, and the early sign-off checks of both levels.
+floorplan check, and the early sign-off checks of both levels, in three groups side by side (`make -j3`).
+A clean clone of commit 2b2c515 passed it in 849 s on this machine.
 
 ## Build
 
@@ -112,6 +122,6 @@ floorplan check, and the early sign-off checks of both levels.
 run beside the engine's routing; `make ECO_REPAIR=1 engine-eco` (or `cluster-eco`) runs the ECO's repair round,
 which routes the whole level again.
 `make pictures` draws the routed levels into `doc/images/`.
-`make signoff` has not run to the end in one go: the stages, the sign-off runs and the checks of R17 were run one
-by one, as `runs/second_pass.rst` records, and the hand-off views of R17 were collected by the recipe of
-`make views` run by hand, since `make` would first have rebuilt both levels after commit 0df053a.
+`make signoff` has not run to the end in one go: the stages, the sign-off runs and the checks of R21 were run one
+by one with `make` in one build folder, as `runs/third_pass.rst` records, with the top laid out on the engine's
+tree views (`ENGINE_VIEW_SOURCE=cts`) and its ECO repair round on (`ECO_REPAIR=1`).
