@@ -67,6 +67,19 @@ The block's own tree balances every register of the cluster, the engines' regist
 tree needs only to reach the two pins.
 The insertion delay from each pin to the registers is stated in the timing views.
 
+The table gives the clock arrival as delivered by run R21 (``make clock-flat`` on the routed levels), measured
+flat from the corner pin over every register and SRAM clock pin.
+These figures miss the block's own targets of 600 ps and 100 ps, as ``signoff/pending`` lists.
+
+==========================================  =================  =================
+Figure                                      SS                 FF
+==========================================  =================  =================
+``core_clk`` insertion, registers           665 to 896 ps      up to 707 ps
+``core_clk`` insertion, SRAM clock pins     610 to 763 ps      up to 576 ps
+``core_clk`` skew, registers and SRAMs      285.7 ps           296.7 ps
+``reg_clk`` insertion, top registers        78 to 117 ps       50 to 72 ps
+==========================================  =================  =================
+
 Both resets are asserted and released through synchronizers in their own clock domain, so every output changes
 only after a clock edge.
 A reset must stay low for at least the number of cycles given in ``doc/interface.rst``, with its clock running.

@@ -312,6 +312,11 @@ while the engine is idle.
 Scan chains are stitched group by group (section 6), so that shift paths seldom join two groups, whose clock
 paths part above the gates where common-path pessimism removal gives no credit.
 
+In run R21 the routed engine's mean register insertion is 267.4 ps at SS, within the 280 ps budget (R17:
+404 ps with the idle gate).
+The register skew is 165.9 ps, and the port registers' mean arrival 366.7 ps: one leaf buffer at the south edge
+clocks 30 port registers spread across the south row's macros, with 318 ps of slew at TT.
+
 4.2 Top Tree
 ------------
 
@@ -329,6 +334,11 @@ adds only local trees.
    clock gates only. ``reg_clk`` gets a root buffer and a tree of its own.
 5. Leaf buffers are moved to the middle of their registers, and delay buffers bring every group to the
    engines' pin arrival plus the engine's mean insertion delay (``tdec_engine_clock.txt`` beside the views).
+
+In run R21 the engines' registers arrive 665 to 896 ps after the corner pin at SS, and engines 6 and 7 62 ps
+after engines 0 and 1: the routed trunk is slower, and its delay cells scale differently, than the placement
+estimate by which the taps were balanced (331 to 339 ps at the engine pins).
+The top's own registers arrive at 667 to 777 ps.
 
 The trunk and feed nets carry a rule of double spacing at the default width on M6 and M7.
 The kit's width table for these layers allows 0.032 um and then 0.160 um, so a double-width wire of 0.064 um is
