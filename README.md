@@ -77,7 +77,7 @@ layout-checks` and `make scan-checks` on those databases.
 | Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 2,530 shapes, 0, 0 | 5,875 shapes, 0, 0 | `make rule-report-*` |
 | Flat timing, setup / hold | not negative | -87.8 ps (func SS) / -6.8 ps (FF, both modes), whole hierarchy | | `make flat-timing` |
 | Power at TT, workload | | 150.1 mW | 1,207 mW (engines at 150.1 mW each) | power |
-| CI time, clean clone | about 20 minutes | 849 s (14 minutes) for `.ci/run` from a clean clone of commit 2b2c515 | | `.ci/run` |
+| CI time, clean clone | about 20 minutes | 849 s and 1,217 s for `.ci/run` from clean clones of commits 2b2c515 and 9472473 | | `.ci/run` |
 
 ## Layout of the repository
 
@@ -106,7 +106,8 @@ Python 3 with NumPy. `make model` also needs Debian's `rumur` package.
 
 It runs the function checks of both levels with coverage and mutants, the engine flow through placement with its
 floorplan check, and the early sign-off checks of both levels, in three groups side by side (`make -j3`).
-A clean clone of commit 2b2c515 passed it in 849 s on this machine.
+Clean clones of commits 2b2c515 and 9472473 passed it in 849 s and 1,217 s on this machine; the cluster's
+mutants take most of it.
 
 ## Build
 
