@@ -55,7 +55,7 @@ signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@status=0; \
 	$(MAKE) -j2 signoff-engine signoff-cluster || status=1; \
-	$(MAKE) -k scan-checks layout-checks || status=1; \
+	$(MAKE) -k -j4 --output-sync=target scan-checks layout-checks || status=1; \
 	for level in engine cluster; do \
 	  [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
 	done; \

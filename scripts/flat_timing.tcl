@@ -86,7 +86,10 @@ foreach macro $sram_macros {
 # held at 1, because the condition on its falling clock arc then disables
 # the default one. The sequential libraries are read from a copy without that
 # condition, so the registers behind gates are timed in shift too.
-file mkdir $report_dir/liberty
+# Each session writes its own copy: flat-timing and clock-flat run side by
+# side under make signoff.
+set liberty_dir [file join $report_dir liberty_${mode}_${corner}_$reports]
+file mkdir $liberty_dir
 foreach lib $libs {
   if {[string match *_SEQ_* [file tail $lib]]} {
     set stream [open $lib]
@@ -94,7 +97,7 @@ foreach lib $libs {
     close $stream
     set mended [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
       $text {\1} text]
-    set lib [file join $report_dir liberty [file tail $lib]]
+    set lib [file join $liberty_dir [file tail $lib]]
     set stream [open $lib w]
     puts -nonewline $stream $text
     close $stream

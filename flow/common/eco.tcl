@@ -10,6 +10,15 @@ set_dont_use $dont_use
 
 set ::clock_tree_built 1
 read_sdc_strictly $func_sdc
+
+# The top's scan-enable and reset trees: run R21's routed top had one
+# BUFx5 on 45 scan-enable pins spread over 95 um (410 ps at SS against
+# 320 ps), which placement's estimate had passed. A fanout limit in the
+# flow's sessions (not in the sign-off SDC) splits such nets into shorter
+# ones.
+if {$level eq "tdec_cluster"} {
+  set_max_fanout 20 [current_design]
+}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------

@@ -10,6 +10,15 @@ set_dont_use $dont_use
 
 set ::clock_tree_built 1
 read_sdc_strictly $func_sdc
+
+# The top's scan-enable and reset trees: run R21's routed top had one
+# BUFx5 on 45 scan-enable pins spread over 95 um (410 ps at SS against
+# 320 ps), which placement's estimate had passed. A fanout limit in the
+# flow's sessions (not in the sign-off SDC) splits such nets into shorter
+# ones.
+if {$level eq "tdec_cluster"} {
+  set_max_fanout 20 [current_design]
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
@@ -71,8 +80,10 @@ if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   # Hold repair that runs out of its buffer allowance leaves the rest to
-  # the ECO stage on extracted parasitics.
-  if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0} message]} {
+  # the ECO stage on extracted parasitics. The margin is 20 ps: with 10,
+  # run R21's engine read -6.8 ps at FF at sign-off on paths that global
+  # routing had repaired, so extraction took up to 17 ps from them.
+  if {[catch {repair_timing -hold -hold_margin 20 -setup_margin 0} message]} {
     puts "groute: hold repair stopped: $message"
   }
   global_route -start_incremental

@@ -117,7 +117,7 @@ place_clock_buffer core_clk_root_buffer BUFx16f_ASAP7_75t_SL $port_net $tree_net
 # registers of the two kinds were 130 ps apart at FF.
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
   -balance_levels -repair_clock_nets
 
 # ------------------------------------------------------------

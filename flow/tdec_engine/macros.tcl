@@ -3,7 +3,7 @@
 # ============================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-read_db [file join $build_dir pins.odb]
+read_db [file join $build_dir floorplan.odb]
 
 set block   [ord::get_db_block]
 set core    [$block getCoreArea]

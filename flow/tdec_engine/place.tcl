@@ -3,7 +3,7 @@
 # ============================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-read_db [file join $build_dir pdn.odb]
+read_db [file join $build_dir pins.odb]
 source $rc_script
 source [file join $common_dir rules.tcl]
 set_dont_use $dont_use
