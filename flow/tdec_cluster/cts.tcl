@@ -394,9 +394,11 @@ foreach inst [$block getInsts] {
   }
 }
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# No dummy loads, as in the engine: leaf nets with dummy buffers were
+# 3,768 um of run R21's 4,213 um of trunk wire off M6-M7.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list $tree_buffers -sink_clustering_enable -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 30 -balance_levels -apply_ndr none
+  -sink_clustering_max_diameter 30 -balance_levels -apply_ndr none -dont_use_dummy_load
 
 # The tree builder leaves its leaf buffers on the branch points of its
 # H-tree, up to 70 um from their registers, which gave 117 ps of clock
@@ -543,12 +545,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # ------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------
-# The trunk and the region feeds get double spacing on M6 and M7 at the
-# default width, because the kit's next width (0.160 um) stopped global
-# routing with GRT-0228. The tool has no layer range of its own for a
-# net, so their layers come from the clock layer range that rules.tcl
-# sets for global routing.
-create_ndr -name clock_trunk -spacing {M6 *2 M7 *2}
+# The trunk and the region feeds get double spacing on M7 at the default
+# width, because the kit's next width (0.160 um) stopped global routing
+# with GRT-0228. M6 keeps the default spacing: the grid's M6 via pads on
+# neighbouring rails leave 0.116 um, one wire at default spacing, and a
+# double-spaced M6 trunk hopped down to M4 and M5 at each stack (run R21,
+# 2,556 short shapes off M6-M7 on the trunk nets). The tool has no layer
+# range of its own for a net, so their layers come from the clock layer
+# range that rules.tcl sets for global routing.
+create_ndr -name clock_trunk -spacing {M7 *2}
 set trunk_count 0
 foreach net [$block getNets] {
   if {[string match core_clk_trunk_* [$net getName]] || [string match core_clk_region_*_feed* [$net getName]]} {

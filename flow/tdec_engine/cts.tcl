@@ -111,14 +111,19 @@ place_clock_buffer core_clk_root_buffer BUFx16f_ASAP7_75t_SL $port_net $tree_net
 # Clock tree
 # ------------------------------------------------------------
 # Trunks run on M4 and M5 (rules.tcl), and leaves drive clusters of at
-# most 30 flops within 50 um. Buffers and clock gates are all SLVT: with
+# most 30 flops within 25 um. Buffers and clock gates are all SLVT: with
 # SLVT buffers behind LVT gates, the chains that balance the free branches
 # against the gated ones scaled less from SS to FF than the gates did, and
 # registers of the two kinds were 130 ps apart at FF.
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+#
+# No dummy loads: a leaf net with a dummy buffer on it drives a buffer, so
+# the layer rule makes it a trunk, while global routing gives it signal
+# layers as a leaf. Such nets were 3,049 um of run R21's 3,177 um of
+# trunk wire off M4-M5.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
-  -balance_levels -repair_clock_nets
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # ------------------------------------------------------------
 # Gated groups at one arrival
