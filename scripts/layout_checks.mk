@@ -16,9 +16,9 @@ STA_CHECK              ?= sta -threads 4 -no_splash -exit
 OPENROAD_CHECK         ?= openroad -threads 4 -no_splash -exit
 
 .PHONY: layout-checks flat-timing clock-flat slvt-share utilization outline ir-sum
-.PHONY: rule-report-engine rule-report-cluster
+.PHONY: rule-report-engine rule-report-cluster lef-reserved-tracks
 
-layout-checks: flat-timing clock-flat slvt-share utilization outline ir-sum \
+layout-checks: flat-timing clock-flat slvt-share utilization outline ir-sum lef-reserved-tracks \
   rule-report-engine rule-report-cluster
 
 # ------------------------------------------------------------
@@ -78,3 +78,16 @@ rule-report-engine:
 
 rule-report-cluster:
 	@LEVEL=tdec_cluster ODB=$(LAYOUT_CLUSTER_ODB) $(OPENROAD_CHECK) scripts/rule_report.tcl
+
+# ------------------------------------------------------------
+# Reserved tracks in the top's LEF
+# ------------------------------------------------------------
+# The track grid and the routed M7 shapes are read from the DEF that the
+# finish stage writes beside the database.
+LAYOUT_CLUSTER_LEF     ?= build/tdec_cluster/views/tdec_cluster.lef
+LAYOUT_CLUSTER_DEF     ?= build/tdec_cluster/final.def
+LAYOUT_TECH_LEF        ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+lef-reserved-tracks:
+	@$(PYTHON) scripts/lef_reserved_tracks.py $(LAYOUT_CLUSTER_LEF) --def $(LAYOUT_CLUSTER_DEF) \
+	  --tech $(LAYOUT_TECH_LEF)
