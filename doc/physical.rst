@@ -35,6 +35,8 @@ abstract   engine LEF, and Liberty at SS, TT and FF, in ``views/``              
 
 The detail stage runs in a session of its own, because the resizer does not see the scan nets that the
 stitching joins in the placement session.
+In the engine the pins stage runs after the grid (macros, pdn, pins), because its pins follow the macros and the
+supply straps (section 2.3).
 
 2. Engine Floorplan
 ===================
@@ -121,8 +123,14 @@ core.
 --------
 
 Every engine pin is on the south edge, which faces the spine.
-The pins are on M5 tracks, in slots of four tracks (0.192 um), 0.024 um wide and 0.192 um deep.
-``core_clk`` takes the track nearest the middle of the edge.
+The pins are on M5 tracks, 0.024 um wide and 0.192 um deep, at least three tracks (0.144 um) apart.
+They stand only over the south row's macros, at least 0.5 um inside a row's outer macro edges and at least
+0.144 um from the centre of every M5 supply strap, so each pin's net runs straight north on its own track over a
+macro.
+In run R21 the pins stood in one column at 0.192 um pitch, which crossed three channels and put some pins under
+straps, and 484 M4 shorts remained at sign-off where their nets jogged below the macros.
+The pins are therefore placed after the grid, from the macros and straps that the stage finds.
+``core_clk`` takes the track nearest the middle of the edge, over the back-to-back pair of banks.
 The load stream arrives from the west along the spine and the frame stream leaves to the east, so the pins are
 grouped as in the table below, in order from west to east.
 
