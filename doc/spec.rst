@@ -24,7 +24,7 @@ iteration costs one pass over the block in both SISOs together (shuffled schedul
 --------------
 
 The throughput follows from the engine's cycle budget.
-One iteration of a block of K bits takes T = 32W + L + 20 steps (section 4.4), which is 6,196 steps for K = 6,144.
+One iteration of a block of K bits takes T = 32W + L + 20 steps (section 4.2), which is 6,196 steps for K = 6,144.
 The specification allows 6,800 cycles per iteration, stalls included, and 2,000 cycles of load and read-out.
 At the limits, one 6,144-bit block at six iterations occupies an engine for 6 x 6,800 + 2,000 = 42,800 cycles,
 and eight engines then deliver
@@ -432,7 +432,7 @@ output frame has been sent.
 --------
 
 The engine receives a descriptor and then K / 8 data beats and one tail beat, one beat at most per cycle
-(``doc/interface.rst``, section 4).
+(``doc/interface.rst``, section 2).
 Data beat b carries the triples of indices 8b to 8b + 7 as one channel word.
 The tail beat carries, in triples 0 to 3, the values of the three LTE output streams at positions K to K + 3
 (3GPP TS 36.212, section 5.1.3.2.2).
