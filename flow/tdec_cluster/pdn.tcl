@@ -83,6 +83,181 @@ add_pdn_connect -grid engine -layers {M5 M8} -max_rows 8 -cut_pitch {0.114 0.078
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
+
+# ------------------------------------------------------------
+# M8 links from the strips and channels
+# ------------------------------------------------------------
+# M8 runs only over the engines, so an M9 strap over a strip or a
+# channel reaches the mesh only through the spine's rails unless a bump
+# covers it. Run R21's worst drops sat on the west strip (VSS 1.72%,
+# VDD 1.19%), whose VSS strap lies 2 um west of the nearest bump and
+# 3.5 um west of the nearest engine. Short M8 links therefore join each
+# such strap to the nearest strap of its net over an engine, every
+# link_pitch along the engine rows. A link is 0.2 um tall and keeps the
+# M8 spacing from every shape of the other net: over the top's rows it
+# lies on a rail of its own net, between the other net's rail stacks,
+# and joins the strap through that rail's stack; over an engine it lies
+# in a gap between the engine's M8 straps and gets two of the rail
+# stacks' M8-M9 vias, 0.114 um apart, on the strap there.
+proc link_supply_boxes {block layer} {
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} { set via [$wire getTechVia] }
+          lassign [$wire getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              lappend boxes [list $net_name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[$wire getTechLayer] eq $layer} {
+          lappend boxes [list $net_name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc link_over_engine {x0 x1} {
+  global link_engines
+  foreach engine $link_engines {
+    if {$x1 > [lindex $engine 0] && $x0 < [lindex $engine 2]} { return 1 }
+  }
+  return 0
+}
+
+# A link may not come within the spacing of the other net's shapes, nor
+# overlap its own net's straps. Of its own net's via pads it must cover
+# one on the strap it starts from. The shapes near a link are found in
+# bins of 1 um in y.
+proc link_bin_boxes {boxes x0 x1} {
+  global link_spacing
+  set bins {}
+  foreach box $boxes {
+    lassign $box net_name bx0 by0 bx1 by1
+    if {$bx1 + $link_spacing <= $x0 || $bx0 - $link_spacing >= $x1} continue
+    for {set bin [expr {($by0 - $link_spacing) / 1000}]} {$bin <= ($by1 + $link_spacing) / 1000} {incr bin} {
+      dict lappend bins $bin $box
+    }
+  }
+  return $bins
+}
+
+proc link_fits {bins net_name x0 y0 x1 y1 sx0 sx1} {
+  global link_spacing
+  set joined 0
+  set seen {}
+  for {set bin [expr {$y0 / 1000}]} {$bin <= $y1 / 1000} {incr bin} {
+    if {![dict exists $bins $bin]} continue
+    foreach box [dict get $bins $bin] {
+      lassign $box other bx0 by0 bx1 by1
+      if {$bx1 + $link_spacing <= $x0 || $bx0 - $link_spacing >= $x1 ||
+          $by1 + $link_spacing <= $y0 || $by0 - $link_spacing >= $y1} continue
+      if {$other ne $net_name} { return 0 }
+      set overlaps [expr {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1}]
+      if {$by1 - $by0 > 100} {
+        if {$overlaps} { return 0 }
+        continue
+      }
+      if {$overlaps && $by0 >= $y0 && $by1 <= $y1 && $bx0 >= $sx0 && $bx1 <= $sx1} { set joined 1 }
+    }
+  }
+  return $joined
+}
+
+set tech         [[ord::get_db] getTech]
+set m8           [$tech findLayer M8]
+set m9           [$tech findLayer M9]
+set link_spacing [$m8 getSpacing]
+set link_half    100
+set link_pitch   5000
+set link_search  2000
+set link_via     ""
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] && [$wire getBlockVia] ne "NULL" &&
+        [string match via8_9_*_80_1_2_* [[$wire getBlockVia] getName]]} {
+      set link_via [$wire getBlockVia]
+      break
+    }
+  }
+  if {$link_via ne ""} break
+}
+if {$link_via eq ""} {
+  error "pdn: no rail stack M8-M9 via found for the M8 links"
+}
+
+set link_engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tdec_engine"} {
+    set box [$inst getBBox]
+    lappend link_engines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set link_m8_boxes [link_supply_boxes $block $m8]
+set m9_straps {}
+foreach box [link_supply_boxes $block $m9] {
+  lassign $box net_name x0 y0 x1 y1
+  if {$y1 - $y0 > 100000} { lappend m9_straps $box }
+}
+
+set links  0
+set missed 0
+foreach strap $m9_straps {
+  lassign $strap net_name sx0 sy0 sx1 sy1
+  if {[link_over_engine $sx0 $sx1]} continue
+  set best ""
+  foreach other $m9_straps {
+    lassign $other other_net ox0 oy0 ox1 oy1
+    if {$other_net ne $net_name || ![link_over_engine $ox0 $ox1]} continue
+    set distance [expr {abs(($ox0 + $ox1) - ($sx0 + $sx1)) / 2}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $ox0 $ox1]
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best distance ox0 ox1
+  set x0    [expr {min($sx0, $ox0)}]
+  set x1    [expr {max($sx1, $ox1)}]
+  set via_x [expr {($ox0 + $ox1) / 2}]
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set bins  [link_bin_boxes $link_m8_boxes $x0 $x1]
+  foreach engine $link_engines {
+    lassign $engine ex0 ey0 ex1 ey1
+    if {$via_x < $ex0 || $via_x > $ex1} continue
+    for {set target [expr {$ey0 + $link_pitch / 2}]} {$target < $ey1} {incr target $link_pitch} {
+      set placed 0
+      for {set step 0} {$step <= $link_search && !$placed} {incr step 10} {
+        foreach y [list [expr {$target + $step}] [expr {$target - $step}]] {
+          set y0 [expr {$y - $link_half}]
+          set y1 [expr {$y + $link_half}]
+          if {![link_fits $bins $net_name $x0 $y0 $x1 $y1 $sx0 $sx1]} continue
+          odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
+          odb::dbSBox_create $swire $link_via $via_x [expr {$y - 57}] STRIPE
+          odb::dbSBox_create $swire $link_via $via_x [expr {$y + 57}] STRIPE
+          set link_box [list $net_name $x0 $y0 $x1 $y1]
+          lappend link_m8_boxes $link_box
+          for {set bin [expr {($y0 - $link_spacing) / 1000}]} {$bin <= ($y1 + $link_spacing) / 1000} {incr bin} {
+            dict lappend bins $bin $link_box
+          }
+          incr links
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { incr missed }
+    }
+  }
+}
+puts "pdn: $links M8 links from strip and channel straps to engine straps, $missed places without room"
+if {$links == 0} {
+  error "pdn: no M8 link placed"
+}
 check_supplies
 
 # ------------------------------------------------------------
