@@ -120,7 +120,7 @@ mutants take most of it.
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
 `make ENGINE_VIEW_SOURCE=cts cluster-route` lays the top out on views of the engine's tree database, so it can
-run beside the engine's routing; `make ECO_REPAIR_ENGINE=1 engine-eco` runs the engine ECO's repair round (the top's runs by default),
+run beside the engine's routing; `make ECO_REPAIR_ENGINE=1 engine-eco` (or `ECO_REPAIR_CLUSTER=1 cluster-eco`) runs the ECO's repair round,
 which routes the whole level again.
 `make pictures` draws the routed levels into `doc/images/`.
 `make signoff` has not run to the end in one go: the stages, the sign-off runs and the checks of R21 were run one
