@@ -387,7 +387,7 @@ foreach iterm [$reg_net getITerms] {
 place_at reg_clk_root_buffer $tap_master $reg_net $reg_root \
   [list $strip_x [lindex [box_center [[lindex [$reg_port getBPins] 0] getBBox]] 1]]
 
-set tree_nets [concat [lmap net $region_nets {$net getName}] reg_clk_root]
+set tree_nets [concat [lmap net $region_nets {$net getName}] [$reg_root getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -538,6 +538,109 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   puts [format "cts: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps, %d delay buffers changed" \
     $pass [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $changes]
+  if {$changes == 0} break
+  settle
+}
+
+# ------------------------------------------------------------
+# Port registers over both corners
+# ------------------------------------------------------------
+# The groups above meet the target at SS, the nearer ones through chains
+# of delay buffers and the farther ones through the trunk, which is
+# mostly wire. Cells speed up more than wire at FF, so in run R21 the
+# input registers on the west (u_dispatch) came 52 ps before the port
+# registers' mean at SS and 78 ps before it at FF, against 55.55 ps.
+# Every group that holds port registers therefore gets the number of
+# delay buffers that keeps its port registers' mean nearest the mean of
+# all port registers at SS and at FF together. SS arrivals are the
+# maximum over the corners and FF arrivals the minimum.
+proc pin_arrival_fast {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {![string match scan_* $name] && $name ne "test_mode"} { lappend port_inputs $port }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} { lappend port_outputs $port }
+}
+# Ports among the end and start points have no cell and are passed over.
+set port_cells {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+                    [get_fanin -to $port_outputs -startpoints_only -flat]] {
+  if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
+  dict set port_cells [get_full_name $cell] 1
+}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set port_groups {}
+foreach head $heads {
+  set pins {}
+  foreach iterm [register_pins_below $head] {
+    if {[dict exists $port_cells [string map {\\ ""} [[$iterm getInst] getName]]]} { lappend pins $iterm }
+  }
+  if {[llength $pins]} { lappend port_groups [list $head $pins] }
+}
+
+proc port_means {groups} {
+  set slow_sum 0.0
+  set fast_sum 0.0
+  set count    0
+  set result   {}
+  foreach group $groups {
+    lassign $group head pins
+    set slow [lmap iterm $pins {pin_arrival [sta_pin $iterm]}]
+    set fast [lmap iterm $pins {pin_arrival_fast [sta_pin $iterm]}]
+    set slow_sum [expr {$slow_sum + [tcl::mathop::+ {*}$slow]}]
+    set fast_sum [expr {$fast_sum + [tcl::mathop::+ {*}$fast]}]
+    incr count [llength $pins]
+    lappend result [list $head [llength $pins] [expr {[tcl::mathop::+ {*}$slow] / [llength $pins]}] \
+      [expr {[tcl::mathop::+ {*}$fast] / [llength $pins]}] [tcl::mathfunc::min {*}$slow] \
+      [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+  }
+  return [list [expr {$slow_sum / $count}] [expr {$fast_sum / $count}] $count $result]
+}
+
+# One buffer's delay at FF, relative to SS, from the first engine column's
+# chain, which is measured at both corners.
+set fast_before [pin_arrival_fast [sta_pin [lindex $first_pins 0]]]
+set slow_before [pin_arrival [sta_pin [lindex $first_pins 0]]]
+adjust_pads $first_tap behind 1 $pad_master
+estimate_parasitics -placement
+set pad_fast [expr {[pin_arrival_fast [sta_pin [lindex $first_pins 0]]] - $fast_before}]
+set pad_slow [expr {[pin_arrival [sta_pin [lindex $first_pins 0]]] - $slow_before}]
+adjust_pads $first_tap behind -1 $pad_master
+estimate_parasitics -placement
+puts [format "cts: %s adds %.1f ps at SS and %.1f ps at FF" $pad_master $pad_slow $pad_fast]
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign [port_means $port_groups] slow_mean fast_mean count groups
+  set changes 0
+  set worst   0.0
+  foreach group $groups {
+    lassign $group head size slow fast slow_min slow_max fast_min fast_max
+    set best_count 0
+    set best_error 1e9
+    for {set pads -4} {$pads <= 8} {incr pads} {
+      set error [expr {max(abs($slow_min + $pads * $pad_slow - $slow_mean), abs($slow_max + $pads * $pad_slow - $slow_mean),
+                           abs($fast_min + $pads * $pad_fast - $fast_mean), abs($fast_max + $pads * $pad_fast - $fast_mean))}]
+      if {$error < $best_error - 1.0} {
+        set best_error $error
+        set best_count $pads
+      }
+    }
+    set worst [expr {max($worst, abs($slow_min - $slow_mean), abs($slow_max - $slow_mean),
+                               abs($fast_min - $fast_mean), abs($fast_max - $fast_mean))}]
+    incr changes [expr {abs([adjust_pads $head in_front $best_count $pad_master])}]
+  }
+  puts [format "cts: port pass %d, %d port registers in %d groups, means %.1f ps at SS and %.1f ps at FF, worst %.1f ps from them, %d delay buffers changed" \
+    $pass $count [llength $groups] $slow_mean $fast_mean $worst $changes]
   if {$changes == 0} break
   settle
 }
