@@ -270,7 +270,7 @@ The stage stops if any supply shape on M6 or M7, via pads included, comes within
 reserved track, or if any M6 supply shape is taller than 0.64 um.
 The M6.W.2 markers of run R17 were the 1.536 um tall M6 pads of 14-row M5 to M8 stacks.
 
-The top's IR analysis is fed at the bump array of the integration notes (``doc/integration.rst`` section 3), not
+The top's IR analysis is fed at the bump array of the integration notes (``doc/integration.rst`` section 4), not
 at every strap, and each engine is loaded at its M5 supply pins with the full power of the engine's own sign-off
 run, macros and cells (``[power] macro_mw`` in ``signoff/tdec_cluster.toml``), since the engines' Liberty views
 state no power; run R17's top analysis had loaded them at 0 W.
