@@ -97,11 +97,19 @@ proc is_pad {inst} {
   return [string match clock_pad_* [$inst getName]]
 }
 
+# Only a pad that drives this group alone is taken out: the feed behind a
+# region tap, which may end in a pad, also drives the region's other
+# groups (run R22 stopped with ODB-0440 when such a pad went).
 proc unpad_in_front {inst} {
   set input [clock_input_of $inst]
   set net   [$input getNet]
   set pad   [[$net getFirstOutput] getInst]
   if {![is_pad $pad]} { return 0 }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  if {$loads != 1} { return 0 }
   set above [[input_iterm $pad] getNet]
   $input disconnect
   odb::dbInst_destroy $pad
