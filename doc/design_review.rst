@@ -14,7 +14,8 @@ power sections as they were revised after the first routed layout (run R17).
 A status of "open" means the covering test or run does not yet exist or has not yet passed. "Passes" refers to
 the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``,
 and for DR12 to DR15 to the bench runs, four-state check and model self-test of the RTL that carries their fixes.
-Figures and results of run R17 are those of ``runs/second_pass.rst``, and of run R21 those of ``runs/third_pass.rst``.
+Figures and results of run R17 are those of ``runs/second_pass.rst``, of run R21 those of ``runs/third_pass.rst``, and
+of runs R22 and R23 those of ``runs/fourth_pass.rst``.
 
 1. Findings
 ===========
@@ -72,19 +73,19 @@ The table lists every finding with its fix and coverage.
      - high
      - SLVT trunk drivers, double-width trunks, at most two gates in series, 320 ps top and 280 ps engine
      - flat insertion and skew script on the routed top
-     - open: 895.7 ps flat insertion at SS in run R21 (R17: 1,220 ps; DR17)
+     - open: 841.6 ps flat insertion at SS in run R22 (R21: 895.7 ps, R17: 1,220 ps; DR17)
    * - DR8
      - A 160 um engine gives 31.6% with cells over core less macros, and sizing to 52% then leaves no room for the macros
      - medium
      - Utilization counts cells, taps and macros over the core, and the engine is about 165 um a side
      - floorplan check script in CI on the placed engine
-     - placed engine passes, routed engine open at 54.2% against 52% within 2 points (run R21)
+     - passes: routed engine at 53.8% against 52% within 2 points (run R22; R21: 54.2%)
    * - DR9
      - 2,858 macro inputs need 2 to 5 hold buffers each at FF, outside the size budget
      - medium
      - Macro clock pins are clocked about 40 ps early from the engine tree
      - sign-off hold at FF on the routed engine, placed cell count by class in the run record
-     - open: engine hold -6.8 ps at FF on 11 endpoints in run R21 (R17: -8.6 ps on 17)
+     - open: engine hold -4.6 ps at FF on 10 endpoints in run R22 (R21: -6.8 ps on 11, R17: -8.6 ps on 17)
    * - DR10
      - Six or seven engines cannot keep a 2:1 outline with channels of at most 12 um
      - medium
@@ -126,7 +127,7 @@ The table lists every finding with its fix and coverage.
      - high
      - Each engine is loaded in the top's IR analysis with its full power, taken from the engine's own sign-off run, and the top is fed at the bump array of the integration notes; the summed drop of both levels is checked
      - the sign-off command loads a hardened block with its own run's power unless ``macro_mw`` names another figure; ``signoff/tdec_cluster.bumps.toml`` gives the bump feed points and ``make ir-sum`` the summed drop
-     - open: run R21 sums to 1.84% on VDD (engine 0.64%, top 1.19%) and 2.52% on VSS (0.80%, 1.72%) against 2.5%, with each engine loaded at 150.1 mW
+     - summed drop passes: run R22 sums to 1.339% on VDD (engine 0.642%, top 0.697%) and 1.846% on VSS (1.049%, 0.798%) against 2.5%, with each engine loaded at 150.1 mW; the engine's VSS misses its own share of 1.0% (DR19)
    * - DR17
      - Engine pins within 20 ps and macro clocks about 40 ps ahead of the registers that feed them leave 40 ps of the
        100 ps window for the register spread of eight engines and the top, where the first routed engine spread its
@@ -137,9 +138,10 @@ The table lists every finding with its fix and coverage.
        (TDEC cluster architecture, section 7.1)
      - flat clock script ``make clock-flat`` at SS and FF over every register and macro clock pin, register spread of
        the engine on its routed database
-     - open: run R21 gives 895.7 ps flat insertion (limit 600 ps) and 285.7 ps flat skew (limit 100 ps) at SS
-       (R17: 1,220 and 424.9 ps), and 165.9 ps register skew in the engine, where one leaf clocks port registers
-       across the south row's macros
+     - open: run R22 gives 841.6 ps flat insertion (limit 600 ps) and 286.3 ps flat skew (limit 100 ps) at SS
+       (R21: 895.7 and 285.7 ps, R17: 1,220 and 424.9 ps); the engine's mean register insertion is 231.7 ps, and
+       engines 6 and 7 arrive 97 ps after engines 0 and 1 because the tree stage estimates the M6 spine with M7's
+       wire figures
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves
@@ -163,7 +165,7 @@ The table lists every finding with its fix and coverage.
        counts are sized from the 1.0% share. The split between the levels moves only if the top shows less than its
        share (TDEC cluster architecture, section 7.2)
      - sign-off IR analysis of the routed engine on each rail, summed drop of both levels (``make ir-sum``)
-     - engine passes: run R21 gives 0.64% (VDD) and 0.80% (VSS) in the engine; summed VSS 2.52% against 2.5%
+     - open: run R22 gives 0.642% (VDD) and 1.049% (VSS) in the engine, the VSS worst at a leaf buffer in a north-row channel (R21: 0.64% and 0.80%); summed 1.339% and 1.846% against 2.5%
        fails on the top's share. The via stacks were multi-cut already (3, 2 and 2 cuts); the engine's worst drop
        in R17 was at one-ended rails in the macro channels, which the grid now feeds from both ends
    * - DR20
@@ -176,9 +178,10 @@ The table lists every finding with its fix and coverage.
        registers (TDEC cluster architecture, section 6.2)
      - global-routing overflow and detailed-routing violations of the engine, floorplan check script (keep-outs,
        channels, pin sides)
-     - open: every pin edge has its own channel since run R21, and the shared-channel violations are gone;
-       detailed routing still left 554 violations at the south edge, where the engine's pin column crosses the
-       south row's channels (R15: 758)
+     - open: every pin edge has its own channel since run R21, and the engine's pins stand over the banks since
+       run R22; detailed routing still left 665 violations at the south row, where port cells in the bank channels
+       connect across the banks on M4 (R21: 554, R15: 758); trial R23 with the port cells fenced north of the row
+       left 351
    * - DR21
      - On the cycle budget six engines give 6 x 6,144 / (42,800 x 1.111 ns) = 775 Mb/s, not the 840 Mb/s first
        stated, which mixed the budgeted and the measured cycle counts

@@ -44,6 +44,10 @@ R19    3f78fa9  tdec_cluster   tree        +24.2      0          +9.9        n/a
 R20    81309a9  tdec_cluster   IR only     n/a        n/a        n/a         n/a       n/a  R17 routing, new grid     ``third_pass.rst``
 R21    2b2c515  tdec_engine    sign-off    +35.5      0          -6.8        1,714     47   54.2%, 39,084 cells       ``third_pass.rst``
 R21    2b2c515  tdec_cluster   sign-off    -8.7       -8.7       -67.8       247       534  13,953 cells              ``third_pass.rst``
+R22a   e37d67a  tdec_cluster   IR only     n/a        n/a        n/a         n/a       n/a  R21 routing, M8 links     ``fourth_pass.rst``
+R22    345b300  tdec_engine    sign-off    +55.5      0          -4.6        2,495     42   53.8%, 37,981 cells       ``fourth_pass.rst``
+R22    96bef13  tdec_cluster   sign-off    -14.3      -14.3      -40.1       284       635  14,500 cells              ``fourth_pass.rst``
+R23    a76902d  tdec_engine    sign-off    +72.9      0          -3.6        1,661     7    port band trial           ``fourth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -64,6 +68,11 @@ is the worst slack at global routing.
 R21's hold buffers were 3,108 at the tree stage and 564 at global routing in the engine, and 1,427 at the tree
 stage and 217 in the ECO round at the top; its overflow is that of global routing after five iterations.
 R21's top ran its function checks with commit 085f98f, which changed only a simulation check.
+R22a added the M8 links of commit e37d67a to R21's routed top by script and ran only the IR check on it.
+R22 is ``make signoff`` from a clean clone, started three times in one build folder (``fourth_pass.rst``); the
+engine's stages ran at 345b300 and the top's from its tree stage on at 96bef13, and its hold figure at the top
+is the output hold at FF (-22.1 ps inside the top).
+R23's setup figure is the ECO stage's extracted estimate; its sign-off read hold -3.6 ps at FF.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

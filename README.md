@@ -8,75 +8,80 @@ Each engine decodes a codeblock of up to 6,144 bits with two radix-2 max-log SIS
 extrinsics every cycle (shuffled schedule).
 The core clock is 900 MHz at SS, 0.63 V, 100 C.
 
-![Routed engine, M2 to M5](doc/images/engine_routed.png)
+![Routed engine, M2 to M5, run R22](doc/images/engine_routed.png)
 
-![Routed cluster, M2 to M7](doc/images/cluster_routed.png)
+![Routed cluster, M2 to M7, run R22](doc/images/cluster_routed.png)
 
 ## Status
 
 The design is not signed off.
-Both levels were rebuilt and signed off in run R21 (`runs/third_pass.rst`): the engine from commit 2b2c515, the
-top's layout from the same commit and its function checks with commit 085f98f, which changed only a
-simulation check.
-The engine ends in SIGNOFF FAIL only on three pending rows whose checks now pass (rtl, structure, IR), and its
-open items are routing, DRC and LVS at its pin edge, hold at FF by 6.8 ps, port-register clock skew, and slew.
-The top ends in SIGNOFF OPEN: 21 checks pass, and every failed check (mutants, IR, DRC, LVS, slack, clocks, electrical, levels) stands on the pending list.
-Every failed check stands in `signoff/pending` with its figure, and the engine's three stale rows are removed.
+Both levels were rebuilt from a clean clone by `make signoff` in run R22 (`runs/fourth_pass.rst`), which
+started at commit 345b300 and was started again twice in the same build folder after two faults of the top's
+flow that it exposed (fixed in 7528f7c and 96bef13); the engine's inputs did not change between the starts.
+The engine ends in SIGNOFF FAIL (failed: IR, VSS 1.049% against 1.0%; open: routing, DRC, LVS, slack, clocks,
+electrical), the top in SIGNOFF FAIL (failed: routing, 6 violations, and record; open: mutants, DRC, LVS, slack,
+clocks, electrical, levels).
+Every other failed check stands in `signoff/pending` with its figure.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
-testbench with coverage in CI, one level of clock gating in the engine (its idle condition folded into the unit
-enables, with assertions), both levels placed, clock-tree built, routed and streamed at full size, full sign-off
-runs of both levels, the scan trace and flush on the routed netlists, the project's layout checks, the
-integration notes (`doc/integration.rst`), the top's scripted clock trunk, the new power grids of both levels,
-the engine's IR drop, the rtl, structure, crossings, macros, equivalence and gate-level checks of both levels,
-and the engine's mutant bar.
+testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
+routed and streamed at full size from one `make signoff`, the scan trace and flush on the routed netlists, the
+register map and port tables (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the top's
+scripted clock trunk, the power grids of both levels with the top's IR drop and the summed drop within their
+limits, the engine's insertion delay (231.7 ps against 280 ps), clock slew at both levels, SLVT share,
+utilization and outline, the rtl, structure, crossings, macros, equivalence and gate-level checks of both
+levels, the engine's mutant bar, and the top's LEF with its reserved M7 tracks open.
 
 Open, with the largest first:
 
-- Hold at the top's inputs from the engines, -67.8 ps at SS and -48.2 ps at FF with 250 endpoints missing at FF (R17: -302.2 ps, 1,214 endpoints). The top was laid out on the engine's tree-stage views
-  (insertion 364 ps), while the routed engine's registers arrive at 267 ps, so the engines launch about 100 ps
-  earlier than the top's tree allowed for. The top must be laid out on the final views.
-- The engine's routing violations (554), DRC (47 M4.AUX.3) and LVS (17 shorts) at its south edge, where the pin
-  column crosses the south row's channels and some pins lie under M5 supply straps.
-- Flat insertion and skew (`make clock-flat`), 895.7 ps insertion and 285.7 ps skew at SS against 600 and 100 ps (R17: 1,220 and 424.9 ps).
-- The engine's port-register clock skew (143.7 ps against 55.55 ps) from one leaf buffer clocking port
-  registers across the south row's macros; slew on the top's scan-enable tree (410 ps against 320 ps on 78 pins).
-- The top's static IR drop, VSS 1.72% against 1.5% at the first trunk repeater on the west strip (VDD 1.19% passes; summed VSS 2.52% against 2.5%).
-- The top's DRC and LVS, 534 markers in five M4, M5 and V4 rules, nearly all inside the engines at their pin edge, and 70 shorts, the engine's own in its eight copies.
-- Trunk wire off its layers at both levels (engine 2,530 shapes, top 5,875), not yet analysed shape by shape.
-- The cluster's mutant score, 24 of 30 against 26: the six survivors are, by a reading of the RTL with probe
-  simulations, out of reach of any input within the interface specification.
-- `make signoff` has not yet run from a clean checkout in one go; R21 ran its stages with `make` one by one.
+- The engine's routing at the south row (665 router violations, 475 M4 shorts, 42 M4.AUX.3 markers, 25 LVS
+  shorts), which the top's DRC and LVS repeat in eight copies. Port cells in the bank channels cross the
+  back-to-back banks on M4. Trial R23 fences them north of the row (commit a76902d): 351 violations, 7 markers,
+  22 shorts, port skew passes.
+- Flat clock arrival (`make clock-flat`): 841.6 ps insertion and 286.3 ps skew at SS against 600 and 100 ps.
+  Engines 6 and 7 arrive 97 ps after engines 0 and 1, because the tree stage estimates the spine's M6 trunk
+  with M7's wire figures. Flat timing therefore misses setup by 217.1 ps at SS and hold by 89.0 ps at FF.
+- Port skew at port registers: engine 78.6 ps, top 99.3 ps at FF, against 55.55 ps.
+- The top's slew on 149 pins at SS (420.6 ps) and its hold and setup misses of 10 to 40 ps on a few dozen
+  endpoints: with the ECO round off, nothing repairs on extracted parasitics.
+- The engine's hold at FF (-4.6 ps, 10 endpoints) and VSS drop (1.049%).
+- Trunk wire off its layers: engine 236 shapes (95.6 um), top 2,179 shapes (424 um), down from 2,530 and 5,875.
+- The cluster's mutant score, 24 of 30 against 26: the six survivors are, by a reading of the RTL and probe
+  runs, out of reach of any input within the interface specification (`signoff/pending`).
+- Issue of release 1.0 (`signoff run --release`) waits for a run that signs off.
 
-The table gives the specification's targets against the measured figures of run R21.
-Bench, coverage and mutant figures come from the sign-off runs of R21, the layout checks from `make
-layout-checks` and `make scan-checks` on those databases.
+The table gives the specification's targets against the measured figures of run R22 (engine stages from commit
+345b300, top from 96bef13; the engine's files are the same in both).
+Bench, coverage and mutant figures come from the sign-off runs of R22, the layout checks from `make
+layout-checks` and `make scan-checks` inside its `make signoff`.
 
 | Target | Specification | Engine | Top | Source |
 |---|---|---|---|---|
 | Sustained throughput, 8 engines, 6,144-bit blocks | at least 1,000 Mb/s | | 1,116 Mb/s | bench `test=workload` |
 | Full iteration of a 6,144-bit block | at most 6,800 cycles | 6,452 cycles | | bench |
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
-| Line and branch coverage | at least 90% | 99.13% / 98.45% | 99.37% / 98.47% | coverage |
+| Line and branch coverage | at least 90% | 99.14% / 98.45% | 99.37% / 98.47% | coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | 24 / 16 | mutants |
-| Setup WNS, func SS / TT / FF | not negative | +35.5 / +252.4 / +313.7 ps | -0.7 (gate enable), output -8.7 / +115.5 / +184.6 ps | slack |
-| Hold WNS, func SS / TT / FF | not negative | +23.7 / +5.9 / -6.8 ps | -67.8 / -54.4 / -48.2 ps | slack |
-| Routing violations | none | 554 (router), 484 M4 shorts (sign-off) | 0 | routing |
-| DRC beyond a stock block | none | 47 markers in 1 rule | 534 markers in 5 rules (548 of 2,738 windows) | drc |
-| LVS | clean | 17 shorts | 70 shorts | lvs |
-| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.64%, VSS 0.80% | VDD 1.19%, VSS 1.72%; summed VDD 1.84%, VSS 2.52% | ir; `make ir-sum` |
-| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 267.4 ps, port registers 366.7 ps | flat 895.7 ps (flops), 763.1 ps (SRAMs) at SS | clocks, abstract stage; `make clock-flat` |
-| Skew | at most 100 ps flat | 165.9 ps (sign-off register skew) | flat 285.7 ps at SS over flops and SRAMs | clocks, `make clock-flat` |
-| Port skew at port registers | 55.55 ps | 143.7 ps at SS | 52.3 / 66.9 / 78.1 ps at SS / TT / FF | clocks |
-| SLVT share | at most 32% of cells | 10.5% | 15.1%, flat 10.7% | `make slvt-share` |
-| Engine utilization | 52% within 2 points | 54.2% (sign-off), 54.2% (`make utilization`) | | sign-off, `make utilization` |
-| Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
-| Placed cells | | 39,084 | 13,953 (top logic) | sign-off |
-| Hold buffers | hundreds a level | 3,108 (tree) + 564 (global routing) | 1,427 (tree) + 217 (ECO) | stage logs |
-| Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 379 longest, flushed in 544 cycles | `make scan-checks` |
-| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 2,530 shapes, 0, 0 | 5,875 shapes, 0, 0 | `make rule-report-*` |
-| Flat timing, setup / hold | not negative | -87.8 ps (func SS) / -6.8 ps (FF, both modes), whole hierarchy | | `make flat-timing` |
-| Power at TT, workload | | 150.1 mW | 1,207 mW (engines at 150.1 mW each) | power |
+| Setup WNS, func SS / TT / FF | not negative | +55.5 / +332.1 / +438.8 ps | -14.3 (1 endpoint) / +168.8 / +262.0 ps | slack |
+| Hold WNS, func SS / TT / FF | not negative | +28.4 / +12.3 / -4.6 ps | -10.6 / -11.4 / -22.1 ps; output hold -40.1 ps at FF | slack |
+| Routing violations | none | 665 (router), 475 M4 shorts (sign-off) | 6 | routing |
+| DRC beyond a stock block | none | 42 markers in 1 rule | 635 markers in 6 rules (548 of 2,738 windows) | drc |
+| LVS | clean | 25 shorts | 29 shorts | lvs |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.642%, VSS 1.049% | VDD 0.697%, VSS 0.798%; summed VDD 1.339%, VSS 1.846% | ir; `make ir-sum` |
+| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 231.7 ps | flat 841.6 ps (flops), 781.2 ps (SRAMs) at SS | abstract stage; `make clock-flat` |
+| Skew | at most 100 ps flat | | flat 286.3 ps at SS, 309.0 ps at FF | `make clock-flat` |
+| Port skew at port registers | 55.55 ps | 78.6 / 69.8 / 65.5 ps | 81.6 / 89.4 / 99.3 ps at SS / TT / FF | clocks |
+| Clock slew at TT | at most 60 ps | 50.6 ps | 46.1 ps | clocks |
+| SLVT share | at most 32% of cells | 10.3% | 12.3%, flat 10.4% | `make slvt-share` |
+| Engine utilization | 52% within 2 points | 53.8% | | `make utilization` |
+| Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,790 um2, 2:1 | goals, `make outline` |
+| Cells | | 37,981 | 14,500 (top logic) | `make slvt-share` |
+| Hold buffers | hundreds a level | 389 (tree) + 624 (global routing) | 1,484 (tree) + 0 (global routing) | stage logs |
+| Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 384 longest, flushed in 544 cycles | `make scan-checks` |
+| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 236 shapes (95.6 um), 0, 0 | 2,179 shapes (424 um), 0, 0 | `make rule-report-*` |
+| Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
+| Flat timing, setup / hold | not negative | whole hierarchy: setup -217.1 ps (func SS); hold -10.6 ps (SS) and -89.0 ps (FF), both modes | | `make flat-timing` |
+| Power at TT, workload | | 149.7 mW | 1,207 mW (engines at 150.1 mW each) | power |
 | CI time, clean clone | about 20 minutes | 849 s and 1,217 s for `.ci/run` from clean clones of commits 2b2c515 and 9472473 | | `.ci/run` |
 
 ## Layout of the repository
@@ -123,6 +128,6 @@ mutants take most of it.
 run beside the engine's routing; `make ECO_REPAIR_ENGINE=1 engine-eco` (or `ECO_REPAIR_CLUSTER=1 cluster-eco`) runs the ECO's repair round,
 which routes the whole level again.
 `make pictures` draws the routed levels into `doc/images/`.
-`make signoff` has not run to the end in one go: the stages, the sign-off runs and the checks of R21 were run one
-by one with `make` in one build folder, as `runs/third_pass.rst` records, with the top laid out on the engine's
-tree views (`ENGINE_VIEW_SOURCE=cts`) and its ECO repair round on (`ECO_REPAIR=1`).
+`make signoff` ran from a clean clone in run R22, started three times in one build folder as
+`runs/fourth_pass.rst` records; its stages took about 70 minutes for the engine and 100 minutes for the top,
+and the sign-off runs and checks about an hour more.
