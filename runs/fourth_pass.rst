@@ -186,3 +186,25 @@ The shorts that remain lie among the output pins' nets (``ctl_iter_max``, ``hd_u
 pins' margin from a bank's pin edge needs to be wider than the 0.5 um used.
 The trial's IR and top-level effects were not measured; the tree stage's hold buffers grew sixfold and were not
 analysed.
+
+Rule report (R22)
+=================
+
+``make rule-report-engine`` and ``make rule-report-cluster`` on R22's routed databases (engine stages of commit
+345b300, top from 96bef13) printed::
+
+  rule_report: tdec_engine
+  FAIL  trunk off layers           236 shapes (segments, via pads and patches), 95.61 um, outside M4-M5 and not
+                                   pin access, limit 0, on 429 of 429 trunks core_clk_root:M3 ...
+  PASS  padding                    0 instances with a neighbour closer than one site (0.054 um), limit 0
+  PASS  M7 shapes                  0 M7 shapes in the partition, limit 0
+
+  rule_report: tdec_cluster
+  FAIL  trunk off layers           2179 shapes (segments, via pads and patches), 423.99 um, outside M6-M7 and not
+                                   pin access, limit 0, on 448 of 448 trunks core_clk_trunk_2_net:M5 ...
+  PASS  padding                    0 instances with a neighbour closer than one site (0.054 um), limit 0
+  PASS  reserved M7 tracks         0 of 124636 M7 shapes cover a reserved track, limit 0
+
+The engine's remaining shapes lie mostly on the root net at the clock pin, where the pins' nets crowd M4 and
+M5; the top's are short hops of the trunk and region feeds to M4 and M5, not analysed shape by shape in this
+pass.
