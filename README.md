@@ -82,7 +82,7 @@ layout-checks` and `make scan-checks` inside its `make signoff`.
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup -217.1 ps (func SS); hold -10.6 ps (SS) and -89.0 ps (FF), both modes | | `make flat-timing` |
 | Power at TT, workload | | 149.7 mW | 1,207 mW (engines at 150.1 mW each) | power |
-| CI time, clean clone | about 20 minutes | 849 s and 1,217 s for `.ci/run` from clean clones of commits 2b2c515 and 9472473 | | `.ci/run` |
+| CI time, clean clone | about 20 minutes | 1,300 s for `.ci/run` from a clean clone of commit 4c95cb3 (R21's commits: 849 s and 1,217 s) | | `.ci/run` |
 
 ## Layout of the repository
 
@@ -111,7 +111,7 @@ Python 3 with NumPy. `make model` also needs Debian's `rumur` package.
 
 It runs the function checks of both levels with coverage and mutants, the engine flow through placement with its
 floorplan check, and the early sign-off checks of both levels, in three groups side by side (`make -j3`).
-Clean clones of commits 2b2c515 and 9472473 passed it in 849 s and 1,217 s on this machine; the cluster's
+A clean clone of commit 4c95cb3 passed it in 1,300 s on this machine, with an empty HOME; the cluster's
 mutants take most of it.
 
 ## Build
@@ -129,5 +129,5 @@ run beside the engine's routing; `make ECO_REPAIR_ENGINE=1 engine-eco` (or `ECO_
 which routes the whole level again.
 `make pictures` draws the routed levels into `doc/images/`.
 `make signoff` ran from a clean clone in run R22, started three times in one build folder as
-`runs/fourth_pass.rst` records; its stages took about 70 minutes for the engine and 100 minutes for the top,
-and the sign-off runs and checks about an hour more.
+`runs/fourth_pass.rst` records; its stages took about 60 minutes for the engine and 75 minutes for the top,
+and the top's sign-off run (47 minutes) and the checks (20 minutes) about an hour more.
