@@ -147,6 +147,11 @@ scan                ``scan_in[i]`` and ``scan_out[i]`` in the free slots nearest
                     middle of the i-th of sixteen strips, west to east
 ==================  ====================================================================
 
+The port buffers and the registers next to the functional ports are fenced, for global placement only, into a
+band 8.1 um tall just north of the south row over the pins' span, so that their nets cross the row straight on
+M5 (``flow/tdec_engine/place.tcl``, trial R23).
+The fence is removed before detailed placement, which crashes on it.
+
 2.4 Power Grid
 --------------
 
@@ -255,6 +260,15 @@ The rail pieces in a channel between two engines have no way up but a strap insi
 The M9 straps therefore run in groups of VDD, VSS, VDD and VSS 2.56 um apart, and the group pitch divides the
 engine pitch (E + c), so the first pair of a group stands in the middle of every channel and of both edge strips.
 
+A strap over a strip or a channel meets no M8, and unless a bump covers it, it reaches the mesh only through the
+spine's rails (run R21: VSS 1.72% on the west strip, whose VSS strap lies 2 um west of the nearest bump).
+Short M8 links, 0.2 um tall and one every 5 um along the engine rows, therefore join each such strap to the
+nearest strap of its net over an engine.
+Over the top's rows a link lies on a rail of its own net, between the other net's stacks, and joins the strap
+through that rail's stack; over the engine it lies in a gap between the engine's M8 straps and lands on the
+strap with two of the rail stacks' V8 vias.
+Run R22 placed 840 links and dropped 0.697% (VDD) and 0.798% (VSS).
+
 ==========================  ============================================================
 Item                        Value
 ==========================  ============================================================
@@ -308,9 +322,10 @@ while the engine is idle.
    spread over seven gates.
 3. A BUFx16f root buffer is placed at the clock pin, so the port drives one short net.
 4. The tree builder builds the tree from SLVT buffers (BUFx16f, BUFx12f, BUFx8, BUFx4), with leaf clusters of
-   at most 30 flops within 50 um, and estimates clock wires with M5's resistance (19 ohm/um), not the
+   at most 30 flops within 25 um, and estimates clock wires with M5's resistance (19 ohm/um), not the
    platform's average of 51 ohm/um. Gates and buffers share one threshold voltage, so that gated and free
-   branches scale alike between SS and FF.
+   branches scale alike between SS and FF. The builder adds no dummy loads, because a leaf net with a dummy
+   buffer counts as a trunk under the layer rule while global routing gives it signal layers.
 5. The registers behind each clock gate, and the free ones, form groups whose mean arrivals the tree builder
    leaves up to 100 ps apart. Every group is padded to the latest group's mean by a buffer chain behind its
    gate, or in front of the subtrees that hold only its registers.
