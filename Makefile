@@ -62,13 +62,20 @@ signoff:
 	exit $$status
 
 # Function checks at both levels, the engine through placement with its
-# floorplan check, and the early sign-off checks of both levels. The three
-# groups share no files and run side by side under make -j3; the early
-# runs keep their reports apart from the function checks'.
-.PHONY: ci-engine-function ci-cluster-function ci-layout
+# floorplan check, and the early sign-off checks of both levels. The
+# function checks of the two levels run one after the other, beside the
+# layout group (make -j2): each level's mutant proofs take many gigabytes,
+# and with both levels' mutants beside the engine's placement a CI run was
+# killed for memory (commit 210e0b3, after 883 s). The early runs keep their
+# reports apart from the function checks'.
+.PHONY: ci-function ci-engine-function ci-cluster-function ci-layout
 
 ci-checks:
-	$(MAKE) -j3 --output-sync=target ci-engine-function ci-cluster-function ci-layout
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) ci-cluster-function
+	$(MAKE) ci-engine-function
 
 ci-engine-function:
 	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench,coverage,mutants
