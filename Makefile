@@ -4,7 +4,15 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
-SIGNOFF ?= signoff
+# The sign-off command runs its mutant proofs one to a processor that it
+# may use, and each of the cluster's grows past 3 GB. With all fifteen
+# processors the proofs and the command itself outgrew the machine's
+# 47 GB and the kernel killed the command, in CI on commit 210e0b3 and
+# again in a clean-clone run of the function checks of b259055. On the
+# first eight processors the cluster's proofs ran eight at a time and
+# the machine peaked at 28 GB in use.
+SIGNOFF_CPUS := $(shell n=$$(nproc); echo 0-$$(( n < 8 ? n - 1 : 7 )))
+SIGNOFF ?= taskset -c $(SIGNOFF_CPUS) signoff
 
 .PHONY: all cases model bench fourstate ci ci-checks signoff
 
