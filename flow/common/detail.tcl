@@ -40,8 +40,42 @@ repair_design -slew_margin 20 -cap_margin 20
 # ports to the far engines) need sized repeaters, which repair_design does
 # not choose for slack.
 repair_timing -setup -setup_margin 0
-detailed_placement
+detailed_placement -max_displacement $dpl_reach
 optimize_mirroring
+
+# The engine's row channels are placement blockages (macros.tcl), which
+# have kept the logic and the port buffers in front of the rows through
+# global placement and this legalization: port buffers legalized into
+# the channels left 70 global-routing overflow edges over the south
+# row's banks, where their nets crossed from the pins to the channels on
+# M2 and M4 (trial R24). The blockages go now, so that the clock tree's
+# buffers for the SRAMs' clock pins and the repair buffers may stand
+# beside the pins: with the channels closed to them, those tree buffers
+# stood up to 35 um away and the registers' tree was delayed to 472 ps to
+# match, against 333 ps in R22 (trial R24). The check below also counts
+# the taps under a blockage as off their rows.
+set blockages [[ord::get_db_block] getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "detail: [llength $blockages] placement blockages removed"
+
+# From here on a port's net keeps only its port buffer; the flag stays in
+# the database for the later stages. In trial R24 the tree stage's hold
+# repair put its buffers on the engine's input nets at the pins' end, in
+# the bank channels beside the pins, and those nets then ran from the
+# pins over the banks to the channels: most of global routing's 131
+# overflow edges, on M2 and M4 below the banks. With the port nets left
+# alone, repair buffers go behind the port buffers.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {core_clk reg_clk}} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "detail: $port_nets port nets left untouched by later repair"
 check_placement -verbose
 check_macros
 global_connect

@@ -106,7 +106,7 @@ if {$repair} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement $dpl_reach
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -66,10 +66,14 @@ global_route -congestion_iterations 5 -allow_congestion \
 # database. Hold repair here took over 20 minutes on the engine without
 # reporting progress (run R6).
 if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
+  # Repair keeps a margin under the slew and capacitance limits, as at
+  # placement: on run R22's routed top, 149 pins read over 320 ps at SS
+  # in the extraction (up to 420.6 ps) after a repair that met the limits
+  # on global-routing parasitics.
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $dpl_reach
   global_route -end_incremental -allow_congestion \
     -congestion_report_file [file join $report_dir groute_congestion_design.rpt]
 
@@ -87,7 +91,7 @@ if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
     puts "groute: hold repair stopped: $message"
   }
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $dpl_reach
   global_route -end_incremental -allow_congestion \
     -congestion_report_file [file join $report_dir groute_congestion_timing.rpt]
 }

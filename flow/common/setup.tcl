@@ -24,6 +24,14 @@ set cell_lefs [list \
 set sram_macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set engine_dir  [file join $project_dir build tdec_engine views]
 set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# Legalization reaches 27 um sideways and 27 um up and down by default
+# (500 sites, 100 rows). The engine's pins lie on its south edge under
+# the south row, whose macros and blocked channels reach 34.7 um into
+# the core, and cells that placement or repair puts at a pin lie up to
+# 130 rows from the nearest row in front of the row (DPL-0036 in trial
+# R24), so the engine's legalization reaches 60 um up and down.
+set dpl_reach [expr {$level eq "tdec_engine" ? {27 60} : {27 27}}]
 set role        [dict get {SS slow TT typical FF fast} $corner]
 
 # ------------------------------------------------------------

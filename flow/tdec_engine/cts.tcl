@@ -88,8 +88,7 @@ foreach gate [$block getInsts] {
   puts "cts: [$gate getName] split over $clones gates for [llength $sinks] registers"
 }
 global_connect
-detailed_placement
-
+detailed_placement -max_displacement $dpl_reach
 # ------------------------------------------------------------
 # Root buffer at the clock pin
 # ------------------------------------------------------------
@@ -150,6 +149,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 5]
+    foreach {gate mean} $latest {
+      puts [format "cts: group %s, %d registers, mean %.1f ps" $gate [llength [dict get $groups $gate]] $mean]
+    }
   }
   set padded 0
   dict for {gate iterms} $groups {
@@ -239,7 +242,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
-detailed_placement
+detailed_placement -max_displacement $dpl_reach
 estimate_parasitics -placement
 # Setup is repaired in the functional mode as sign-off reads it, since
 # scan_en is timed at the core clock's period otherwise. Hold is repaired
@@ -254,7 +257,7 @@ unset_case_analysis [get_ports test_mode]
 if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} message]} {
   puts "cts: hold repair stopped: $message"
 }
-detailed_placement
+detailed_placement -max_displacement $dpl_reach
 check_placement -verbose
 global_connect
 check_constrained

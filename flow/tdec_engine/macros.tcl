@@ -132,6 +132,67 @@ foreach inst [$block getInsts] {
 check_macros
 
 # ------------------------------------------------------------
+# Row channels kept free of cells
+# ------------------------------------------------------------
+# The engine routes on M2 to M5, and M1 to M4 are blocked over every
+# macro, so a cell in one channel of a row reaches a cell in the next
+# channel only around the row's inner end, 60 to 70 um away. The placer
+# sees them 8 to 17 um apart, and in trial R23 it put connected cells in
+# neighbouring channels (a driver of bank 8's write data at x 57.5 um, its
+# load at 74.6 um): global routing ended with 1,250 of its 1,438 overflow
+# edges on M2 and M4 over the rows' macros, and the detailed router left
+# 271 shorts there. Every gap of a row, end channels included, is
+# therefore a hard placement blockage for global placement, from the
+# core's edge to the inner edge of the taller of its two macros (the rows
+# stop 1.08 um further in): the logic that drives and reads the pins
+# stands in front of the row. detail.tcl removes the blockages once the
+# placed cells are legal, so that the clock tree and repair may still
+# put buffers beside the pins.
+proc row_channels {row edge} {
+  global block core_y0 core_y1 wall_x0 wall_x1
+  set boxes {}
+  foreach name $row {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  # The walls' inner edges close the row at both ends.
+  set wall_w [expr {round($wall_x0 * 1000)}]
+  set wall_e [expr {round($wall_x1 * 1000)}]
+  set last_x1 $wall_w
+  set last_box {}
+  set count 0
+  foreach box [concat $boxes [list [list $wall_e $wall_e {} {}]]] {
+    lassign $box x0 x1 y0 y1
+    if {$x0 - $last_x1 > 100} {
+      set neighbours [lsearch -all -inline -not [list $last_box $box] {}]
+      if {$edge eq "south"} {
+        set top 0
+        foreach n $neighbours { if {[lindex $n 3] ne ""} { set top [expr {max($top, [lindex $n 3])}] } }
+        set by0 [expr {round($core_y0 * 1000)}]
+        set by1 $top
+      } else {
+        set bottom [expr {round($core_y1 * 1000)}]
+        foreach n $neighbours { if {[lindex $n 2] ne ""} { set bottom [expr {min($bottom, [lindex $n 2])}] } }
+        set by0 $bottom
+        set by1 [expr {round($core_y1 * 1000)}]
+      }
+      odb::dbBlockage_create $block $last_x1 $by0 $x0 $by1
+      incr count
+    }
+    set last_x1 $x1
+    set last_box $box
+  }
+  return $count
+}
+set blocked [expr {[row_channels $north_row north] + [row_channels $south_row south]}]
+puts "macros: $blocked row channels blocked for placement"
+if {$blocked != 16} {
+  error "macros: expected 16 row channels (eight a row), found $blocked"
+}
+
+
+# ------------------------------------------------------------
 # Keep-outs and taps
 # ------------------------------------------------------------
 # Rows stop 1.08 um (20 sites, 4 rows) short of every macro.

@@ -29,11 +29,17 @@ set track      0.048
 # Three M5 tracks a pin: two free tracks between neighbours.
 set slot_pitch 0.144
 set pin_size   {0.024 0.192}
-# A pin's centre stays this far from a macro's outer edge (whose M4 pins
-# leave sideways) and from a supply strap's centre (half the strap, half
-# the pin, the spacing and one free track).
-set edge_margin  0.5
-set strap_margin 0.144
+# A pin's centre stays this far from a macro's outer edge and from a
+# supply strap's centre (half the strap, half the pin, the spacing and one
+# free track). The edge that holds a macro's M4 pins needs more: in trial
+# R23, with 0.5 um, the nets of the pins 0.5 to 1.3 um west of bank 10's
+# pin edge (x 94.76 um) met the bank's own pin access on M4 and M2 below
+# the bank, and left 40 of the router's 351 violations and most of the
+# LVS shorts there. 2.0 um keeps about 40 M5 tracks beside each pin edge
+# for the bank's own wires.
+set edge_margin     0.5
+set pin_edge_margin 2.0
+set strap_margin    0.144
 
 proc ports {pattern} {
   set names {}
@@ -48,21 +54,40 @@ proc ports {pattern} {
 # ------------------------------------------------------------
 # Macros that touch the core's south edge, merged where they abut (the
 # middle pair stands back to back with no channel between).
+# Each span keeps the margin of its two ends: the wider one where the
+# end macro's signal pins are on that edge.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    set sum [expr {$sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} { error "pins: [$inst getName] has no signal pin" }
+  return [expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
+}
 set spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box yMin] / 1000.0 > $core_y0 + 0.1} continue
-  lappend spans [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]]
+  set side [pin_side $inst]
+  lappend spans [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] \
+    [expr {$side eq "west" ? $pin_edge_margin : $edge_margin}] \
+    [expr {$side eq "east" ? $pin_edge_margin : $edge_margin}]]
 }
 set spans  [lsort -real -index 0 $spans]
 set merged {}
 foreach span $spans {
-  lassign $span x0 x1
+  lassign $span x0 x1 m0 m1
   if {[llength $merged] && $x0 <= [lindex $merged end 1] + 0.05} {
     lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    lset merged end 3 $m1
   } else {
-    lappend merged [list $x0 $x1]
+    lappend merged [list $x0 $x1 $m0 $m1]
   }
 }
 if {[llength $merged] == 0} {
@@ -85,10 +110,11 @@ if {[llength $straps] == 0} {
 }
 
 proc usable {x} {
-  global merged straps edge_margin strap_margin
+  global merged straps strap_margin
   set inside 0
   foreach span $merged {
-    if {$x >= [lindex $span 0] + $edge_margin && $x <= [lindex $span 1] - $edge_margin} {
+    lassign $span x0 x1 m0 m1
+    if {$x >= $x0 + $m0 && $x <= $x1 - $m1} {
       set inside 1
       break
     }

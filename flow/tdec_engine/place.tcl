@@ -28,67 +28,15 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # ------------------------------------------------------------
-# Port band
+# Port cells
 # ------------------------------------------------------------
-# The pins stand over the south row, and the placer put the port buffers
-# and port registers into the south row's channels nearest them, where the
-# banks' M4 pins leave. Run R22 still had 665 routing violations at those
-# pin edges and a port-register skew of 78.6 ps from the leaves that
-# reach into the channels. The port cells are fenced into a band just
-# north of the south row, over the pins' span, so each pin's net runs
-# straight north over a bank on M5.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-set port_inputs {}
-foreach port [all_inputs -no_clocks] {
-  set name [get_full_name $port]
-  if {![string match scan_* $name] && $name ni {test_mode core_rst_n}} { lappend port_inputs $port }
-}
-set port_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} { lappend port_outputs $port }
-}
-set port_cells {}
-foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
-                    [get_fanin -to $port_outputs -startpoints_only -flat]] {
-  if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
-  dict set port_cells [get_full_name $cell] 1
-}
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-
-set block     [ord::get_db_block]
-set band_x0   [[$block getCoreArea] xMax]
-set band_x1   [[$block getCoreArea] xMin]
-set south_top [[$block getCoreArea] yMin]
-foreach port [concat $port_inputs $port_outputs] {
-  set box [[$block findBTerm [get_full_name $port]] getBBox]
-  set band_x0 [expr {min($band_x0, [$box xMin])}]
-  set band_x1 [expr {max($band_x1, [$box xMax])}]
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMin] <= [[$block getCoreArea] yMin] + 100 &&
-      [$box xMax] > $band_x0 && [$box xMin] < $band_x1} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  }
-}
-set band_y0 [expr {$south_top + 1080}]
-set band_y1 [expr {$band_y0 + 8100}]
-set region  [odb::dbRegion_create $block port_band]
-odb::dbBox_create $region [expr {$band_x0 - 2000}] $band_y0 [expr {$band_x1 + 2000}] $band_y1
-set group   [odb::dbGroup_create $region port_band]
-set fenced  0
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[dict exists $port_cells $name] || [regexp {^(input|output)[0-9]+$} $name]} {
-    $group addInst $inst
-    incr fenced
-  }
-}
-puts [format "place: %d port cells fenced into x %.1f to %.1f um, y %.1f to %.1f um" $fenced \
-  [expr {($band_x0 - 2000) / 1000.0}] [expr {($band_x1 + 2000) / 1000.0}] \
-  [expr {$band_y0 / 1000.0}] [expr {$band_y1 / 1000.0}]]
+# Trial R23 fenced the port buffers and port registers into a band in
+# front of the south row, to keep them out of the bank channels, where
+# their nets crossed the banks on M4. The channels are now placement
+# blockages (macros.tcl), which keeps every cell out of them, and the
+# fence is gone: global placement counts every blockage as fixed area
+# inside a region wherever it lies (4,541 um2 in the 755 um2 band, a
+# utilization of -2.5%), and diverged with GPL-0305 and GPL-0307.
 
 # ------------------------------------------------------------
 # Global placement
@@ -101,12 +49,6 @@ puts [format "place: %d port cells fenced into x %.1f to %.1f um, y %.1f to %.1f
 # of the free core, and routability-driven placement inflates the cells
 # where the router's estimate is short of tracks.
 global_placement -timing_driven -routability_driven -density 0.40
-
-# The detailed placer crashes on the fence (signal 11 in checkDRC, trial
-# R23), so the fence goes once global placement has put the port cells
-# in their band, and legalization moves them only locally.
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
 
 # ------------------------------------------------------------
 # Scan chains
