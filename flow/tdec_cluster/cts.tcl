@@ -9,6 +9,22 @@ source [file join $common_dir rules.tcl]
 source [file join $common_dir clock_tools.tcl]
 set_dont_use $dont_use
 
+# ------------------------------------------------------------
+# Clock wire estimate
+# ------------------------------------------------------------
+# rules.tcl estimates clock wire with M7's figures (12.5 ohm and 0.147 fF
+# per um). On run R22's routed top the trunk nets read 17 to 21 ohm and
+# about 0.20 fF per um of their length in the sign-off extraction: the
+# spine's M6 tracks are shared with the grid's via stacks and the top's
+# wiring, so the trunk changes track over M5 and M7 every few microns.
+# The tree stage had balanced the engine pins within 1.7 ps on the
+# estimate; extracted, they arrived 341 to 446 ps from the corner pin at
+# SS, since the far pins' path is mostly wire and the near pins' mostly
+# delay buffers. The same error left the port registers' skew at
+# 81.6 ps. This stage therefore estimates clock wire with the figures
+# measured on R22's trunk.
+set_wire_rc -clock -resistance 0.0175 -capacitance 0.200
+
 read_sdc_strictly $func_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -19,16 +35,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------
 # Trunk settings
 # ------------------------------------------------------------
-# Six BUFx12f stages of 136 um gave the earliest far engine pins on the
-# placement estimate. Stages of 102, 116 and 163 um and BUFx16f repeaters
-# were 6 to 10 ps later, and inverter lines 17 to 30 ps later.
+# With M7's wire figures, six BUFx12f stages of 136 um gave the earliest
+# far engine pins on the placement estimate; stages of 102, 116 and 163 um
+# and BUFx16f repeaters were 6 to 10 ps later, and inverter lines 17 to
+# 30 ps later. With the figures measured on R22's trunk (above), eight
+# stages of 102 um reach the far pins 5 ps before six of 136 um (440.3
+# against 445.0 ps on R22's placement) with less slew at each repeater,
+# so the stage is 100 um. TRUNK_STEP sets another, for such comparisons.
 set root_master     BUFx12f_ASAP7_75t_SL
 set repeater_master BUFx12f_ASAP7_75t_SL
 set tap_master      BUFx12f_ASAP7_75t_SL
 set pad_master      BUFx2_ASAP7_75t_SL
 set trim_masters    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
                      BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-set repeater_step   [expr {136 * $dbu}]
+set repeater_step   [expr {([info exists ::env(TRUNK_STEP)] ? $::env(TRUNK_STEP) : 100) * $dbu}]
 set feed_step       [expr {60 * $dbu}]
 set region_size     [expr {90 * $dbu}]
 
@@ -466,6 +486,21 @@ estimate_parasitics -placement
 set pad_delay   [expr {([lindex [arrival_range $first_pins] 1] - $before) / $count}]
 puts [format "cts: %s adds %.1f ps" $pad_master $pad_delay]
 
+# Each nearer column is set later than the far one by its lead on the
+# estimate. With the measured wire figures above, trial R25's extracted
+# top (engine pins within 8 ps on the estimate) read the columns at 410.6,
+# 449.2, 468.5 and 477.9 ps from the west: the delay buffers are faster
+# than estimated and the trunk slower, so the error grows with the
+# number of buffers. The leads are R25's shortfalls times the estimated
+# over the extracted delay of one buffer (18.7 over 15.0 ps).
+set column_leads {84 36 11}
+if {[llength $column_leads] != [llength $engine_taps] - 1} {
+  error "cts: [llength $column_leads] column leads for [expr {[llength $engine_taps] - 1}] nearer columns"
+}
+proc column_target {tap} {
+  global engine_taps column_leads far_arrival
+  return [expr {$far_arrival + [lindex $column_leads [lsearch -exact $engine_taps $tap]]}]
+}
 for {set pass 0} {$pass < 4} {incr pass} {
   set changes  0
   set arrivals {}
@@ -473,7 +508,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set arrival [lindex [arrival_range [register_pins_below $tap]] 1]
     lappend arrivals [format %.1f $arrival]
     incr changes [expr {abs([adjust_pads $tap behind \
-      [expr {int(round(($far_arrival - $arrival) / $pad_delay))}] $pad_master])}]
+      [expr {int(round(([column_target $tap] - $arrival) / $pad_delay))}] $pad_master])}]
   }
   puts [format "cts: engine columns at %s ps against %.1f ps, %d delay buffers changed" \
     [join $arrivals {, }] $far_arrival $changes]
@@ -490,7 +525,7 @@ foreach tap [lrange $engine_taps 0 end-1] {
   foreach master $trim_masters {
     $last swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    set error [expr {abs($far_arrival - [lindex [arrival_range $pins] 1])}]
+    set error [expr {abs([column_target $tap] - [lindex [arrival_range $pins] 1])}]
     if {$error < $best_error} {
       set best_error  $error
       set best_master $master
@@ -627,7 +662,10 @@ adjust_pads $first_tap behind -1 $pad_master
 estimate_parasitics -placement
 puts [format "cts: %s adds %.1f ps at SS and %.1f ps at FF" $pad_master $pad_slow $pad_fast]
 
-for {set pass 0} {$pass < 3} {incr pass} {
+# The mean follows the groups, so the passes continue until no group
+# changes: three passes left the collector's output registers 58 ps after
+# the mean at FF on the estimate, still moving by 5 to 7 ps a pass.
+for {set pass 0} {$pass < 12} {incr pass} {
   lassign [port_means $port_groups] slow_mean fast_mean count groups
   set changes 0
   set worst   0.0
@@ -651,6 +689,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     $pass $count [llength $groups] $slow_mean $fast_mean $worst $changes]
   if {$changes == 0} break
   settle
+}
+lassign [port_means $port_groups] slow_mean fast_mean count groups
+foreach group $groups {
+  lassign $group head size slow fast slow_min slow_max fast_min fast_max
+  puts [format "cts: port group %s, %d registers, SS %.1f to %.1f ps, FF %.1f to %.1f ps, means %.1f and %.1f ps" \
+    [$head getName] $size $slow_min $slow_max $fast_min $fast_max $slow_mean $fast_mean]
 }
 
 # ------------------------------------------------------------

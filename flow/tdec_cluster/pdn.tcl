@@ -132,8 +132,9 @@ proc link_over_engine {x0 x1} {
 }
 
 # A link may not come within the spacing of the other net's shapes, nor
-# overlap its own net's straps. Of its own net's via pads it must cover
-# one on the strap it starts from. The shapes near a link are found in
+# overlap its own net's straps, nor come near its own net's shapes
+# without overlapping them. Of its own net's via pads it must cover one
+# on the strap it starts from. The shapes near a link are found in
 # bins of 1 um in y.
 proc link_bin_boxes {boxes x0 x1} {
   global link_spacing
@@ -159,12 +160,13 @@ proc link_fits {bins net_name x0 y0 x1 y1 sx0 sx1} {
       if {$bx1 + $link_spacing <= $x0 || $bx0 - $link_spacing >= $x1 ||
           $by1 + $link_spacing <= $y0 || $by0 - $link_spacing >= $y1} continue
       if {$other ne $net_name} { return 0 }
+      # A shape of its own net near the link but apart from it breaks the
+      # spacing rule as well (run R22: six M8.S.1 markers where links
+      # passed their own net's via pads 40 nm away).
       set overlaps [expr {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1}]
-      if {$by1 - $by0 > 100} {
-        if {$overlaps} { return 0 }
-        continue
-      }
-      if {$overlaps && $by0 >= $y0 && $by1 <= $y1 && $bx0 >= $sx0 && $bx1 <= $sx1} { set joined 1 }
+      if {!$overlaps} { return 0 }
+      if {$by1 - $by0 > 100} { return 0 }
+      if {$by0 >= $y0 && $by1 <= $y1 && $bx0 >= $sx0 && $bx1 <= $sx1} { set joined 1 }
     }
   }
   return $joined
