@@ -179,9 +179,10 @@ The table lists every finding with its fix and coverage.
      - global-routing overflow and detailed-routing violations of the engine, floorplan check script (keep-outs,
        channels, pin sides)
      - open: every pin edge has its own channel since run R21, and the engine's pins stand over the banks since
-       run R22; detailed routing still left 665 violations at the south row, where port cells in the bank channels
-       connect across the banks on M4 (R21: 554, R15: 758); trial R23 with the port cells fenced north of the row
-       left 351
+       run R22, which still left 665 router violations at the south row, where cells in neighbouring channels
+       connected across the banks on M2 and M4 (R21: 554, R15: 758); since run R24 the channels are placement
+       blockages through placement and the pins keep 2 um from a pin edge: 7 violations, all at macro pin edges
+       (three where the wall macros abut, four at a VDD via beside two banks' pin edges), DRC clean, 1 LVS short
    * - DR21
      - On the cycle budget six engines give 6 x 6,144 / (42,800 x 1.111 ns) = 775 Mb/s, not the 840 Mb/s first
        stated, which mixed the budgeted and the measured cycle counts

@@ -102,6 +102,24 @@ the half that the plan aims at; a wider share does not fit inside the locked out
 In runs R15 and R17 two pin edges faced one 7.40 um channel in the middle of each row, and 466 of the detailed
 router's 758 violations stood there.
 
+The channels carry the macros' pin wires, not logic.
+M1 to M4 are blocked over the macros and the engine routes on M2 to M5, so a cell in one channel reaches a
+cell in the next channel of its row only round the row's inner end, 60 to 70 um away, while the placer sees
+the two 8 to 17 um apart.
+In trial R23 the placer put connected cells in neighbouring channels, and global routing ended with 1,250 of its
+1,438 overflow items on M2 and M4 across the macros, where the detailed router left 271 shorts.
+Every channel of both rows, the end channels included, is therefore a hard placement blockage from the core's
+edge to the taller of its two macros during global placement and the first legalization (``macros.tcl``;
+``detail.tcl`` removes them).
+The clock tree's buffers for the SRAMs' clock pins and repair buffers may then still stand beside the pins;
+with the channels closed to them as well, the tree's SRAM buffers stood up to 35 um from their pins and the
+registers' tree was delayed to 472 ps to match (trial R24).
+From placement on, a port's net keeps only its port buffer (the nets carry the do-not-touch flag): the tree
+stage's hold repair had put buffers on input nets at the pins' end, in the channels, and those nets crossed the
+banks.
+Legalization in the engine reaches 60 um up and down, since cells that placement leaves at the pins lie up to
+130 rows from the nearest row in front of the south row.
+
 The sizes below follow from the macro sizes and the 172.80 um die.
 
 ========================================  ==============
@@ -124,9 +142,11 @@ core.
 
 Every engine pin is on the south edge, which faces the spine.
 The pins are on M5 tracks, 0.024 um wide and 0.192 um deep, at least three tracks (0.144 um) apart.
-They stand only over the south row's macros, at least 0.5 um inside a row's outer macro edges and at least
-0.144 um from the centre of every M5 supply strap, so each pin's net runs straight north on its own track over a
-macro.
+They stand only over the south row's macros, at least 2.0 um from a macro edge that holds the macro's pins,
+0.5 um from its other outer edges, and at least 0.144 um from the centre of every M5 supply strap, so each
+pin's net runs straight north on its own track over a macro.
+In trial R23, with 0.5 um from every edge, the nets of the pins 0.5 to 1.3 um west of bank 10's pin edge met the
+bank's own pin access below the bank and left 40 of the 351 router violations and most of the LVS shorts there.
 In run R21 the pins stood in one column at 0.192 um pitch, which crossed three channels and put some pins under
 straps, and 484 M4 shorts remained at sign-off where their nets jogged below the macros.
 The pins are therefore placed after the grid, from the macros and straps that the stage finds.
@@ -347,11 +367,12 @@ clocks 30 port registers spread across the south row's macros, with 318 ps of sl
 adds only local trees.
 
 1. A BUFx12f SLVT root buffer stands at the ``core_clk`` pin in the southwest corner.
-2. SLVT repeaters stand at equal steps of about 136 um north along the west strip and east along the spine, to
+2. SLVT repeaters stand at equal steps of about 100 um north along the west strip and east along the spine, to
    the farthest engine column. Their positions are computed from the pins and the engines found in the
    database.
 3. Each engine column gets a BUFx12f tap on the spine. The nearer columns get SLVT delay buffers behind their
-   tap, and the last one is sized to trim, so that the eight engine pins arrive together at SS.
+   tap, and the last one is sized to trim, so that the eight engine pins arrive together at SS. Each nearer
+   column is set later than the far one on the estimate by a lead measured on a routed trial (below).
 4. The top's registers are grouped into regions of 90 um. Each region has a root buffer fed from the nearest
    trunk point, and ``clock_tree_synthesis -clk_nets`` builds the local trees below the region roots and the
    clock gates only. ``reg_clk`` gets a root buffer and a tree of its own.
@@ -362,6 +383,18 @@ In run R21 the engines' registers arrive 665 to 896 ps after the corner pin at S
 after engines 0 and 1: the routed trunk is slower, and its delay cells scale differently, than the placement
 estimate by which the taps were balanced (331 to 339 ps at the engine pins).
 The top's own registers arrive at 667 to 777 ps.
+
+The tree stage estimates clock wire with figures measured on run R22's routed trunk, 17.5 ohm and 0.200 fF per
+um, not with M7's 12.5 ohm and 0.147 fF.
+The spine's M6 is shared with the grid's via stacks and carries 6,000 to 8,000 um of wire in each micron of the
+spine's height, so the routed trunk changes track over M5 and M7 every few microns.
+In R22 the tree stage had the engine pins within 1.7 ps at 334 ps on the old estimate; extracted, they came at
+341, 388, 407 and 446 ps from west to east at SS.
+On the measured figures trial R25 (on R23's engine) had them within 8 ps at 440 ps on the estimate and at 410.6,
+449.2, 468.5 and 477.9 ps extracted (the flow's own extraction, which gave R22's figures to 0.1 ps): the delay
+buffers are faster than that estimate and the trunk still slower.
+The nearer columns are therefore led on the estimate by 84, 36 and 11 ps, R25's shortfalls scaled by the
+estimated over the extracted delay of one buffer.
 
 The trunk and feed nets carry a rule of double spacing at the default width on M6 and M7.
 The kit's width table for these layers allows 0.032 um and then 0.160 um, so a double-width wire of 0.064 um is

@@ -82,7 +82,7 @@ layout-checks` and `make scan-checks` inside its `make signoff`.
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup -217.1 ps (func SS); hold -10.6 ps (SS) and -89.0 ps (FF), both modes | | `make flat-timing` |
 | Power at TT, workload | | 149.7 mW | 1,207 mW (engines at 150.1 mW each) | power |
-| CI time, clean clone | about 20 minutes | 1,300 s for `.ci/run` from a clean clone of commit 4c95cb3 (R21's commits: 849 s and 1,217 s) | | `.ci/run` |
+| CI time, clean clone | about 20 minutes | 1,569 s for `.ci/run` from a clean clone of commit aca28cd (4c95cb3: 1,300 s, with both levels' mutants at once, which later ran out of memory) | | `.ci/run` |
 
 ## Layout of the repository
 
@@ -110,9 +110,13 @@ Python 3 with NumPy. `make model` also needs Debian's `rumur` package.
     bash .ci/run
 
 It runs the function checks of both levels with coverage and mutants, the engine flow through placement with its
-floorplan check, and the early sign-off checks of both levels, in three groups side by side (`make -j3`).
-A clean clone of commit 4c95cb3 passed it in 1,300 s on this machine, with an empty HOME; the cluster's
-mutants take most of it.
+floorplan check, and the early sign-off checks of both levels.
+The two levels' function checks run one after the other, beside the layout group (`make -j2`), and the `signoff`
+command runs on the first eight processors (`taskset`): each of the cluster's mutant proofs grows past 3 GB,
+and with all fifteen processors, or with both levels' mutants at once, the proofs outgrew the machine's 47 GB
+and the kernel killed the command (CI on commit 210e0b3).
+A clean clone of commit aca28cd passed it in 1,569 s on this machine, with an empty HOME, peaking at 34 GB in
+use (five-second samples), while a top routing ran beside it.
 
 ## Build
 
