@@ -127,7 +127,7 @@ The table lists every finding with its fix and coverage.
      - high
      - Each engine is loaded in the top's IR analysis with its full power, taken from the engine's own sign-off run, and the top is fed at the bump array of the integration notes; the summed drop of both levels is checked
      - the sign-off command loads a hardened block with its own run's power unless ``macro_mw`` names another figure; ``signoff/tdec_cluster.bumps.toml`` gives the bump feed points and ``make ir-sum`` the summed drop
-     - summed drop passes: run R22 sums to 1.339% on VDD (engine 0.642%, top 0.697%) and 1.846% on VSS (1.049%, 0.798%) against 2.5%, with each engine loaded at 150.1 mW; the engine's VSS misses its own share of 1.0% (DR19)
+     - summed drop passes: run R26 sums to about 1.46% on VDD (engine 0.644%, top 0.82%) and 1.66% on VSS (0.902%, 0.76%) against 2.5%, with each engine loaded with its own run's power (149.3 mW); each level is within its own share
    * - DR17
      - Engine pins within 20 ps and macro clocks about 40 ps ahead of the registers that feed them leave 40 ps of the
        100 ps window for the register spread of eight engines and the top, where the first routed engine spread its
@@ -138,10 +138,12 @@ The table lists every finding with its fix and coverage.
        (TDEC cluster architecture, section 7.1)
      - flat clock script ``make clock-flat`` at SS and FF over every register and macro clock pin, register spread of
        the engine on its routed database
-     - open: run R22 gives 841.6 ps flat insertion (limit 600 ps) and 286.3 ps flat skew (limit 100 ps) at SS
-       (R21: 895.7 and 285.7 ps, R17: 1,220 and 424.9 ps); the engine's mean register insertion is 231.7 ps, and
-       engines 6 and 7 arrive 97 ps after engines 0 and 1 because the tree stage estimates the M6 spine with M7's
-       wire figures
+     - open: run R26 gives 841.5 ps flat insertion at SS (limit 600 ps; 586.6 ps at FF passes) and 207.0 ps flat
+       skew at SS, 202.9 ps at FF (limit 100 ps; R22: 841.6 and 286.3 ps, R17: 1,220 and 424.9 ps); the engine's
+       mean register insertion is 229.9 ps (run R24); the engine pins arrive 443.0 to 500.9 ps from the corner
+       pin, because the tree stage balances them on estimates and the routed trunk's wire delay moved by 35 ps
+       between two routings of one placement (R25, R26); the top's earliest registers (634.5 ps at SS, 383.7 ps
+       at FF) set the flat skew with the engines' latest
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves
@@ -165,9 +167,9 @@ The table lists every finding with its fix and coverage.
        counts are sized from the 1.0% share. The split between the levels moves only if the top shows less than its
        share (TDEC cluster architecture, section 7.2)
      - sign-off IR analysis of the routed engine on each rail, summed drop of both levels (``make ir-sum``)
-     - open: run R22 gives 0.642% (VDD) and 1.049% (VSS) in the engine, the VSS worst at a leaf buffer in a north-row channel (R21: 0.64% and 0.80%); summed 1.339% and 1.846% against 2.5%
-       fails on the top's share. The via stacks were multi-cut already (3, 2 and 2 cuts); the engine's worst drop
-       in R17 was at one-ended rails in the macro channels, which the grid now feeds from both ends
+     - closed for the engine: run R24 gives 0.644% (VDD) and 0.902% (VSS) against 1.0%, since the row channels
+       hold no logic (R22: 1.049% on VSS at a leaf buffer in a north-row channel); summed with the top's 0.82% and
+       0.76% (run R26) about 1.46% and 1.66% against 2.5%
    * - DR20
      - The 21 macros are 217 um wide and carry 4,431 signal pins. The north and south edges alone (345.6 um) leave
        about 6 um per channel and 35 pins per um, about 71% of the vertical tracks, and no room on the south edge for

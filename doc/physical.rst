@@ -395,6 +395,12 @@ On the measured figures trial R25 (on R23's engine) had them within 8 ps at 440 
 buffers are faster than that estimate and the trunk still slower.
 The nearer columns are therefore led on the estimate by 84, 36 and 11 ps, R25's shortfalls scaled by the
 estimated over the extracted delay of one buffer.
+In run R26 (on R24's engine) the leads overshot: the columns came at 500.8, 470.9, 448.2 and 443.0 ps from the
+west, the near ones 91 ps later than in R25 and the far one, which the leads do not touch, 35 ps sooner, since
+its trunk routed differently.
+A trunk whose wire delay moves by 35 ps between two routings of one placement cannot be balanced within 20 ps
+on an estimate; the pins need balancing on the routed database (an ECO of the delay buffers behind the taps
+on extracted parasitics), or a trunk track that routes the same each time.
 
 The trunk and feed nets carry a rule of double spacing at the default width on M6 and M7.
 The kit's width table for these layers allows 0.032 um and then 0.160 um, so a double-width wire of 0.064 um is

@@ -1,10 +1,10 @@
 .. ============================================================
-.. fifth_pass.rst  Row channels, engine pins, trunk estimate (R24, R25)
+.. fifth_pass.rst  Row channels, engine pins, trunk estimate (R24, R25, R26)
 .. ============================================================
 
-=======================================================
-Fifth Pass, Row Channels and the Trunk Estimate (R24, R25)
-=======================================================
+=================================================================
+Fifth Pass, Row Channels and the Trunk Estimate (R24, R25, R26)
+=================================================================
 
 This pass reads run R22's routed layouts for the causes of its three largest misses (the engine's routing at
 the south row, the engines' arrival along the spine, the top's port skew), changes the flow at each cause, and
@@ -156,9 +156,83 @@ Changes
 Results
 -------
 
-RESULTS_TOP
+Trial R25 laid the top out on trial R23's engine views with the measured wire figures, 100 um stages and the
+port passes until none changes, but without the column leads; its figures come from the flow's own extraction,
+which read R22's layout exactly as the sign-off's did (engine pins 341.0 to 445.8 ps).
+Run R26 is ``make signoff`` at commit aca28cd in R24's folder: the top from synthesis on R24's engine views, with
+the column leads of 84, 36 and 11 ps that R25's extraction gave, then both sign-off runs and the checks.
+
+Arrival at the engine pins from the corner pin at SS, with the engine's slow view (columns from west to east):
+
+=======  ===================  ===================  ====================
+Run      engines 0, 1         engines 2, 3         engines 4, 5 / 6, 7
+=======  ===================  ===================  ====================
+R22      341.0 ps             388.4 ps             407.0 / 445.7 ps
+R25      410.6 ps             449.1 ps             468.4 / 477.9 ps
+R26      500.8 ps             470.9 ps             448.2 / 443.0 ps
+=======  ===================  ===================  ====================
+
+R25's spread of 67 ps and R26's of 58 ps are smaller than R22's 105 ps, but R26's leads overshot: the near
+columns, led by about 67 ps of extracted delay, came 91 ps later than in R25, while the far column, which the
+leads do not touch, came 35 ps sooner, since its trunk routed differently.
+A trunk whose wire delay moves by 35 ps between two routings of the same placement cannot be balanced within
+20 ps on any estimate: the engine pins have to be balanced on the routed database, by delay buffers behind
+the taps placed and routed in an ECO on extracted parasitics, or the trunk needs a track of its own that
+routes the same each time.
+Neither was done in this pass.
+
+Flat clock arrival (``make clock-flat`` on R26): insertion 841.5 ps at SS (R22: 841.6 ps) and 586.6 ps at FF,
+which passes 600 ps for the first time; skew over every register and SRAM 207.0 ps at SS and 202.9 ps at FF
+(R22: 286.3 and 309.0 ps).
+The latest registers at SS are now engines 0 and 1 (780 to 841 ps), the earliest engine registers those of
+engines 6 and 7 (721 to 782 ps), and the top's own registers arrive at 634.5 to 794.8 ps.
+Flat timing: setup -157.3 ps at SS (R22: -217.1 ps), hold +10.6 ps at SS (R22: -10.6 ps).
+
+The top's sign-off ends in SIGNOFF OPEN (exit 0): every check that fails stands on the pending list, which is
+not a sign-off.
+
+==========================  ==========================  =============================================
+Figure                      R22                         R26
+==========================  ==========================  =============================================
+setup WNS SS / TT / FF      -14.3 / +168.8 / +262.0 ps  +17.1 / +205.2 / +297.8 ps
+hold WNS SS / TT / FF       -10.6 / -11.4 / -22.1 ps    +22.2 / +8.8 / -10.4 ps
+output hold at FF           -40.1 ps (scan_out[128])    -7.6 ps (scan_out[136])
+router violations           6                           36, at the spine's east end
+DRC beyond a stock block    635 markers in 6 rules      6 markers in 2 rules (M4.S.1, M4.S.2)
+LVS                         29 shorts (the engine's)    7 shorts (the top's, at the spine's east end)
+IR drop VDD / VSS           0.697% / 0.798%             0.823% / 0.759%
+summed IR VDD / VSS         1.339% / 1.846%             1.467% / 1.661%
+port skew SS / TT / FF      81.6 / 89.4 / 99.3 ps       62.0 / 76.5 / 88.5 ps
+slew over 320 ps at SS      149 pins (420.6 ps)         53 pins (409.4 ps)
+clock slew at TT            46.1 ps                     34.5 ps
+hold buffers, tree + route  1,484 + 0                   2,376 + 37
+placed cells                14,500                      15,502
+trunk wire off M6-M7        2,179 shapes (424 um)       1,940 shapes (434.3 um)
+mutants, all / control      24 / 16 of 30 / 20          24 / 16 of 30 / 20 (proofs now finish)
+==========================  ==========================  =============================================
+
+The top's DRC and LVS no longer show the engine's markers and shorts, which R22 repeated in eight copies.
+The top's 36 routing violations, 7 shorts and 6 DRC markers lie at the spine's east end by the collector
+(x 673 to 705 um), where the collector's output FIFO and the far engines' frame data meet; R22 had 6 there.
+The engine's checks in the same run: scan chains and flush pass at both levels, SLVT 10.5% (engine), 12.0%
+(top), 10.6% (flat), engine utilization 53.6%, outline and channels pass, and the rule report counts 367
+shapes (199.4 um) of engine trunk wire off M4-M5, most on the root net from the clock pin over the south row.
 
 What this pass leaves open
 ==========================
 
-OPEN_ITEMS
+- The engine pins' balance: the next step is an ECO that sets the delay buffers behind the engine taps on
+  extracted parasitics and routes only the changed clock nets, or a trunk track of its own that routes the
+  same each time. Until then the flat clock (841.5 ps insertion and 207 ps skew at SS) and flat timing (setup
+  -157.3 ps at SS, hold -66.7 ps at FF) stay open, and the top's earliest registers (634.5 ps at SS, 383.7 ps
+  at FF) set the flat skew together with the engines' latest.
+- The top's routing at the spine's east end (36 violations, 7 shorts, 6 DRC markers): the collector's cells
+  there are dense; nothing was changed for it.
+- The top's port skew (62.0 / 76.5 / 88.5 ps): the dispatcher's input registers come early, more so at FF.
+- The top's slew (53 pins at SS) and hold (-10.4 ps at FF on 20 endpoints, -7.6 ps on 6 scan outputs): no
+  repair runs on extracted parasitics while the ECO round is off.
+- The engine: 7 routing violations and 1 short at macro pin edges (a gap between the stacked wall macros and
+  the grid's via beside banks 11 and 5 are the likely fixes, not tried), hold -7.0 ps at FF at one input
+  port's register, one register clock pin at 70.0 ps of slew, and trunk wire off M4-M5 on the clock root net.
+- The ``record`` check of both levels compares with R21's figures in ``runs/signoff.csv``, which are not
+  recorded again while neither level signs off.

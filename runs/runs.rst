@@ -48,6 +48,9 @@ R22a   e37d67a  tdec_cluster   IR only     n/a        n/a        n/a         n/a
 R22    345b300  tdec_engine    sign-off    +55.5      0          -4.6        2,495     42   53.8%, 37,981 cells       ``fourth_pass.rst``
 R22    96bef13  tdec_cluster   sign-off    -14.3      -14.3      -40.1       284       635  14,500 cells              ``fourth_pass.rst``
 R23    a76902d  tdec_engine    sign-off    +72.9      0          -3.6        1,661     7    port band trial           ``fourth_pass.rst``
+R24    56d55fb  tdec_engine    sign-off    +63.6      0          -7.0        128       0    53.6%, 37,110 cells       ``fifth_pass.rst``
+R25    (d)      tdec_cluster   detailed    +2.8       n/a        -12.8       289       n/a  R23 engine views          ``fifth_pass.rst``
+R26    aca28cd  tdec_cluster   sign-off    +17.1      0          -10.4       484       6    15,502 cells              ``fifth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -57,6 +60,10 @@ describes; its WNS is 0 with a worst slack of +182.2 ps.
 
 (c) R9 placed the top with the flow of commit f4be96b and an engine abstract edited as ``first_route.rst``
 describes, which the abstract stage now does itself; R11 continued it with the flow of commit b6ba2de.
+
+(d) R25 laid out the top with the flow of commit aca28cd without its engine-column leads, on the views of trial
+R23's engine, in a clone of its own; its figures come from the flow's own extraction (ECO stage), and its
+detailed router left 30 violations after eight iterations.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -73,6 +80,12 @@ R22 is ``make signoff`` from a clean clone, started three times in one build fol
 engine's stages ran at 345b300 and the top's from its tree stage on at 96bef13, and its hold figure at the top
 is the output hold at FF (-22.1 ps inside the top).
 R23's setup figure is the ECO stage's extracted estimate; its sign-off read hold -3.6 ps at FF.
+R24 is the engine of ``fifth_pass.rst``, started again from the stage that changed after each fault it
+exposed; its sign-off ran inside R26's ``make signoff``, whose engine files are those of 56d55fb.
+R24's hold buffers were 9 at the tree stage and 502 at global routing.
+R26 is ``make signoff`` in R24's build folder at commit aca28cd: the engine's stages were kept by their digests,
+and the top was built from synthesis on R24's views; its hold buffers were 2,376 at the tree stage and 37 at
+global routing.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

@@ -8,51 +8,61 @@ Each engine decodes a codeblock of up to 6,144 bits with two radix-2 max-log SIS
 extrinsics every cycle (shuffled schedule).
 The core clock is 900 MHz at SS, 0.63 V, 100 C.
 
-![Routed engine, M2 to M5, run R22](doc/images/engine_routed.png)
+![Routed engine, M2 to M5, run R24](doc/images/engine_routed.png)
 
-![Routed cluster, M2 to M7, run R22](doc/images/cluster_routed.png)
+![Routed cluster, M2 to M7, run R26](doc/images/cluster_routed.png)
 
 ## Status
 
 The design is not signed off.
-Both levels were rebuilt from a clean clone by `make signoff` in run R22 (`runs/fourth_pass.rst`), which
-started at commit 345b300 and was started again twice in the same build folder after two faults of the top's
-flow that it exposed (fixed in 7528f7c and 96bef13); the engine's inputs did not change between the starts.
-The engine ends in SIGNOFF FAIL (failed: IR, VSS 1.049% against 1.0%; open: routing, DRC, LVS, slack, clocks,
-electrical), the top in SIGNOFF FAIL (failed: routing, 6 violations, and record; open: mutants, DRC, LVS, slack,
-clocks, electrical, levels).
-Every other failed check stands in `signoff/pending` with its figure.
+The latest figures come from run R26 (`runs/fifth_pass.rst`): `make signoff` at commit aca28cd in the build
+folder of trial R24, which had laid out the engine with the flow of 56d55fb (the same engine files) and was
+started again from the stage that changed after each fault it exposed; the top was built from synthesis on
+R24's engine views.
+It is not a clean-clone run: run R22 (`runs/fourth_pass.rst`) is the last `make signoff` from an empty
+`build/`.
+The engine ends in SIGNOFF FAIL: IR, DRC and electrical now pass and failed only because their pending rows had
+nothing left under them (the rows are removed since), and `record` fails because cell area and setup slack
+moved from R21's recorded figures; open are routing (7 violations), LVS (1 short), slack (hold -7.0 ps at FF)
+and clocks (one register at 70.0 ps of clock slew).
+The top ends in SIGNOFF OPEN: everything that fails is on the pending list (mutants, routing, DRC, LVS, slack,
+clocks, electrical, levels, record); it is still not signed off.
+Every failed check stands in `signoff/pending` with its figure.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
 testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
-routed and streamed at full size from one `make signoff`, the scan trace and flush on the routed netlists, the
-register map and port tables (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the top's
-scripted clock trunk, the power grids of both levels with the top's IR drop and the summed drop within their
-limits, the engine's insertion delay (231.7 ps against 280 ps), clock slew at both levels, SLVT share,
-utilization and outline, the rtl, structure, crossings, macros, equivalence and gate-level checks of both
-levels, the engine's mutant bar, and the top's LEF with its reserved M7 tracks open.
+routed and streamed at full size, the scan trace and flush on the routed netlists, the register map and port
+tables (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the top's scripted clock trunk,
+the power grids of both levels with each level's IR drop and the summed drop within their limits, the engine's
+DRC, its port skew and its insertion delay (229.9 ps against 280 ps), the top's setup at every corner, SLVT
+share, utilization and outline, the rtl, structure, crossings, macros, equivalence and gate-level checks of
+both levels, the engine's mutant bar, the top's LEF with its reserved M7 tracks open, and flat insertion at FF
+(586.6 ps).
 
 Open, with the largest first:
 
-- The engine's routing at the south row (665 router violations, 475 M4 shorts, 42 M4.AUX.3 markers, 25 LVS
-  shorts), which the top's DRC and LVS repeat in eight copies. Port cells in the bank channels cross the
-  back-to-back banks on M4. Trial R23 fences them north of the row (commit a76902d): 351 violations, 7 markers,
-  22 shorts, port skew passes.
-- Flat clock arrival (`make clock-flat`): 841.6 ps insertion and 286.3 ps skew at SS against 600 and 100 ps.
-  Engines 6 and 7 arrive 97 ps after engines 0 and 1, because the tree stage estimates the spine's M6 trunk
-  with M7's wire figures. Flat timing therefore misses setup by 217.1 ps at SS and hold by 89.0 ps at FF.
-- Port skew at port registers: engine 78.6 ps, top 99.3 ps at FF, against 55.55 ps.
-- The top's slew on 149 pins at SS (420.6 ps) and its hold and setup misses of 10 to 40 ps on a few dozen
-  endpoints: with the ECO round off, nothing repairs on extracted parasitics.
-- The engine's hold at FF (-4.6 ps, 10 endpoints) and VSS drop (1.049%).
-- Trunk wire off its layers: engine 236 shapes (95.6 um), top 2,179 shapes (424 um), down from 2,530 and 5,875.
+- Flat clock arrival (`make clock-flat`, R26): 841.5 ps insertion and 207.0 ps skew at SS, 202.9 ps skew at FF,
+  against 600 and 100 ps. The engine pins arrive 443.0 to 500.9 ps from the corner pin: the tree stage
+  balances them on estimates, and the trunk's routed wire delay moved by 35 ps between two routings of the same
+  placement, so the leads taken from trial R25 overshot. Balancing on extracted parasitics in an ECO is the next
+  step. Flat timing misses setup by 157.3 ps at SS and hold by 66.7 ps at FF.
+- The top's routing at the spine's east end by the collector: 36 violations and 7 LVS shorts (R22: 6 and the
+  engine's 29), and 6 DRC markers there (R22: 635, most of them the engine's).
+- Port skew at the top's port registers: 62.0 / 76.5 / 88.5 ps at SS / TT / FF against 55.55 ps.
+- The top's slew on 53 pins at SS (409.4 ps), one load of 94.7 fF, and hold misses of 8 to 10 ps at FF: with
+  the ECO round off, nothing repairs on extracted parasitics.
+- The engine's last 7 routing violations and 1 short at macro pin edges (where the wall macros abut, and at a
+  VDD via beside two banks' pin edges), its hold at FF (-7.0 ps on 22 endpoints, one input port) and one
+  register clock pin at 70.0 ps of slew.
+- Trunk wire off its layers: engine 367 shapes (199.4 um, most on the root net from the clock pin), top
+  1,940 shapes (434.3 um).
 - The cluster's mutant score, 24 of 30 against 26: the six survivors are, by a reading of the RTL and probe
   runs, out of reach of any input within the interface specification (`signoff/pending`).
 - Issue of release 1.0 (`signoff run --release`) waits for a run that signs off.
 
-The table gives the specification's targets against the measured figures of run R22 (engine stages from commit
-345b300, top from 96bef13; the engine's files are the same in both).
-Bench, coverage and mutant figures come from the sign-off runs of R22, the layout checks from `make
+The table gives the specification's targets against the measured figures of run R24 (engine, commit 56d55fb's
+engine files, signed off inside R26) and R26 (top, commit aca28cd).
+Bench, coverage and mutant figures come from the sign-off runs of R26, the layout checks from `make
 layout-checks` and `make scan-checks` inside its `make signoff`.
 
 | Target | Specification | Engine | Top | Source |
@@ -62,26 +72,26 @@ layout-checks` and `make scan-checks` inside its `make signoff`.
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
 | Line and branch coverage | at least 90% | 99.14% / 98.45% | 99.37% / 98.47% | coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | 24 / 16 | mutants |
-| Setup WNS, func SS / TT / FF | not negative | +55.5 / +332.1 / +438.8 ps | -14.3 (1 endpoint) / +168.8 / +262.0 ps | slack |
-| Hold WNS, func SS / TT / FF | not negative | +28.4 / +12.3 / -4.6 ps | -10.6 / -11.4 / -22.1 ps; output hold -40.1 ps at FF | slack |
-| Routing violations | none | 665 (router), 475 M4 shorts (sign-off) | 6 | routing |
-| DRC beyond a stock block | none | 42 markers in 1 rule | 635 markers in 6 rules (548 of 2,738 windows) | drc |
-| LVS | clean | 25 shorts | 29 shorts | lvs |
-| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.642%, VSS 1.049% | VDD 0.697%, VSS 0.798%; summed VDD 1.339%, VSS 1.846% | ir; `make ir-sum` |
-| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 231.7 ps | flat 841.6 ps (flops), 781.2 ps (SRAMs) at SS | abstract stage; `make clock-flat` |
-| Skew | at most 100 ps flat | | flat 286.3 ps at SS, 309.0 ps at FF | `make clock-flat` |
-| Port skew at port registers | 55.55 ps | 78.6 / 69.8 / 65.5 ps | 81.6 / 89.4 / 99.3 ps at SS / TT / FF | clocks |
-| Clock slew at TT | at most 60 ps | 50.6 ps | 46.1 ps | clocks |
-| SLVT share | at most 32% of cells | 10.3% | 12.3%, flat 10.4% | `make slvt-share` |
-| Engine utilization | 52% within 2 points | 53.8% | | `make utilization` |
-| Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,790 um2, 2:1 | goals, `make outline` |
-| Cells | | 37,981 | 14,500 (top logic) | `make slvt-share` |
-| Hold buffers | hundreds a level | 389 (tree) + 624 (global routing) | 1,484 (tree) + 0 (global routing) | stage logs |
+| Setup WNS, func SS / TT / FF | not negative | +63.6 / +340.5 / +427.7 ps | +17.1 / +205.2 / +297.8 ps | slack |
+| Hold WNS, func SS / TT / FF | not negative | +7.1 / -1.5 / -7.0 ps (22 endpoints at FF) | +22.2 / +8.8 / -10.4 ps; output hold -7.6 ps at FF | slack |
+| Routing violations | none | 7 | 36 | routing |
+| DRC beyond a stock block | none | 0 | 6 markers in 2 rules | drc |
+| LVS | clean | 1 short | 7 shorts | lvs |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.902% | VDD 0.823%, VSS 0.759%; summed VDD 1.467%, VSS 1.661% | ir; `make ir-sum` |
+| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 229.9 ps | engine pins 443.0 to 500.9 ps; flat 841.5 ps at SS, 586.6 ps at FF | abstract stage; `make clock-flat` |
+| Skew | at most 100 ps flat | | flat 207.0 ps at SS, 202.9 ps at FF | `make clock-flat` |
+| Port skew at port registers | 55.55 ps | 39.2 / 33.5 / 31.0 ps | 62.0 / 76.5 / 88.5 ps at SS / TT / FF | clocks |
+| Clock slew at TT | at most 60 ps | 70.0 ps (one pin) | 34.5 ps | clocks |
+| SLVT share | at most 32% of cells | 10.5% | 12.0%, flat 10.6% | `make slvt-share` |
+| Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
+| Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
+| Cells | | 37,110 | 15,502 (top logic) | `make slvt-share` |
+| Hold buffers | hundreds a level | 9 (tree) + 502 (global routing) | 2,376 (tree) + 37 (global routing) | stage logs |
 | Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 384 longest, flushed in 544 cycles | `make scan-checks` |
-| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 236 shapes (95.6 um), 0, 0 | 2,179 shapes (424 um), 0, 0 | `make rule-report-*` |
+| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 367 shapes (199.4 um), 0, 0 | 1,940 shapes (434.3 um), 0, 0 | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
-| Flat timing, setup / hold | not negative | whole hierarchy: setup -217.1 ps (func SS); hold -10.6 ps (SS) and -89.0 ps (FF), both modes | | `make flat-timing` |
-| Power at TT, workload | | 149.7 mW | 1,207 mW (engines at 150.1 mW each) | power |
+| Flat timing, setup / hold | not negative | whole hierarchy: setup -157.3 ps (func SS); hold +10.6 ps (SS) and -66.7 ps (FF), both modes | | `make flat-timing` |
+| Power at TT, workload | | 149.3 mW | 1,207 mW (engines at 149.3 mW each) | power |
 | CI time, clean clone | about 20 minutes | 1,569 s for `.ci/run` from a clean clone of commit aca28cd (4c95cb3: 1,300 s, with both levels' mutants at once, which later ran out of memory) | | `.ci/run` |
 
 ## Layout of the repository
@@ -135,3 +145,5 @@ which routes the whole level again.
 `make signoff` ran from a clean clone in run R22, started three times in one build folder as
 `runs/fourth_pass.rst` records; its stages took about 60 minutes for the engine and 75 minutes for the top,
 and the top's sign-off run (47 minutes) and the checks (20 minutes) about an hour more.
+In run R26 (`runs/fifth_pass.rst`), with the engine's stages kept, the top took 76 minutes from synthesis to its
+views, its sign-off run 63 minutes (DRC 48 of them), and the checks about 10 minutes after it.
