@@ -218,6 +218,37 @@ The engine's checks in the same run: scan chains and flush pass at both levels, 
 (top), 10.6% (flat), engine utilization 53.6%, outline and channels pass, and the rule report counts 367
 shapes (199.4 um) of engine trunk wire off M4-M5, most on the root net from the clock pin over the south row.
 
+Rule report excerpt (R26)
+=========================
+
+``make rule-report-engine`` and ``make rule-report-cluster`` inside R26's ``make signoff``, on the engine's
+``final.odb`` of R24 and the top's of R26 (lines shortened where marked):
+
+.. code-block:: text
+
+   rule_report: tdec_engine, build/tdec_engine/final.odb
+   info  clock nets                 439 trunks, 464 leaf nets (leaf layers not judged)
+   info  pin access                 9047 trunk shapes below M4-M5 within 1.0 um of a pin of their net, allowed
+   PASS  trunks routed              0 of 439 trunks without wires
+   FAIL  trunk off layers           367 shapes (segments, via pads and patches), 199.37 um, outside M4-M5 and
+                                    not pin access, limit 0, on 439 of 439 trunks core_clk:M3 ... (shortened)
+   PASS  padding                    0 instances with a neighbour closer than one site (0.054 um), limit 0
+   PASS  M7 shapes                  0 M7 shapes in the partition, limit 0
+   rule_report: tdec_engine, 1 failed
+
+   rule_report: tdec_cluster, build/tdec_cluster/final.odb
+   info  clock nets                 508 trunks, 341 leaf nets (leaf layers not judged)
+   PASS  trunks routed              0 of 508 trunks without wires
+   FAIL  trunk off layers           1940 shapes (segments, via pads and patches), 434.30 um, outside M6-M7 and
+                                    not pin access, limit 0, on 508 of 508 trunks ... (shortened)
+   PASS  padding                    0 instances with a neighbour closer than one site (0.054 um), limit 0
+   info  reserved tracks            2880 tracks from x = 0.016 um, every 0.256 um, 2880 M7 obstructions
+   PASS  reserved M7 tracks         0 of 124524 M7 shapes cover a reserved track, limit 0
+   rule_report: tdec_cluster, 1 failed
+
+The three counts: trunk wire off its layers 367 shapes (199.4 um) in the engine and 1,940 shapes (434.3 um) at
+the top; padding violations 0 and 0; wire on the reserved M7 tracks 0 at the top (the engine has no M7).
+
 What this pass leaves open
 ==========================
 
