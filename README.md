@@ -61,7 +61,7 @@ Open, with the largest first:
 - Issue of release 1.0 (`signoff run --release`) waits for a run that signs off.
 
 The table gives the specification's targets against the measured figures of run R24 (engine, commit 56d55fb's
-engine files, signed off inside R26) and R26 (top, commit aca28cd).
+engine files, its sign-off run inside R26) and R26 (top, commit aca28cd).
 Bench, coverage and mutant figures come from the sign-off runs of R26, the layout checks from `make
 layout-checks` and `make scan-checks` inside its `make signoff`.
 
@@ -146,4 +146,5 @@ which routes the whole level again.
 `runs/fourth_pass.rst` records; its stages took about 60 minutes for the engine and 75 minutes for the top,
 and the top's sign-off run (47 minutes) and the checks (20 minutes) about an hour more.
 In run R26 (`runs/fifth_pass.rst`), with the engine's stages kept, the top took 76 minutes from synthesis to its
-views, its sign-off run 63 minutes (DRC 48 of them), and the checks about 10 minutes after it.
+views, its sign-off run 63 minutes (DRC 48 of them), and the checks 16 minutes after it; the whole `make signoff`
+took 155 minutes.
