@@ -68,17 +68,30 @@ proc put {name x y orientation} {
 # The three channel buffers and the two seed stores, 16.72 um wide,
 # form the west and east walls. West macros are MY and east macros R0,
 # so their pins face the middle.
+#
+# Stacked wall macros stand 0.48 um apart. Abutting, the M4 wire to the
+# upper macro's first pin (0.048 um above its lower edge) kept no
+# spacing to the lower macro's obstruction, which reaches its upper
+# edge: three of run R24's seven routing violations (rdata[0] and
+# store_data[0] at y 85.128 and 127.128 um). The gap leaves room for the
+# pin's wire and its via to M5 beside the lower macro's edge.
+set wall_gap 0.48
 set y $core_y0
 foreach channel [lrange $channels 0 1] {
-  set y [put $channel $core_x0 $y MY]
+  set y [expr {[put $channel $core_x0 $y MY] + $wall_gap}]
 }
 set east_x [expr {$core_x1 - [on_sites $channel_w]}]
 set y $core_y0
 foreach macro [list [lindex $channels 2] {*}$siso1_seed {*}$siso2_seed] {
-  set y [put $macro $east_x $y R0]
+  set y [expr {[put $macro $east_x $y R0] + $wall_gap}]
 }
-if {$y > $core_y1} {
-  error "macros: the east wall ends at $y um, above the core"
+set y [expr {$y - $wall_gap}]
+# The M5 straps over the east wall reach the rest of the grid only
+# through the rails of the rows above it, past the 1.08 um keep-out: with
+# 0.96 um gaps none were left, and the straps over the wall lost their
+# supply (PSM-0069).
+if {$core_y1 - $y < 1.08 + 2 * 0.27} {
+  error "macros: the east wall ends at $y um, leaving no row above it"
 }
 
 # The register files stand along the north and south edges. Every pin
