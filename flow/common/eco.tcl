@@ -46,44 +46,93 @@ proc worst_slacks {} {
 }
 
 # extract_parasitics drops the router's patches from the wires in
-# memory, so the database is written before every extraction. Written
-# after it, both levels' final databases lost every patch (run R17).
+# memory: written after it, both levels' final databases lost every patch
+# (run R17). The routed level is therefore extracted in a session of its
+# own (extract.tcl), and this session reads the parasitics, so that a
+# repair round starts from the routed wires as they are.
 check_placement -verbose
 write_db [file join $build_dir eco.odb]
 set spef [file join $build_dir eco_routed.spef]
-extract_both_corners $spef
+exec env EXTRACT_DB=[file join $build_dir routed.odb] EXTRACT_SPEF=$spef \
+  openroad -threads 4 -no_splash -exit [file join $common_dir extract.tcl] >@ stdout 2>@ stderr
+foreach spef_corner $corners {
+  read_spef -corner $spef_corner $spef
+}
 set before [worst_slacks]
 puts "eco: before, with scan_en and test_mode free: $before"
 
 # ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
-# The detailed router reroutes every net that has a guide, and every net
-# keeps its global-routing guide in the database. With the wires of only
-# the changed nets removed, the first ECO round of both levels (commit
-# 4c6308d) therefore routed every net a second time over its old wires,
-# and the router counted 695,470 violations in the engine and 720,051 in
-# the top a few minutes in. A repair round therefore removes every signal
-# wire and routes the whole level again from the guides. That costs a
-# full detailed routing (42 and 56 minutes on eight threads), so the round
-# runs only with ECO_REPAIR=1.
-set repair 0
+# A repair round reroutes only the nets whose pins changed: the nets of
+# new, resized, moved or removed cells. Global routing runs incrementally
+# around the edits, so only those nets get new guides, and the detailed
+# router keeps every other net's wires. The first ECO round of both
+# levels (commit 4c6308d) had removed the changed nets' wires without the
+# incremental global route, and the router rerouted every net over its
+# old wires (695,470 violations in the engine); a round that removed
+# every wire and routed the whole level again took 42 and 56 minutes on
+# eight threads. Should the incremental route fail, every signal wire is
+# removed and the level is routed again from its guides.
+#
+# At the top, the round also sets the engine pins and the register
+# groups on the extracted arrivals (eco_clock.tcl), since the trunk's
+# routed delay cannot be estimated within the engines' window.
+set violating {}
+set violations [file join $report_dir droute_violations.rpt]
+if {![file exists $violations]} {
+  error "eco: $violations not found"
+}
+set channel [open $violations]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni {VDD VSS}} { dict set violating $name 1 }
+  }
+}
+close $channel
+puts "eco: [dict size $violating] signal nets in the detailed router's violations"
+
+set repair [expr {[dict size $violating] > 0}]
 dict for {slack_corner slacks} $before {
   if {[dict get $slacks setup] < 0 || [dict get $slacks hold] < 0} { set repair 1 }
 }
+set clock_script [file join $level_dir eco_clock.tcl]
+if {[file exists $clock_script]} { set repair 1 }
 if {$repair && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
   puts "eco: repair needed, not run (ECO_REPAIR is not 1)"
   set repair 0
 }
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 if {$repair} {
   set block [ord::get_db_block]
   remove_fillers
   set locations {}
   foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
   }
 
   global_route -start_incremental
+
+  if {[file exists $clock_script]} {
+    source $clock_script
+  }
 
   # Slew and load first: run R21's routed top had port-buffer nets at up
   # to 544 ps against the 320 ps limit.
@@ -93,15 +142,19 @@ if {$repair} {
   repair_timing -setup -setup_margin 5
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0} message]} {
+  # Sign-off read the engine's hold 5 ps worse than this stage did (run
+  # R27: -7.0 against -1.9 ps at FF, the port ld_desc), and a round with
+  # a 5 ps margin left 0.0 ps here (trial on R28), so the margin is 15 ps.
+  if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 0} message]} {
     puts "eco: hold repair stopped: $message"
   }
 
+  # Only new and resized cells move in legalization.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name] &&
-        [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -110,20 +163,63 @@ if {$repair} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route -end_incremental
 
-  set removed 0
+  # Nets whose pins changed, or whose cells moved or changed master
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations $name] ||
+        [dict get $locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      dict set changed_insts $name 1
+    }
+  }
+  set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    set name    [$net getName]
+    set changed [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set changed 1; break }
+      }
+    }
+    if {$changed} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr rerouted
+    }
+  }
+  # The nets that the detailed router left in violation are routed again
+  # too, from their guides, around the wires that now stand.
+  set again 0
+  foreach name [dict keys $violating] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr removed
+      incr again
     }
   }
-  puts "eco: wires of $removed nets removed for rerouting"
-  detailed_route \
-    -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 8 -verbose 1
+  puts "eco: [dict size $changed_insts] cells new, resized or moved; $rerouted nets to route again, and $again nets in the router's violations"
+  global_route -end_incremental
+
+  if {[catch {detailed_route \
+        -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 8 -verbose 1} message]} {
+    puts "eco: incremental detailed routing stopped ($message); every signal net is routed again"
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "eco: wires of $removed nets removed for rerouting"
+    detailed_route \
+      -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 8 -verbose 1
+  }
   set fillers {}
   foreach flavour {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -1,0 +1,11 @@
+# ============================================================
+# extract.tcl  Parasitic extraction of a routed database
+# ============================================================
+
+# Runs in a session of its own, started by eco.tcl, because extraction
+# drops the router's patches from the wires in memory.
+source [file join [file dirname [info script]] setup.tcl]
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
