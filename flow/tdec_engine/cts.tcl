@@ -125,6 +125,46 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # ------------------------------------------------------------
+# Registers on branch nets
+# ------------------------------------------------------------
+# The tree builder can leave a register on a branch net beside the leaf
+# buffers it drives: in runs R24 and R27, u_chanbuf.ram_ce[1] hung from
+# clkbuf_1_1__f_core_clk_root_regs, 68 um away, and read 70.0 ps of clock
+# slew at TT against 60 ps. A flop more than 25 um (the leaves' cluster
+# diameter) from the driver of a net that also drives tree buffers gets a
+# buffer of its own beside it (two in trial R28's tree). Clock gates stay
+# on the leaves that the tree builder gave them.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffers 0
+  set far     {}
+  set driver_x [[[$driver getInst] getBBox] xMin]
+  set driver_y [[[$driver getInst] getBBox] yMin]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    } elseif {[$master isSequential] && [$master getName] ni $sram_macros && ![string match ICG* [$master getName]]} {
+      set box [[$iterm getInst] getBBox]
+      if {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y) > 25 * [$block getDbUnitsPerMicron]} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {$buffers == 0} continue
+  foreach iterm $far {
+    split_clock_pin $iterm BUFx4_ASAP7_75t_SL
+    puts "cts: [[$iterm getInst] getName] on branch net [$net getName] gets a buffer of its own"
+    incr split
+  }
+}
+puts "cts: $split registers on branch nets buffered"
+
+# ------------------------------------------------------------
 # Gated groups at one arrival
 # ------------------------------------------------------------
 # The tree builder balances the registers behind each clock gate, and

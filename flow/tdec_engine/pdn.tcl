@@ -141,6 +141,67 @@ foreach name {VDD VSS} {
   }
 }
 puts "pdn: $added channel straps added"
+
+# ------------------------------------------------------------
+# Straps just in front of a macro's pin edge
+# ------------------------------------------------------------
+# An M5 strap that runs less than a micron in front of a macro's pin
+# edge takes the M5 tracks that the pins' wires leave by. In runs R24
+# and R28 the VSS strap at x 111.248 um, 0.34 um in front of the pin
+# edges of banks 5 and 11, left four M4 shorts there: the router reached
+# those pins from M5 over the macro and ran M4 through the macro's own
+# supply bars (four of R24's seven routing violations and its one LVS
+# short, unchanged by a rerouting ECO). Such a strap is cut along the
+# macro and its keep-out, where no rail crosses it; the rest of it keeps
+# its via stacks.
+set keepout [expr {round(1.08 * $dbu)}]
+set front   [expr {round(1.0 * $dbu)}]
+set m5      [[ord::get_db_tech] findLayer M5]
+set cuts    0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box  [$inst getBBox]
+  set xs   {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lappend xs [[$iterm getBBox] xMin]
+  }
+  if {![llength $xs]} continue
+  # Pins on the west edge face west, pins on the east edge face east.
+  set west [expr {abs([tcl::mathfunc::min {*}$xs] - [$box xMin]) < abs([tcl::mathfunc::min {*}$xs] - [$box xMax])}]
+  set edge [expr {$west ? [$box xMin] : [$box xMax]}]
+  set y0   [expr {[$box yMin] - $keepout}]
+  set y1   [expr {[$box yMax] + $keepout}]
+  foreach name {VDD VSS} {
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m5} continue
+      set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set ahead [expr {$west ? $edge - $cx : $cx - $edge}]
+      if {$ahead <= 0 || $ahead >= $front} continue
+      if {[$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} continue
+      # No via of the strap may stand on the piece that goes.
+      set held 0
+      foreach via [$swire getWires] {
+        if {![$via isVia]} continue
+        lassign [$via getViaXY] vx vy
+        if {$vx >= [$sbox xMin] && $vx <= [$sbox xMax] && $vy > $y0 && $vy < $y1} { set held 1; break }
+      }
+      if {$held} {
+        puts "pdn: $name strap at x [expr {$cx / double($dbu)}] um before [$inst getName] keeps a via there, not cut"
+        continue
+      }
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] sx0 sy0 sx1 sy1
+      odb::dbSBox_destroy $sbox
+      if {$y0 - $sy0 > 0} { odb::dbSBox_create $swire $m5 $sx0 $sy0 $sx1 $y0 STRIPE }
+      if {$sy1 - $y1 > 0} { odb::dbSBox_create $swire $m5 $sx0 $y1 $sx1 $sy1 STRIPE }
+      puts [format "pdn: %s strap at x %.3f um cut along %s (%.2f um in front of its pins)" \
+        $name [expr {$cx / double($dbu)}] [$inst getName] [expr {$ahead / double($dbu)}]]
+      incr cuts
+    }
+  }
+}
+puts "pdn: $cuts straps cut in front of macro pin edges"
 check_supplies
 
 write_db [file join $build_dir pdn.odb]
