@@ -202,7 +202,11 @@ if {$repair} {
     }
   }
   puts "eco: [dict size $changed_insts] cells new, resized or moved; $rerouted nets to route again, and $again nets in the router's violations"
-  global_route -end_incremental
+  # Without -allow_congestion the incremental route went on with its
+  # congestion iterations over the top's existing overflow at the spine's
+  # east end, on one thread, for over 20 minutes (trial R30).
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
   if {[catch {detailed_route \
         -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 8 -verbose 1} message]} {
