@@ -143,7 +143,9 @@ The table lists every finding with its fix and coverage.
        mean register insertion is 229.9 ps (run R24); the engine pins arrive 443.0 to 500.9 ps from the corner
        pin, because the tree stage balances them on estimates and the routed trunk's wire delay moved by 35 ps
        between two routings of one placement (R25, R26); the top's earliest registers (634.5 ps at SS, 383.7 ps
-       at FF) set the flat skew with the engines' latest
+       at FF) set the flat skew with the engines' latest; run R27 (clean clone) reproduces R26's engine pins; the
+       ECO clock round that balances them on extracted parasitics (trial R30) planned 443.0 to 451.8 ps but did
+       not finish its routing; the engine's register skew fell to 32.5 ps in trial R29 (R24: 61.0 ps)
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves
@@ -184,7 +186,9 @@ The table lists every finding with its fix and coverage.
        run R22, which still left 665 router violations at the south row, where cells in neighbouring channels
        connected across the banks on M2 and M4 (R21: 554, R15: 758); since run R24 the channels are placement
        blockages through placement and the pins keep 2 um from a pin edge: 7 violations, all at macro pin edges
-       (three where the wall macros abut, four at a VDD via beside two banks' pin edges), DRC clean, 1 LVS short
+       (three where the wall macros abut, four at two banks' pin edges), DRC clean, 1 LVS short (R24, and R27
+       from a clean clone); trial R29 (wall macros 0.48 um apart, straps cut in front of pin edges, the ECO round)
+       leaves 1 short at bank 5's pin edge, DRC clean, 1 LVS short
    * - DR21
      - On the cycle budget six engines give 6 x 6,144 / (42,800 x 1.111 ns) = 775 Mb/s, not the 840 Mb/s first
        stated, which mixed the budgeted and the measured cycle counts

@@ -84,6 +84,12 @@ horizontal wire between the two SISOs, and global routing overflowed on 72,000 g
 The three channel buffers and the two seed stores, each 16.72 um wide, form the west and east walls.
 Two channel buffers stand on the west edge (MY), and the third with the two seed stores on the east edge (R0),
 so their pins face the middle.
+Stacked wall macros stand 0.48 um apart: abutting, the M4 wire to an upper macro's first pin, 0.048 um above
+its lower edge, kept no spacing to the lower macro's obstruction, which left three of run R24's seven routing
+violations (trial R28 routed none there).
+The gaps must leave rows above the east wall, whose straps reach the grid only through those rows' rails; with
+0.96 um gaps none were left and the straps over the wall lost their supply (PSM-0069), so the script stops if
+fewer than two rows remain.
 The register files stand along the north and south edges, eight in each row, and every pin edge faces a channel
 of its own, where its pin registers and hold buffers go.
 The west half of each row is R0 and the east half MY, so the two middle macros stand back to back and each end
@@ -203,6 +209,15 @@ the only strap of their net in such a channel, while fewer than 60 of the grid's
 The stage therefore adds an M5 strap, with the grid's own via stack, near the far end of every rail that runs
 more than half a pitch (2.56 um) past its last strap of the same net, 26 such straps in all.
 These straps are not supply pins.
+
+An M5 strap that runs less than 1 um in front of a macro's pin edge takes the tracks by which the pins' wires
+leave on M5.
+In runs R24, R27 and R28 the VSS strap at x 111.248 um, 0.34 um in front of the pin edges of banks 5 and 11,
+went with four M4 shorts at those pins, where the router reached them from M5 over the macro and ran M4
+through the macro's supply bars.
+Such a strap is cut along the macro and its keep-out, where no rail crosses it and no via stands on it (nine
+cuts, ``pdn.tcl``).
+Trial R29 routed with one of those shorts left (bank 5, rdata[61]), so the strap was not the whole cause.
 
 The stage checks that every supply pin is connected and runs ``check_power_grid`` on both nets.
 
@@ -334,7 +349,7 @@ while the engine is idle.
 4.1 Engine Tree
 ---------------
 
-``flow/tdec_engine/cts.tcl`` builds the engine's tree in six steps.
+``flow/tdec_engine/cts.tcl`` builds the engine's tree in seven steps.
 
 1. Every clock gate becomes ICGx2 SLVT.
 2. A gate of more than 500 registers is split into clones of at most 400, each over one vertical strip of its
@@ -349,7 +364,10 @@ while the engine is idle.
 5. The registers behind each clock gate, and the free ones, form groups whose mean arrivals the tree builder
    leaves up to 100 ps apart. Every group is padded to the latest group's mean by a buffer chain behind its
    gate, or in front of the subtrees that hold only its registers.
-6. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs ahead
+6. A flop that the tree builder left on a branch net, more than 25 um from the net's driver, gets a leaf buffer
+   of its own beside it: u_chanbuf.ram_ce[1] hung 68 um from its driver in runs R24 and R27 and read 70.0 ps of
+   clock slew at TT against 60 ps.
+7. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs ahead
    of the registers' mean arrival, so that their 50 ps hold need is met without chains of hold buffers.
 
 Scan chains are stitched group by group (section 6), so that shift paths seldom join two groups, whose clock
@@ -401,6 +419,19 @@ its trunk routed differently.
 A trunk whose wire delay moves by 35 ps between two routings of one placement cannot be balanced within 20 ps
 on an estimate; the pins need balancing on the routed database (an ECO of the delay buffers behind the taps
 on extracted parasitics), or a trunk track that routes the same each time.
+
+The ECO stage now does the first (``flow/tdec_cluster/eco_clock.tcl``, inside the repair round of
+``flow/common/eco.tcl``).
+On the routed top's extracted parasitics it measures the delay of one delay buffer (the mean over the
+tree's own, 19.3 ps at SS and 9.8 ps at FF on R27), reads each column's engine pins and the number of delay
+buffers behind its tap, and plans every column down to the latest arrival that the column with the fewest
+buffers to spare can reach.
+Each register group (a region root, or a clock gate on a region feed) is then planned to the engines' mean
+register arrival, the planned engine pins plus the engine's own mean insertion, and the groups that hold port
+registers to the same target at SS and to their common mean at FF.
+The plan is computed rather than re-timed, since a net whose pins change loses its extracted parasitics, and
+is applied once; only the nets of the changed buffers are routed again, so the trunk keeps the wires it was
+measured on.
 
 The trunk and feed nets carry a rule of double spacing at the default width on M6 and M7.
 The kit's width table for these layers allows 0.032 um and then 0.160 um, so a double-width wire of 0.064 um is

@@ -51,6 +51,11 @@ R23    a76902d  tdec_engine    sign-off    +72.9      0          -3.6        1,6
 R24    56d55fb  tdec_engine    sign-off    +63.6      0          -7.0        128       0    53.6%, 37,110 cells       ``fifth_pass.rst``
 R25    (d)      tdec_cluster   detailed    +2.8       n/a        -12.8       289       n/a  R23 engine views          ``fifth_pass.rst``
 R26    aca28cd  tdec_cluster   sign-off    +17.1      0          -10.4       484       6    15,502 cells              ``fifth_pass.rst``
+R27    57b3c93  tdec_engine    sign-off    +63.6      0          -7.0        128       0    53.6%, 37,110 cells       ``sixth_pass.rst``
+R27    57b3c93  tdec_cluster   sign-off    +17.1      0          -10.4       484       n/a  DRC not ended             ``sixth_pass.rst``
+R28    (e)      tdec_engine    detailed    n/a        n/a        n/a         125       n/a  8 router violations       ``sixth_pass.rst``
+R29    3ad8acc  tdec_engine    sign-off    +130.0     0          +9.2        n/a       0    54.0%, 38,760 cells       ``sixth_pass.rst``
+R30    (f)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped in its routing    ``sixth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -64,6 +69,13 @@ describes, which the abstract stage now does itself; R11 continued it with the f
 (d) R25 laid out the top with the flow of commit aca28cd without its engine-column leads, on the views of trial
 R23's engine, in a clone of its own; its figures come from the flow's own extraction (ECO stage), and its
 detailed router left 30 violations after eight iterations.
+
+(e) R28 laid out the engine from its macros with the wall gap of commit 4de3029 and a change to ``pdn.tcl``
+(strap vias taken off macro pin edges) that was withdrawn; it stopped after detailed routing, whose violations
+the table gives.
+
+(f) R30 ran the ECO stage of commit c9babd2, with the incremental global route's ``-allow_congestion`` of the
+commit after it, on R27's routed top in a scratch folder.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -86,6 +98,10 @@ R24's hold buffers were 9 at the tree stage and 502 at global routing.
 R26 is ``make signoff`` in R24's build folder at commit aca28cd: the engine's stages were kept by their digests,
 and the top was built from synthesis on R24's views; its hold buffers were 2,376 at the tree stage and 37 at
 global routing.
+R27 is ``make signoff`` from a clean clone of 57b3c93 with an empty ``build/``, in one start; its engine
+reproduces R24's figures and its top R26's tree. R29 is the engine laid out again from its macros at
+3ad8acc in a folder of its own, with the ECO round on; its hold buffers were 2,290 at the tree stage, 507 at
+global routing and 1,695 in the ECO round, and its sign-off's routing rule check was killed for memory.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

@@ -15,18 +15,28 @@ The core clock is 900 MHz at SS, 0.63 V, 100 C.
 ## Status
 
 The design is not signed off.
-The latest figures come from run R26 (`runs/fifth_pass.rst`): `make signoff` at commit aca28cd in the build
-folder of trial R24, which had laid out the engine with the flow of 56d55fb (the same engine files) and was
-started again from the stage that changed after each fault it exposed; the top was built from synthesis on
-R24's engine views.
-It is not a clean-clone run: run R22 (`runs/fourth_pass.rst`) is the last `make signoff` from an empty
-`build/`.
-The engine ends in SIGNOFF FAIL: IR, DRC and electrical now pass and failed only because their pending rows had
-nothing left under them (the rows are removed since), and `record` fails because cell area and setup slack
-moved from R21's recorded figures; open are routing (7 violations), LVS (1 short), slack (hold -7.0 ps at FF)
-and clocks (one register at 70.0 ps of clock slew).
-The top ends in SIGNOFF OPEN: everything that fails is on the pending list (mutants, routing, DRC, LVS, slack,
-clocks, electrical, levels, record); it is still not signed off.
+Run R27 (`runs/sixth_pass.rst`) is `make signoff` from a clean clone of commit 57b3c93 with an empty `build/`,
+in one start: its engine reproduces run R24's figures exactly (SIGNOFF OPEN: routing 7 violations, LVS 1 short,
+slack hold -7.0 ps at FF, clocks one register at 70.0 ps of clock slew, record), and its top's tree reproduces
+run R26's (engine pins 443.0 to 500.9 ps at SS).
+Its top's sign-off had not ended when these notes were written (its DRC had read 225 of 548 windows after
+the other checks); every check that had ended was PASS or OPEN, with everything that fails on the pending list,
+and the figures read from them equal run R26's (setup +17.1 / +205.2 / +297.8 ps, hold +22.2 / +8.8 / -10.4 ps,
+output hold -7.6 ps at FF, 36 routing violations), so the table below keeps R26's top figures.
+Since R27 the flow has changed in three places, each judged in a trial:
+
+- Engine (trial R29, commit 3ad8acc): the stacked wall macros stand 0.48 um apart, M5 straps less than 1 um in
+  front of a macro pin edge are cut along the macro, a flop that the tree builder left on a branch net gets a
+  leaf buffer, and the ECO stage repairs on extracted parasitics and routes only what it changed.
+  R29's sign-off: setup +130.0 / +409.2 / +450.2 ps and hold +31.8 / +16.8 / +9.2 ps at SS / TT / FF, clock slew
+  34.6 ps, port skew 15.9 / 13.3 / 12.4 ps, IR 0.656% / 0.692%, DRC clean; slack and clocks now pass (their
+  pending rows are removed), and one short at bank 5's pin edge is left in routing and LVS. Its routing rule
+  check was killed for memory beside the other runs, and the level used 4,492 hold buffers (R27: 511).
+- Top (trial R30, commit c9babd2): the ECO stage's clock round plans the engine columns and register groups on
+  the extracted arrivals (R27's columns, 443.1 to 500.9 ps, planned to 443.0 to 451.8 ps), but its incremental
+  routing took 30 minutes of global routing and counted 2,512 violations at 40% of the detailed router's first
+  pass, and the trial was stopped; the round stays off at the top.
+
 Every failed check stands in `signoff/pending` with its figure.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
@@ -44,16 +54,20 @@ Open, with the largest first:
 - Flat clock arrival (`make clock-flat`, R26): 841.5 ps insertion and 207.0 ps skew at SS, 202.9 ps skew at FF,
   against 600 and 100 ps. The engine pins arrive 443.0 to 500.9 ps from the corner pin: the tree stage
   balances them on estimates, and the trunk's routed wire delay moved by 35 ps between two routings of the same
-  placement, so the leads taken from trial R25 overshot. Balancing on extracted parasitics in an ECO is the next
-  step. Flat timing misses setup by 157.3 ps at SS and hold by 66.7 ps at FF.
-- The top's routing at the spine's east end by the collector: 36 violations and 7 LVS shorts (R22: 6 and the
-  engine's 29), and 6 DRC markers there (R22: 635, most of them the engine's).
+  placement, so the leads taken from trial R25 overshot. The ECO clock round that balances them on extracted
+  parasitics is written (trial R30: planned 443.0 to 451.8 ps) but its routing at the top did not finish.
+  Flat timing misses setup by 157.3 ps at SS and hold by 66.7 ps at FF.
+- The top's routing at the spine's east end by the collector: 36 violations and 7 LVS shorts (R26; R22: 6 and
+  the engine's 29), and 6 DRC markers there (R22: 635, most of them the engine's). In R27, 443 of global
+  routing's 484 overflow edges are on M6 and M7 there, where 159 clock nets that drive buffers (4,494 um of
+  bounding boxes, most of them the output FIFO's entry clocks) are held to M6-M7; larger leaf clusters in the
+  top's local trees are the likely fix, not tried.
 - Port skew at the top's port registers: 62.0 / 76.5 / 88.5 ps at SS / TT / FF against 55.55 ps.
 - The top's slew on 53 pins at SS (409.4 ps), one load of 94.7 fF, and hold misses of 8 to 10 ps at FF: with
   the ECO round off, nothing repairs on extracted parasitics.
-- The engine's last 7 routing violations and 1 short at macro pin edges (where the wall macros abut, and at a
-  VDD via beside two banks' pin edges), its hold at FF (-7.0 ps on 22 endpoints, one input port) and one
-  register clock pin at 70.0 ps of slew.
+- The engine's last short at a macro pin edge (bank 5's rdata[61], trial R29; R27: 7 violations), which also
+  leaves LVS with one short; trial R29's hold buffers (4,492, with an SRAM clock lead of 8.7 ps at the tree
+  stage against 40 ps sought) and utilization (54.0% against 52% within two points).
 - Trunk wire off its layers: engine 367 shapes (199.4 um, most on the root net from the clock pin), top
   1,940 shapes (434.3 um).
 - The cluster's mutant score, 24 of 30 against 26: the six survivors are, by a reading of the RTL and probe
@@ -61,7 +75,9 @@ Open, with the largest first:
 - Issue of release 1.0 (`signoff run --release`) waits for a run that signs off.
 
 The table gives the specification's targets against the measured figures of run R24 (engine, commit 56d55fb's
-engine files, its sign-off run inside R26) and R26 (top, commit aca28cd).
+engine files, its sign-off run inside R26) and R26 (top, commit aca28cd); run R27, `make signoff` from a clean
+clone of 57b3c93, gave the same engine figures and, where its top's checks had ended, the same top figures.
+Trial R29's engine figures (commit 3ad8acc) are in the status above and in `runs/sixth_pass.rst`.
 Bench, coverage and mutant figures come from the sign-off runs of R26, the layout checks from `make
 layout-checks` and `make scan-checks` inside its `make signoff`.
 
@@ -139,8 +155,10 @@ use (five-second samples), while a top routing ran beside it.
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
 `make ENGINE_VIEW_SOURCE=cts cluster-route` lays the top out on views of the engine's tree database, so it can
-run beside the engine's routing; `make ECO_REPAIR_ENGINE=1 engine-eco` (or `ECO_REPAIR_CLUSTER=1 cluster-eco`) runs the ECO's repair round,
-which routes the whole level again.
+run beside the engine's routing.
+The ECO stage repairs on extracted parasitics and routes again only the nets it changed and those the router left
+in violation; its round is on for the engine (`ECO_REPAIR_ENGINE=1`, trial R29) and off for the top
+(`ECO_REPAIR_CLUSTER=0`), where its clock round and routing did not finish in trial R30 (`runs/sixth_pass.rst`).
 `make pictures` draws the routed levels into `doc/images/`.
 `make signoff` ran from a clean clone in run R22, started three times in one build folder as
 `runs/fourth_pass.rst` records; its stages took about 60 minutes for the engine and 75 minutes for the top,
