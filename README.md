@@ -23,7 +23,7 @@ Its top's sign-off had not ended when these notes were written (its DRC had read
 the other checks); every check that had ended was PASS or OPEN, with everything that fails on the pending list,
 and the figures read from them equal run R26's (setup +17.1 / +205.2 / +297.8 ps, hold +22.2 / +8.8 / -10.4 ps,
 output hold -7.6 ps at FF, 36 routing violations), so the table below keeps R26's top figures.
-Since R27 the flow has changed in three places, each judged in a trial:
+Since R27 the flow has changed at both levels, each change judged in a trial:
 
 - Engine (trial R29, commit 3ad8acc): the stacked wall macros stand 0.48 um apart, M5 straps less than 1 um in
   front of a macro pin edge are cut along the macro, a flop that the tree builder left on a branch net gets a
@@ -37,7 +37,8 @@ Since R27 the flow has changed in three places, each judged in a trial:
   routing took 30 minutes of global routing and counted 2,512 violations at 40% of the detailed router's first
   pass, and the trial was stopped; the round stays off at the top.
 
-Every failed check stands in `signoff/pending` with its figure.
+Every failed check stands in `signoff/pending` with its figure: the engine's rows from trial R29, made with the
+committed flow, and the top's from R26, which R27 repeats.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
 testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
