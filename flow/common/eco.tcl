@@ -190,7 +190,11 @@ if {$repair} {
     }
   }
   # The nets that the detailed router left in violation are routed again
-  # too, from their guides, around the wires that now stand.
+  # too, around the wires that now stand, and get new guides: one of
+  # their pins is disconnected and connected again, which the incremental
+  # global route counts as a change. With their old guides, the rerouting
+  # of trial R29 laid bank 5's rdata[61] on the same path and the same
+  # short at the macro's pin edge.
   set again 0
   foreach name [dict keys $violating] {
     set net [$block findNet $name]
@@ -199,6 +203,12 @@ if {$repair} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr again
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $net
+      break
     }
   }
   puts "eco: [dict size $changed_insts] cells new, resized or moved; $rerouted nets to route again, and $again nets in the router's violations"

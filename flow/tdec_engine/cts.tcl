@@ -221,10 +221,18 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # ------------------------------------------------------------
 # SRAM clock lead
 # ------------------------------------------------------------
-# The tree builder gives the SRAMs a subtree of their own, balanced with
-# the registers. Its root is moved up the chain of tree buffers above it,
-# to the tap that clocks the SRAMs about 40 ps ahead of the registers'
-# mean arrival, which is the lead their read paths need.
+# The tree builder gives the SRAMs subtrees of their own, balanced with
+# the registers. Each subtree's root is moved up the chain of tree
+# buffers above it, by a carrier buffer beside the tap's driver, so that
+# its pins arrive about 40 ps ahead of the registers' mean, the lead that
+# hold at the macros' inputs needs at FF. The carrier's delay depends on
+# the wire to the subtree, so the first choice, made on an assumed 20 ps,
+# is corrected on measured arrivals: a subtree that comes more than 10 ps
+# late moves one tap up, and one that comes early by a pad's delay or
+# more gets pads in front of its carrier. In trial R29 the assumed delay
+# alone left the SRAM pins 320 to 415 ps against registers at 374 ps
+# (mean lead 8.7 ps), and global routing's hold repair added 4,492
+# buffers, most of them at the macros' inputs (R27, lead 27.9 ps: 511).
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_macros} continue
@@ -237,39 +245,123 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set macro_lead    40
-set carrier_delay 20
+set macro_lead     40
+set carrier_delay  20
+set lead_tolerance 10
 set register_mean [mean_register_arrival core_clk $sram_macros]
+set lead_target   [expr {$register_mean - $macro_lead}]
+set carriers {}
 foreach root [macro_subtree_roots $sram_pins] {
   set cone     [subtree_iterms $root $sram_pins]
   set root_pin [get_pins [$root getName]/A]
   set depth    [expr {[mean_pin_arrival $cone] - [pin_arrival $root_pin]}]
-  set best     ""
-  set best_error 1e9
-  foreach tap [clock_taps_above $root] {
+  # Taps run from the root's own net up to the root buffer's; the first
+  # that is expected not to be late is taken, else the earliest.
+  set taps [clock_taps_above $root]
+  set best [lindex $taps end]
+  foreach tap $taps {
     set tap_arrival [pin_arrival [get_pins [tap_driver_pin $tap]]]
-    set error [expr {abs($tap_arrival + $carrier_delay + $depth - ($register_mean - $macro_lead))}]
-    if {$error < $best_error} {
+    if {$tap_arrival + $carrier_delay + $depth <= $lead_target + $lead_tolerance} {
       set best $tap
-      set best_error $error
+      break
     }
   }
-  # A buffer beside the tap's driver carries the subtree, so the tap net
-  # and the registers below it keep their load and their arrival.
   set driver_box [[[$best getFirstOutput] getInst] getBBox]
   set carrier_net [odb::dbNet_create $block [$root getName]_lead]
   $carrier_net setSigType CLOCK
   [input_iterm $root] disconnect
   [input_iterm $root] connect $carrier_net
-  place_clock_buffer [$root getName]_lead_buffer BUFx4_ASAP7_75t_SL $best $carrier_net \
-    [$driver_box xMax] [$driver_box yMin]
+  set carrier [place_clock_buffer [$root getName]_lead_buffer BUFx4_ASAP7_75t_SL $best $carrier_net \
+    [$driver_box xMax] [$driver_box yMin]]
+  dict set carriers [$carrier getName] $cone
   puts "cts: [$root getName] ([llength $cone] SRAM clock pins) moved to [$best getName]"
 }
+
+# Moves and pads on measured arrivals. A carrier with pads in front of
+# it is not moved again.
+set lead_pads 0
+set lead_moves 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival core_clk $sram_macros]
+  set lead_target   [expr {$register_mean - $macro_lead}]
+  set changed 0
+  dict for {name cone} $carriers {
+    set carrier [$block findInst $name]
+    set late    [expr {[mean_pin_arrival $cone] - $lead_target}]
+    set tap     [[input_iterm $carrier] getNet]
+    set driver  [[$tap getFirstOutput] getInst]
+    if {$late > $lead_tolerance} {
+      if {![string match BUF* [[$driver getMaster] getName]] ||
+          [$driver getName] eq "core_clk_root_buffer" || [string match clock_pad_* [$driver getName]]} continue
+      set above [[input_iterm $driver] getNet]
+      set box   [[[$above getFirstOutput] getInst] getBBox]
+      [input_iterm $carrier] disconnect
+      [input_iterm $carrier] connect $above
+      $carrier setLocation [$box xMax] [$box yMin]
+      incr lead_moves
+      incr changed
+    } elseif {-$late >= $pad_step} {
+      for {set index 0} {$index < int(round(-$late / $pad_step))} {incr index} {
+        pad_clock_input $carrier BUFx4_ASAP7_75t_SL
+        incr lead_pads
+        incr changed
+      }
+    }
+  }
+  puts "cts: lead pass $pass, register mean [format %.1f $register_mean] ps, $changed changes"
+  if {!$changed} break
+}
+# A pin that still comes over twice the tolerance late inside its
+# subtree (bank 5 at 320 ps against a 291 ps target after the passes
+# above, in the trial of this change) gets a buffer of its own, fed from
+# its carrier's tap, and pads to the target.
+estimate_parasitics -placement
+set register_mean [mean_register_arrival core_clk $sram_macros]
+set lead_target   [expr {$register_mean - $macro_lead}]
+set singles {}
+foreach iterm $sram_pins {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[pin_arrival [get_pins $pin_name]] - $lead_target <= 2 * $lead_tolerance} continue
+  set net [$iterm getNet]
+  set tap ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[dict exists $carriers [$inst getName]]} {
+      set tap [[input_iterm $inst] getNet]
+      break
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[input_iterm $inst] getNet]
+  }
+  if {$tap eq ""} continue
+  set buffer [split_clock_pin $iterm BUFx4_ASAP7_75t_SL]
+  [input_iterm $buffer] disconnect
+  [input_iterm $buffer] connect $tap
+  lappend singles $buffer $pin_name
+  puts "cts: $pin_name gets a buffer of its own from [$tap getName]"
+}
+estimate_parasitics -placement
+foreach {buffer pin_name} $singles {
+  set early [expr {$lead_target - [pin_arrival [get_pins $pin_name]]}]
+  for {set index 0} {$index < int(round($early / $pad_step))} {incr index} {
+    pad_clock_input $buffer BUFx4_ASAP7_75t_SL
+    incr lead_pads
+  }
+}
+
 estimate_parasitics -placement
 set register_mean [mean_register_arrival core_clk $sram_macros]
 set sram_mean     [mean_pin_arrival $sram_pins]
-puts [format "cts: registers %.1f ps, SRAMs %.1f ps, lead %.1f ps" $register_mean $sram_mean \
-  [expr {$register_mean - $sram_mean}]]
+set sram_arrivals {}
+foreach iterm $sram_pins {
+  lappend sram_arrivals [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+puts [format "cts: registers %.1f ps, SRAMs %.1f ps (%.1f to %.1f), lead %.1f ps, %d moves and %d pads on measured arrivals" \
+  $register_mean $sram_mean [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
+  [expr {$register_mean - $sram_mean}] $lead_moves $lead_pads]
 
 # ------------------------------------------------------------
 # Post-tree repair
