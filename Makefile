@@ -95,7 +95,8 @@ ci-layout:
 	$(MAKE) engine-place engine-sdc engine-check
 	$(SIGNOFF) run signoff/tdec_engine.toml --early build/tdec_engine/placed.odb --out build/signoff/early_engine
 	$(MAKE) cluster-synth
-	$(SIGNOFF) run signoff/tdec_cluster.toml --early build/tdec_cluster/synth.v --out build/signoff/early_cluster
+	$(SIGNOFF) run signoff/tdec_cluster.toml --early build/tdec_cluster/synth.v --out build/signoff/early_cluster \
+	  -D engine_views=build/tdec_engine/views/placed
 
 include flow/Makefile.inc
 include scripts/checks.mk

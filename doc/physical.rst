@@ -33,6 +33,10 @@ detail     electrical repair, detailed placement, checks and reports            
 abstract   engine LEF, and Liberty at SS, TT and FF, in ``views/``                ``tdec_engine.lef``
 =========  ====================================================================  ===================
 
+The top's synthesis takes the engine's views written from its placed database, in ``views/placed/``; the
+top's layout stages and its sign-off take the routed engine's views in ``views/`` (or, with
+``ENGINE_VIEW_SOURCE=cts``, views of the engine's tree database written there).
+
 The detail stage runs in a session of its own, because the resizer does not see the scan nets that the
 stitching joins in the placement session.
 In the engine the pins stage runs after the grid (macros, pdn, pins), because its pins follow the macros and the
@@ -367,8 +371,14 @@ while the engine is idle.
 6. A flop that the tree builder left on a branch net, more than 25 um from the net's driver, gets a leaf buffer
    of its own beside it: u_chanbuf.ram_ce[1] hung 68 um from its driver in runs R24 and R27 and read 70.0 ps of
    clock slew at TT against 60 ps.
-7. Each SRAM subtree is moved, through a buffer of its own, to the tap of the tree that clocks the SRAMs ahead
-   of the registers' mean arrival, so that their 50 ps hold need is met without chains of hold buffers.
+7. Each SRAM subtree is moved, through a carrier buffer of its own, to the tap of the tree that clocks the
+   SRAMs about 40 ps ahead of the registers' mean arrival, so that hold at the macros' inputs is met without
+   chains of hold buffers. The first choice assumes 20 ps for the carrier; up to three passes on measured
+   arrivals then move a subtree that comes more than 10 ps late one tap up, and pad one that comes early by a
+   pad's delay. A pin still over 20 ps late inside a shared subtree gets a buffer of its own from its carrier's
+   tap. With the assumed delay alone, trial R29's SRAM pins came 320 to 415 ps against registers at 374 ps
+   (mean lead 8.7 ps) and the level used 4,492 hold buffers; on the same placement the measured passes gave a
+   mean lead of 45.5 ps (pins 248 to 303 ps) and the tree stage's hold buffers fell from 2,290 to 1,319.
 
 Scan chains are stitched group by group (section 6), so that shift paths seldom join two groups, whose clock
 paths part above the gates where common-path pessimism removal gives no credit.

@@ -6,6 +6,11 @@ include = ["signoff/tdec_cluster.limits.toml", "signoff/tdec_cluster.bumps.toml"
 design  = "designs/tdec_cluster.json"
 patience = 4
 
+# The routed engine's views; CI's early check, which has only the placed
+# engine, gives -D engine_views=build/tdec_engine/views/placed.
+[vars]
+engine_views = "build/tdec_engine/views"
+
 [files]
 synth = "build/tdec_cluster/synth.v"
 odb   = "build/tdec_cluster/final.odb"
@@ -36,9 +41,9 @@ sdc  = ["flow/tdec_cluster/shift.sdc"]
 # ------------------------------------------------------------
 [[macro]]
 name = "tdec_engine"
-lef  = "build/tdec_engine/views/tdec_engine.lef"
+lef  = "$engine_views/tdec_engine.lef"
 gds  = "build/tdec_engine/final.gds"
-lib  = { slow = "build/tdec_engine/views/tdec_engine_slow.lib", fast = "build/tdec_engine/views/tdec_engine_fast.lib", typical = "build/tdec_engine/views/tdec_engine_typical.lib" }
+lib  = { slow = "$engine_views/tdec_engine_slow.lib", fast = "$engine_views/tdec_engine_fast.lib", typical = "$engine_views/tdec_engine_typical.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -4,7 +4,7 @@
 
 FLOW_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR    := $(abspath $(FLOW_LEVEL_DIR)/../..)
-ENGINE_VIEWS   := $(PROJECT_DIR)/build/tdec_engine/views
+ENGINE_VIEWS   := $(PROJECT_DIR)/build/tdec_engine/views/placed
 
 # ------------------------------------------------------------
 # Design

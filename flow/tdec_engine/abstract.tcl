@@ -11,6 +11,16 @@ read_db [file join $build_dir $source.odb]
 source $rc_script
 source [file join $common_dir clock_tools.tcl]
 
+# The placed views go to a folder of their own, views/placed, which only
+# the top's synthesis and CI's early check read. Written into views/
+# itself, as before, they replaced the routed engine's views whenever
+# they were made after them: run R35 then laid the top out on them, with
+# the engine's clock pin loaded by its whole unbuilt tree (engine pins
+# 1,690 to 1,890 ps from the corner pin at the tree stage).
+if {$source eq "placed"} {
+  set engine_dir [file join $engine_dir placed]
+}
+
 # The LEF blocks every layer the engine uses, so the top routes over
 # it on M6 and M7 only.
 file mkdir $engine_dir
