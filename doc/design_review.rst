@@ -15,7 +15,7 @@ A status of "open" means the covering test or run does not yet exist or has not 
 the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``,
 and for DR12 to DR15 to the bench runs, four-state check and model self-test of the RTL that carries their fixes.
 Figures and results of run R17 are those of ``runs/second_pass.rst``, of run R21 those of ``runs/third_pass.rst``, and
-of runs R22 and R23 those of ``runs/fourth_pass.rst``.
+of runs R22 and R23 those of ``runs/fourth_pass.rst``, and of run R31 those of ``runs/seventh_pass.rst``.
 
 1. Findings
 ===========
@@ -85,7 +85,10 @@ The table lists every finding with its fix and coverage.
      - medium
      - Macro clock pins are clocked about 40 ps early from the engine tree
      - sign-off hold at FF on the routed engine, placed cell count by class in the run record
-     - open: engine hold -4.6 ps at FF on 10 endpoints in run R22 (R21: -6.8 ps on 11, R17: -8.6 ps on 17)
+     - passes: run R31's sign-off reads engine hold +11.5 ps at FF (R22: -4.6 ps on 10 endpoints, R17: -8.6 ps on 17),
+       with the SRAMs clocked 45.5 ps ahead of the registers' mean at the tree stage (trial R29: 8.7 ps); the level
+       still used 2,882 hold buffers (1,319 at the tree stage, 162 at global routing, 1,401 in the ECO round with a
+       15 ps margin), most of them on scan shift paths between clock groups, not at the macros (42 at the tree stage)
    * - DR10
      - Six or seven engines cannot keep a 2:1 outline with channels of at most 12 um
      - medium
@@ -145,7 +148,9 @@ The table lists every finding with its fix and coverage.
        between two routings of one placement (R25, R26); the top's earliest registers (634.5 ps at SS, 383.7 ps
        at FF) set the flat skew with the engines' latest; run R27 (clean clone) reproduces R26's engine pins; the
        ECO clock round that balances them on extracted parasitics (trial R30) planned 443.0 to 451.8 ps but did
-       not finish its routing; the engine's register skew fell to 32.5 ps in trial R29 (R24: 61.0 ps)
+       not finish its routing; the engine's register skew fell to 32.5 ps in trial R29 (R24: 61.0 ps); in run R31
+       the engine's mean register insertion is 220.6 ps and its SRAMs lead the registers by 45.5 ps at the tree
+       stage, set on measured arrivals
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves
@@ -182,13 +187,16 @@ The table lists every finding with its fix and coverage.
        registers (TDEC cluster architecture, section 6.2)
      - global-routing overflow and detailed-routing violations of the engine, floorplan check script (keep-outs,
        channels, pin sides)
-     - open: every pin edge has its own channel since run R21, and the engine's pins stand over the banks since
+     - passes in run R31: every pin edge has its own channel since run R21, and the engine's pins stand over the banks since
        run R22, which still left 665 router violations at the south row, where cells in neighbouring channels
        connected across the banks on M2 and M4 (R21: 554, R15: 758); since run R24 the channels are placement
        blockages through placement and the pins keep 2 um from a pin edge: 7 violations, all at macro pin edges
        (three where the wall macros abut, four at two banks' pin edges), DRC clean, 1 LVS short (R24, and R27
        from a clean clone); trial R29 (wall macros 0.48 um apart, straps cut in front of pin edges, the ECO round)
-       leaves 1 short at bank 5's pin edge, DRC clean, 1 LVS short
+       leaves 1 short at bank 5's pin edge, DRC clean, 1 LVS short; run R31 (commit 1c9891e: SRAM lead set on
+       measured arrivals, new guides for the router's violating nets in the ECO round) routes the engine with 0
+       violations after six router iterations and 0 after the ECO round, and its sign-off reads routing, DRC and
+       LVS clean; global routing still overflows 124 edges, most of them at the south row
    * - DR21
      - On the cycle budget six engines give 6 x 6,144 / (42,800 x 1.111 ns) = 775 Mb/s, not the 840 Mb/s first
        stated, which mixed the budgeted and the measured cycle counts

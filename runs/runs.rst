@@ -56,6 +56,10 @@ R27    57b3c93  tdec_cluster   sign-off    +17.1      0          -10.4       484
 R28    (e)      tdec_engine    detailed    n/a        n/a        n/a         125       n/a  8 router violations       ``sixth_pass.rst``
 R29    3ad8acc  tdec_engine    sign-off    +130.0     0          +9.2        n/a       0    54.0%, 38,760 cells       ``sixth_pass.rst``
 R30    (f)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped in its routing    ``sixth_pass.rst``
+R31    1c9891e  tdec_engine    sign-off    +133.6     0          +11.5       124       0    53.6%, 37,152 cells       ``seventh_pass.rst``
+R32    (g)      tdec_cluster   global      n/a        n/a        n/a         553       n/a  leaf clusters of 30       ``seventh_pass.rst``
+R33    (g)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, DRT-1231         ``seventh_pass.rst``
+R34    (g)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  36 after 3 more passes    ``seventh_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -76,6 +80,10 @@ the table gives.
 
 (f) R30 ran the ECO stage of commit c9babd2, with the incremental global route's ``-allow_congestion`` of the
 commit after it, on R27's routed top in a scratch folder.
+
+(g) R32 to R34 are probes on R27's top databases in a scratch folder: R32 ran R27's tree stage again with
+leaf clusters of 30 sinks and global routing, R33 the ECO stage of commit 1c9891e with its repair round on,
+and R34 sixteen more detailed-routing iterations on R27's routed top; R33 and R34 were stopped.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -102,6 +110,9 @@ R27 is ``make signoff`` from a clean clone of 57b3c93 with an empty ``build/``, 
 reproduces R24's figures and its top R26's tree. R29 is the engine laid out again from its macros at
 3ad8acc in a folder of its own, with the ECO round on; its hold buffers were 2,290 at the tree stage, 507 at
 global routing and 1,695 in the ECO round, and its sign-off's routing rule check was killed for memory.
+R31 is ``make signoff-engine`` in R29's build folder at commit 1c9891e, from the tree stage on (the earlier
+stages kept by their digests); its hold buffers were 1,319 at the tree stage, 162 at global routing and 1,401 in
+the ECO round, and its sign-off passed every check but ``record``, which a second run with ``--record`` renewed.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

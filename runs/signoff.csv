@@ -24,15 +24,15 @@ tdec_engine,bench_iteration_cycles,6452
 tdec_engine,bench_throughput_mbps,1116
 tdec_engine,bench_window_end_ns,88216
 tdec_engine,bench_window_start_ns,44163
-tdec_engine,cell_area_um2,5684.77
+tdec_engine,cell_area_um2,5524.89
 tdec_engine,core_area_um2,29118
 tdec_engine,die_area_um2,29859.8
 tdec_engine,excepted_endpoints,0
 tdec_engine,exceptions,4
-tdec_engine,hold_slack_ns,-0.00681
+tdec_engine,hold_slack_ns,0.011538
 tdec_engine,period_ns,1.111
-tdec_engine,power_mw,150.087
-tdec_engine,setup_slack_ns,0.03548
+tdec_engine,power_mw,149.375
+tdec_engine,setup_slack_ns,0.133599
 tdec_engine,synth_cells,33052
 tdec_engine,timed_endpoints,29884
-tdec_engine,wire_length_um,436304
+tdec_engine,wire_length_um,434270
