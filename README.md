@@ -8,7 +8,7 @@ Each engine decodes a codeblock of up to 6,144 bits with two radix-2 max-log SIS
 extrinsics every cycle (shuffled schedule).
 The core clock is 900 MHz at SS, 0.63 V, 100 C.
 
-![Routed engine, M2 to M5, run R24](doc/images/engine_routed.png)
+![Routed engine, M2 to M5, run R31](doc/images/engine_routed.png)
 
 ![Routed cluster, M2 to M7, run R26](doc/images/cluster_routed.png)
 
