@@ -1,17 +1,17 @@
 .. ============================================================
-.. seventh_pass.rst  Engine SRAM lead on measured arrivals; top routing trials (R31 to R35)
+.. seventh_pass.rst  Engine SRAM lead on measured arrivals; top routing trials (R31 to R36)
 .. ============================================================
 
 ===========================================================================
-Seventh Pass, the Engine's SRAM Lead and the Top's Routing Trials (R31-R35)
+Seventh Pass, the Engine's SRAM Lead and the Top's Routing Trials (R31-R36)
 ===========================================================================
 
 This pass starts from trial R29's engine (``sixth_pass.rst``), whose sign-off left one short at bank 5's pin
 edge and whose level used 4,492 hold buffers, and from R27's routed top.
 Run R31 lays the engine out again from its tree stage with the SRAM lead set on measured arrivals and new
 guides for the router's violating nets in the ECO round.
-Trials R32 to R34 probe the top's east-end congestion and its ECO routing on R27's databases, and run R35
-lays the top out again on R31's engine views.
+Trials R32 to R34 and R36 probe the top's east-end congestion and its ECO routing on R27's databases, and run
+R35 lays the top out again on R31's engine views.
 
 Engine: the SRAM clock lead (R31)
 =================================
@@ -95,8 +95,8 @@ The project's scan checks on R31's netlist pass: 16 chains, 6,135 scan flops, fl
 The project's rule report on R31's database still finds 308 trunk shapes (135.8 um) off M4-M5, most of them on
 the root net from the clock pin over the south row (R24: 367 shapes, 199.4 um).
 
-Top: probes at the east end (R32 to R34)
-========================================
+Top: probes at the east end (R32 to R34, R36)
+=============================================
 
 R32: leaf clusters of 30
 ------------------------
@@ -142,7 +142,34 @@ clock at 589.6 ps) needs eight hold buffers: the entry's clock passes three pads
 which drives 41.7 fF of wire with 115 ps of slew, then the gate and three buffer levels.
 The groups are padded to one arrival at SS, and the pad chains and wires scale apart at FF.
 Scan chains that stay within a clock group at the collector, or groups balanced at FF as well, would take most
-of these buffers out of the east end; neither is done yet.
+of these buffers out of the east end.
+
+R36: scan strips along the spine
+--------------------------------
+
+The scan stitcher cuts a domain's flops into one strip per chain across the edge that holds the scan ports; at
+the top (ports on the west edge) each of the nine core-clock chains is a thin band along the whole spine and
+passes every clock group on its way.
+A probe ran R27's placement stage again with the strips cut along the spine instead (the stitcher's south-edge
+ordering, ``scan_side south`` in a scratch copy of ``place.tcl``), then the detail, tree and global-routing
+stages on R27's engine views:
+
+=====================================  =====================  =====================
+Figure                                 R27                    R36
+=====================================  =====================  =====================
+tree stage: hold endpoints, buffers    2,029, 2,376           1,133, 2,656
+collector box: hold buffers (tree)     337                    89
+collector box: clock cells (tree)      153                    102
+global routing overflow                484                    537
+of it east of x 640 um                 359                    0
+global routing wire length             502,401 um             578,634 um
+=====================================  =====================  =====================
+
+The east end's overflow is gone, but the chains' ends, all at the west edge, now reach each chain's stretch of
+the spine over long port wires, and new overflow stands on M6 at x 80 to 360 um, among the engines' load-data
+nets.
+The change is not kept; chains cut along the spine with their scan ports beside their stretch, or along the
+spine only at the collector, are the next step, judged at global routing.
 
 R35: the top on R31's engine
 ============================
