@@ -114,7 +114,8 @@ reproduces R24's figures and its top R26's tree. R29 is the engine laid out agai
 global routing and 1,695 in the ECO round, and its sign-off's routing rule check was killed for memory.
 R31 is ``make signoff-engine`` in R29's build folder at commit 1c9891e, from the tree stage on (the earlier
 stages kept by their digests); its hold buffers were 1,319 at the tree stage, 162 at global routing and 1,401 in
-the ECO round, and its sign-off passed every check but ``record``, which a second run with ``--record`` renewed.
+the ECO round, and its sign-off passed every check but ``record``, which a second run with ``--record`` renewed; a third, plain
+run ended in SIGNOFF PASS.
 
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

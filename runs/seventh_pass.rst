@@ -89,6 +89,9 @@ A second sign-off run on the same database with ``--record`` wrote its 18 main f
 (setup slack +133.6 ps, hold +11.5 ps, cell area 5,524.9 um2, wire length 434,270 um, power 149.4 mW in place of
 run R21's) and ended in SIGNOFF PASS: 28 checks passed, and ``record`` is not applicable in a run that writes
 its figures.
+A third, plain sign-off run on the same database, with the renewed file, ended in SIGNOFF PASS with 29 checks
+passed, ``record`` among them (20 of 20 items); five checks have nothing to judge here (frozen, antenna,
+rebuilt, levels, faults).
 The project's scan checks on R31's netlist pass: 16 chains, 6,135 scan flops, flushed in 544 cycles, the longest
 384 flops.
 

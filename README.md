@@ -23,7 +23,8 @@ guides.
 Its detailed routing ended with 0 violations, and its sign-off passed every check but `record`, whose figures
 had moved from run R21's; `signoff run signoff/tdec_engine.toml --record` then renewed `runs/signoff.csv` and
 ended in SIGNOFF PASS for `tdec_engine` (28 checks passed; `record` not applicable in a run that writes its
-18 figures).
+18 figures); a third, plain run on the same database ended in SIGNOFF PASS with all 29 checks passed,
+`record` among them (20 of 20 items).
 R31: setup +133.6 / +406.1 / +439.8 ps and hold +27.0 / +16.6 / +11.5 ps at SS / TT / FF, port skew 16.4 ps,
 clock slew 31.8 ps, routing, DRC and LVS clean, IR 0.644% / 0.697%, 37,152 cells at 53.6% utilization.
 It was not rebuilt from a clean clone in this pass; run R27 showed the engine's stages repeat exactly from an
@@ -109,7 +110,7 @@ layout-checks` and `make scan-checks` inside R26's `make signoff`.
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup -157.3 ps (func SS); hold +10.6 ps (SS) and -66.7 ps (FF), both modes | | `make flat-timing` |
 | Power at TT, workload | | 149.4 mW | 1,207 mW (engines at 149.3 mW each) | power |
-| CI time, clean clone | about 20 minutes | 1,569 s for `.ci/run` from a clean clone of commit aca28cd (4c95cb3: 1,300 s, with both levels' mutants at once, which later ran out of memory) | | `.ci/run` |
+| CI time, clean clone | about 20 minutes | 2,178 s in CI at commit 515ee0a; 1,569 s for `.ci/run` from a clean clone of commit aca28cd (4c95cb3: 1,300 s, with both levels' mutants at once, which later ran out of memory) | | `.ci/run` |
 
 ## Layout of the repository
 
