@@ -103,6 +103,8 @@ The analysis loads each engine with the total power of its own sign-off run.
 The static drop budget of 2.5% of the supply is shared as 1.0% inside each engine and 1.5% in the top.
 In run R26 the top dropped 0.82% (VDD) and 0.76% (VSS) and the engine (run R24) 0.644% and 0.902%, so the block
 uses about 1.46% and 1.66% of the chip's 2.5% (``make ir-sum`` on R26).
+The engine of run R31 drops 0.644% and 0.697%; the top has not been analysed on it, so the sums above stand
+for R24's engine, and on R31's the VSS sum would be about 0.2 points lower if the top's share held.
 The top's M8 runs only over the engines, and short M8 links join the M9 straps of the strips and channels to
 the mesh over the nearest engine.
 

@@ -95,8 +95,26 @@ rebuilt, levels, faults).
 The project's scan checks on R31's netlist pass: 16 chains, 6,135 scan flops, flushed in 544 cycles, the longest
 384 flops.
 
-The project's rule report on R31's database still finds 308 trunk shapes (135.8 um) off M4-M5, most of them on
-the root net from the clock pin over the south row (R24: 367 shapes, 199.4 um).
+The project's rule report (``make rule-report-engine``) on R31's database, commit 7357f4d's script:
+
+.. code-block:: text
+
+   rule_report: tdec_engine, build/tdec_engine/final.odb
+   info  clock nets                 431 trunks, 465 leaf nets (leaf layers not judged)
+   info  pin access                 8981 trunk shapes below M4-M5 within 1.0 um of a pin of their net, allowed
+   PASS  trunks routed              0 of 431 trunks without wires
+   FAIL  trunk off layers           308 shapes (segments, via pads and patches), 135.82 um, outside M4-M5 and
+                                    not pin access, limit 0, on 431 of 431 trunks core_clk_root:M3 ... (shortened)
+   info  padded cells               9003 instances of 182 masters with five or more signal pins
+   PASS  padding                    0 instances with a neighbour closer than one site (0.054 um), limit 0
+   PASS  signal wires               1225155 routed shapes in the database
+   PASS  M7 shapes                  0 M7 shapes in the partition, limit 0
+   rule_report: tdec_engine, 1 failed
+
+The three counts for the engine: trunk wire off its layers 308 shapes (135.8 um; R24: 367 shapes, 199.4 um),
+most of them on the root net from the clock pin over the south row; padding violations 0; no M7 in the
+partition.
+The top's counts stay those of run R26 (``fifth_pass.rst``).
 
 Top: probes at the east end (R32 to R34, R36)
 =============================================
