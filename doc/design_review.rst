@@ -88,7 +88,7 @@ The table lists every finding with its fix and coverage.
      - passes: run R31's sign-off reads engine hold +11.5 ps at FF (R22: -4.6 ps on 10 endpoints, R17: -8.6 ps on 17),
        with the SRAMs clocked 45.5 ps ahead of the registers' mean at the tree stage (trial R29: 8.7 ps); the level
        still used 2,882 hold buffers (1,319 at the tree stage, 162 at global routing, 1,401 in the ECO round with a
-       15 ps margin), most of them on scan shift paths between clock groups, not at the macros (42 at the tree stage)
+       15 ps margin); at the tree stage the largest share (535) is on scan inputs, 44 at the macros
    * - DR10
      - Six or seven engines cannot keep a 2:1 outline with channels of at most 12 um
      - medium

@@ -40,8 +40,9 @@ Fix (commit 1c9891e)
 
 On R29's placement the stage then reported a mean lead of 45.5 ps (pins 248.4 to 302.5 ps against registers at
 320.0 ps; 11 moves, 3 pads, bank 5's wclk on its own buffer), and its hold repair added 1,319 buffers (R29: 2,290).
-Of these, 535 are on scan inputs, 341 and 161 on logic and data inputs, 260 in chains of hold buffers and 44 at
-the macros: the rest of the hold work is on shift paths between the clock groups, not at the SRAMs.
+Of these, by the pin that each buffer drives, 535 are on scan inputs, 341 and 161 on logic and data inputs, 260
+in chains of hold buffers and 44 at the macros: what hold work remains lies on register paths, the largest
+share on scan inputs, not at the SRAMs.
 
 In the same commit, the ECO round disconnects and connects again one pin of each net that the detailed router
 left in violation, so that the incremental global route gives it new guides: in R29 the round had rerouted bank

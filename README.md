@@ -36,11 +36,14 @@ when these notes were written (its tree stage: engine pins 440.6 to 524.9 ps on 
 Its first start had exposed a flow fault: the placed engine's views, written for the top's synthesis, had
 replaced the routed engine's views in this build folder; they now have a folder of their own
 (`runs/seventh_pass.rst`).
-Three probes at the top's east end (R32 to R34) did not help: leaf clusters of 30 raised global routing's
-overflow (553 against 484), sixteen more router iterations left the 36 violations, and the ECO round's
-incremental routing stopped on a pin without an access point after three iterations (372 violations left).
+Four probes at the top's east end (R32 to R34, R36) did not close it: leaf clusters of 30 raised global
+routing's overflow (553 against 484), sixteen more router iterations left the 36 violations, the ECO round's
+incremental routing stopped on a pin without an access point after three iterations (372 violations left), and
+scan strips cut along the spine cleared the east end's overflow (359 edges to 0) but added as much at x 80 to
+360 um through the chains' port wires.
 In R27's routed top, 407 of the 1,533 cells at the collector are hold buffers, mostly on scan inputs of the
-output FIFO's entries, whose clock at FF comes up to 152 ps after that of the flops that shift into them.
+output FIFO's entries; on one such shift path timed at FF, the entry's clock comes 152 ps after that of the
+flop that shifts into it.
 
 Every failed check stands in `signoff/pending` with its figure: the top's from R26, which R27 repeats.
 
@@ -71,7 +74,8 @@ Open, with the largest first:
 - Trunk wire off its layers: engine 308 shapes (135.8 um, R31; most on the root net from the clock pin), top
   1,940 shapes (434.3 um, R26).
 - Hold buffers: the engine still used 2,882 (R31: 1,319 at the tree stage, 162 at global routing, 1,401 in the
-  ECO round with its 15 ps margin), most of them on scan shift paths between clock groups.
+  ECO round with its 15 ps margin); at the tree stage the largest share (535) is on scan inputs, 44 at the
+  macros.
 - The cluster's mutant score, 24 of 30 against 26: the six survivors are, by a reading of the RTL and probe
   runs, out of reach of any input within the interface specification (`signoff/pending`).
 - Issue of release 1.0 (`signoff run --release`) waits for a run that signs off both levels.
