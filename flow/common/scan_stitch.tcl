@@ -82,6 +82,29 @@ dict for {port chains} $scan_chains {
   set flops [lsort -command by_across $flops]
   set total [llength $flops]
 
+  # With scan_end_from set, the flops that lie beyond that coordinate
+  # along the ports' edge get chains of their own, cut along the edge,
+  # so that each of those chains keeps to one stretch of the die. At the
+  # top, strips cut across the west edge run the whole spine and pass
+  # every clock group of the collector's output FIFO; the hold buffers on
+  # their shift paths crowded the spine's east end (407 of 1,533 cells
+  # there in run R27). The last chains take the flops farthest along, as
+  # many as keep every chain the same length.
+  if {[info exists scan_end_from] && $count > 1} {
+    set beyond 0
+    foreach flop $flops {
+      if {[lindex [$flop getLocation] $along] > $scan_end_from} { incr beyond }
+    }
+    set end_chains [expr {min($count - 1, max(1, int(round(double($count) * $beyond / $total))))}]
+    if {$beyond > 0} {
+      set split    [expr {($count - $end_chains) * $total / $count}]
+      set by_along [lsort -command by_along $flops]
+      set flops    [concat [lsort -command by_across [lrange $by_along 0 [expr {$split - 1}]]] \
+                           [lrange $by_along $split end]]
+      puts "scan_stitch: $port, [expr {$total - $split}] flops farthest along the edge in the last $end_chains chains"
+    }
+  }
+
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]
     set first [expr {$index * $total / $count}]

@@ -79,6 +79,12 @@ for {set chain [expr {$chain_count - 10}]} {$chain < $reg_chain} {incr chain} {
 }
 set scan_chains [list core_clk $core_chains reg_clk $reg_chain]
 set scan_side   west
+# The collector's flops lie east of x 640 um (run R27). With the chains
+# east of 620 um cut along the spine, probe R37 (R27's placement) put 67
+# hold buffers at the collector after the tree stage against 337, and
+# global routing overflowed 250 edges against 484, 66 of them east of
+# 640 um against 359 (runs/seventh_pass.rst).
+set scan_end_from [expr {620 * [$block getDbUnitsPerMicron]}]
 source [file join $common_dir scan_stitch.tcl]
 check_constrained
 
