@@ -61,6 +61,7 @@ R32    (g)      tdec_cluster   global      n/a        n/a        n/a         553
 R33    (g)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, DRT-1231         ``seventh_pass.rst``
 R34    (g)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  36 after 3 more passes    ``seventh_pass.rst``
 R36    (g)      tdec_cluster   global      n/a        n/a        n/a         537       n/a  scan strips along spine   ``seventh_pass.rst``
+R37    (g)      tdec_cluster   global      n/a        n/a        n/a         250       n/a  chains cut at collector   ``seventh_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -82,10 +83,11 @@ the table gives.
 (f) R30 ran the ECO stage of commit c9babd2, with the incremental global route's ``-allow_congestion`` of the
 commit after it, on R27's routed top in a scratch folder.
 
-(g) R32 to R34 and R36 are probes on R27's top databases in a scratch folder: R32 ran R27's tree stage again
-with leaf clusters of 30 sinks and global routing, R33 the ECO stage of commit 1c9891e with its repair round
-on, R34 sixteen more detailed-routing iterations on R27's routed top, and R36 the placement stage on with the
-scan strips cut along the spine; R33 and R34 were stopped.
+(g) R32 to R34, R36 and R37 are probes on R27's top databases in a scratch folder: R32 ran R27's tree stage
+again with leaf clusters of 30 sinks and global routing, R33 the ECO stage of commit 1c9891e with its repair
+round on, R34 sixteen more detailed-routing iterations on R27's routed top, R36 the placement stage on with the
+scan strips cut along the spine, and R37 the same with only the chains east of x 620 um cut along the spine;
+R33 and R34 were stopped.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.

@@ -1,16 +1,16 @@
 .. ============================================================
-.. seventh_pass.rst  Engine SRAM lead on measured arrivals; top routing trials (R31 to R36)
+.. seventh_pass.rst  Engine SRAM lead on measured arrivals; top routing trials (R31 to R37)
 .. ============================================================
 
 ===========================================================================
-Seventh Pass, the Engine's SRAM Lead and the Top's Routing Trials (R31-R36)
+Seventh Pass, the Engine's SRAM Lead and the Top's Routing Trials (R31-R37)
 ===========================================================================
 
 This pass starts from trial R29's engine (``sixth_pass.rst``), whose sign-off left one short at bank 5's pin
 edge and whose level used 4,492 hold buffers, and from R27's routed top.
 Run R31 lays the engine out again from its tree stage with the SRAM lead set on measured arrivals and new
 guides for the router's violating nets in the ECO round.
-Trials R32 to R34 and R36 probe the top's east-end congestion and its ECO routing on R27's databases, and run
+Trials R32 to R34, R36 and R37 probe the top's east-end congestion and its ECO routing on R27's databases, and run
 R35 lays the top out again on R31's engine views.
 
 Engine: the SRAM clock lead (R31)
@@ -117,8 +117,8 @@ most of them on the root net from the clock pin over the south row; padding viol
 partition.
 The top's counts stay those of run R26 (``fifth_pass.rst``).
 
-Top: probes at the east end (R32 to R34, R36)
-=============================================
+Top: probes at the east end (R32 to R34, R36, R37)
+==================================================
 
 R32: leaf clusters of 30
 ------------------------
@@ -190,8 +190,34 @@ global routing wire length             502,401 um             578,634 um
 The east end's overflow is gone, but the chains' ends, all at the west edge, now reach each chain's stretch of
 the spine over long port wires, and new overflow stands on M6 at x 80 to 360 um, among the engines' load-data
 nets.
-The change is not kept; chains cut along the spine with their scan ports beside their stretch, or along the
-spine only at the collector, are the next step, judged at global routing.
+The change is not kept.
+
+R37: chains cut along the spine at the collector only
+-----------------------------------------------------
+
+A second probe, on the same databases, cut the core-clock flops east of x 620 um (1,627 of 3,407) into four
+chains along the spine and the rest, as before, into five strips across the west edge:
+
+=====================================  =====================  =====================
+Figure                                 R27                    R37
+=====================================  =====================  =====================
+tree stage: hold buffers               2,376                  2,147
+global routing: hold buffers           37                     357
+collector box: hold buffers (tree)     337                    67
+collector box: clock cells (tree)      153                    104
+global routing overflow                484                    250
+of it east of x 640 um                 359                    66
+overflow on M2 / M4 / M6 / M7          25 / 16 / 304 / 139    0 / 0 / 177 / 65
+global routing wire length             502,401 um             483,093 um
+=====================================  =====================  =====================
+
+The probe's four collector chains held 406 and 407 flops, over the 400 allowed, since the split followed x
+alone.
+Commit 3d27018 puts this rule into ``scan_stitch.tcl`` (``scan_end_from``, set only by the top's
+``place.tcl``) with the split chosen so that every chain keeps the same length: the last chains take the flops
+farthest east, as many as the other chains hold. Its placement stage on R27's databases gave chains of 378
+and 379 flops (the last four with the 1,514 flops farthest east); its tree, routing and sign-off have not run,
+and run R35 was made without it.
 
 R35: the top on R31's engine
 ============================
@@ -216,5 +242,8 @@ Second start
 
 ``make signoff-cluster`` was started again at 17:28 with both fixes, from the top's placement on.
 
-Its tree stage put the engine pins at 440.6 to 524.9 ps on the estimate (R27: 439.7 to 525.3 ps). The run was
-in global routing when this record was written.
+Its tree stage put the engine pins at 440.6 to 524.9 ps on the estimate (R27: 439.7 to 525.3 ps) and added
+2,149 hold buffers (R27: 2,376); global routing overflowed 521 edges (R27: 484) and added 262 hold buffers.
+Its detailed router counted 15,905 and 4,054 violations after iterations 0 and 1 (R27: 16,311 and 4,389); the
+run was in its third iteration when this record was written, and its routing, ECO and sign-off results are
+not in this pass.

@@ -31,8 +31,9 @@ It was not rebuilt from a clean clone in this pass; run R27 showed the engine's 
 empty folder.
 
 The top's figures below are still run R26's (R27 repeats them), on R24's engine.
-Run R35, `make signoff-cluster` on R31's engine views with the flow of commit 2865c92, was in its global routing
-when these notes were written (its tree stage: engine pins 440.6 to 524.9 ps on the estimate, as in R27).
+Run R35, `make signoff-cluster` on R31's engine views with the flow of commit 2865c92, was in its detailed
+routing when these notes were written (tree stage: engine pins 440.6 to 524.9 ps on the estimate, as in R27;
+global routing 521 overflow edges; 4,054 router violations after iteration 1, R27: 4,389).
 Its first start had exposed a flow fault: the placed engine's views, written for the top's synthesis, had
 replaced the routed engine's views in this build folder; they now have a folder of their own
 (`runs/seventh_pass.rst`).
@@ -44,6 +45,13 @@ scan strips cut along the spine cleared the east end's overflow (359 edges to 0)
 In R27's routed top, 407 of the 1,533 cells at the collector are hold buffers, mostly on scan inputs of the
 output FIFO's entries; on one such shift path timed at FF, the entry's clock comes 152 ps after that of the
 flop that shifts into it.
+A fifth probe (R37) cut only the chains east of x 620 um along the spine: 67 hold buffers at the collector
+after the tree stage (R27: 337) and 250 overflow edges at global routing (R27: 484; 66 against 359 at the east
+end). Commit 3d27018 puts that rule into the top's scan stitching with chains of equal length (378 and 379
+flops); it has not been routed, and R35 was made without it.
+HEAD's engine flow differs from R31's only in that rule's branch of the shared `scan_stitch.tcl`, which the
+engine does not take; the engine's digests still see the file changed, so the next `make` lays the engine out
+again.
 
 Every failed check stands in `signoff/pending` with its figure: the top's from R26, which R27 repeats.
 
