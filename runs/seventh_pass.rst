@@ -218,6 +218,8 @@ Commit 3d27018 puts this rule into ``scan_stitch.tcl`` (``scan_end_from``, set o
 farthest east, as many as the other chains hold. Its placement stage on R27's databases gave chains of 378
 and 379 flops (the last four with the 1,514 flops farthest east); its tree, routing and sign-off have not run,
 and run R35 was made without it.
+The engine does not set ``scan_end_from``: its stages through placement, run from an empty folder with the files
+of commit 0aa468e, wrote ``global.odb`` and ``placed.odb`` byte for byte equal to R31's.
 
 R35: the top on R31's engine
 ============================

@@ -50,8 +50,9 @@ after the tree stage (R27: 337) and 250 overflow edges at global routing (R27: 4
 end). Commit 3d27018 puts that rule into the top's scan stitching with chains of equal length (378 and 379
 flops); it has not been routed, and R35 was made without it.
 HEAD's engine flow differs from R31's only in that rule's branch of the shared `scan_stitch.tcl`, which the
-engine does not take; the engine's digests still see the file changed, so the next `make` lays the engine out
-again.
+engine does not take: the engine's stages through placement, run from an empty folder with HEAD's files, gave
+R31's `global.odb` and `placed.odb` byte for byte. The engine's digests still see the file changed, so the
+next `make` in R31's folder lays the engine out again.
 
 Every failed check stands in `signoff/pending` with its figure: the top's from R26, which R27 repeats.
 
