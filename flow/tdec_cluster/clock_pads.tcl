@@ -53,10 +53,27 @@ proc pad_in_front {inst master} {
   new_pad $master $net $new_net $inst
 }
 
+# Behind a region tap, the first delay buffer drives the whole feed net:
+# the region's clock gates, its root and the feed's own repeaters, up to
+# 90 um apart. In run R27 a BUFx2 there (clock_pad_175, 19 loads over
+# 80 um) took 77 ps at SS and 26 ps at FF, and another (clock_pad_38,
+# 14 loads) 87 and 36 ps: the groups behind them came late, and their
+# SS to FF ratio (2.4 to 3.0) was far from the trunk's (1.4), which
+# spread the port registers at FF. That first buffer therefore has the
+# tap's own master; the later ones go between the tap and it.
 proc pad_behind {inst master} {
   global pad_count
   set output  [output_iterm $inst]
   set net     [$output getNet]
+  if {[string match core_clk_region_*_tap [$inst getName]]} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {!([llength $loads] == 1 && [is_pad [lindex $loads 0]])} {
+      set master [[$inst getMaster] getName]
+    }
+  }
   set new_net [clock_net clock_pad_[expr {$pad_count + 1}]_net]
   $output disconnect
   $output connect $new_net

@@ -351,7 +351,13 @@ puts [format "cts: %s adds %.1f ps" $pad_master $pad_delay]
 # than estimated and the trunk slower, so the error grows with the
 # number of buffers. The leads are R25's shortfalls times the estimated
 # over the extracted delay of one buffer (18.7 over 15.0 ps).
-set column_leads {84 36 11}
+# With those leads, runs R26 and R27 read the columns at 500.8, 471.0,
+# 448.2 and 443.1 ps: 57.7, 27.9 and 5.1 ps late where R25 had been 67.3,
+# 28.7 and 9.4 ps early. The leads are now interpolated between the two
+# runs to zero (45, 18 and 7 ps); the ECO stage's clock round sets the
+# columns on the extracted arrivals in any case, and closer columns here
+# need fewer hold buffers at the engines' inputs.
+set column_leads {45 18 7}
 if {[llength $column_leads] != [llength $engine_taps] - 1} {
   error "cts: [llength $column_leads] column leads for [expr {[llength $engine_taps] - 1}] nearer columns"
 }
