@@ -218,9 +218,49 @@ if {$repair} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
-  if {[catch {detailed_route \
-        -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 8 -verbose 1} message]} {
-    puts "eco: incremental detailed routing stopped ($message); every signal net is routed again"
+  # The incremental route can stop with DRT-1231 (a pin without an access
+  # point) on a net that no edit touched: trial R33 on run R27's top
+  # stopped so in its third iteration at a scan-enable pin, and the
+  # fallback below then routed all 16,313 nets again. The wires of every
+  # net on the named pin's cell are removed and the route is run again,
+  # up to four times, before that fallback.
+  set routed_ok 0
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    # The error's text names no pin; the log's ERROR line does, so the
+    # router's output is copied to a file as well.
+    set route_log [file join $report_dir eco_droute_$attempt.log]
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route \
+          -output_drc [file join $report_dir eco_violations.rpt] -droute_end_iter 8 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      set routed_ok 1
+      break
+    }
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    puts "eco: incremental detailed routing stopped in attempt $attempt: $message"
+    set inst NULL
+    if {$attempt < 5 && [regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+    }
+    if {$inst eq "NULL"} break
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      lappend cleared [$net getName]
+    }
+    puts "eco: wires of [llength $cleared] nets on [$inst getName] removed: $cleared"
+  }
+  if {!$routed_ok} {
+    puts "eco: every signal net is routed again"
     set removed 0
     foreach net [$block getNets] {
       if {[$net isSpecial]} continue
