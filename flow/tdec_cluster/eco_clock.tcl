@@ -290,6 +290,53 @@ foreach group $groups {
 puts [format "eco_clock: %d port registers predicted about %.1f ps (SS) and %.1f ps (FF), worst %.1f ps from them" \
   $count $slow_mean $fast_mean $worst]
 
+# Each group above takes the change that brings its own registers nearest
+# the means, but the worst register can be in a group that cannot move:
+# on run R41's routed top, region 8's two port registers (no delay buffer
+# to take out) stood 60.0 ps after the port registers' mean at FF, which
+# only later dispatcher groups could raise. The plan is therefore
+# refined, group by group, on the worst error over all port registers,
+# each corner against its own mean as the sign-off check measures it,
+# while the SS mean stays within 15 ps of the register target.
+proc port_plan_worst {groups} {
+  global pad_slow pad_fast register_target
+  lassign [port_plan_means $groups] slow_mean fast_mean count
+  if {abs($slow_mean - $register_target) > 15.0} { return 1e9 }
+  set worst 0.0
+  foreach group $groups {
+    if {[llength [lindex $group 4]]} {
+      set worst [expr {max($worst, [port_error $group [lindex $group 2] $slow_mean $fast_mean])}]
+    }
+  }
+  return $worst
+}
+set refined [port_plan_worst $groups]
+for {set pass 0} {$pass < 30} {incr pass} {
+  set moved 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    lassign $group head pads change mean port_slow port_fast
+    if {![llength $port_slow]} continue
+    set best $change
+    for {set trial [expr {max(-$pads, $change - 4)}]} {$trial <= $change + 4} {incr trial} {
+      set candidate [lreplace $groups $index $index [lreplace $group 2 2 $trial]]
+      set value [port_plan_worst $candidate]
+      if {$value < $refined - 0.5} {
+        set refined $value
+        set best    $trial
+      }
+    }
+    if {$best != $change} {
+      set groups [lreplace $groups $index $index [lreplace $group 2 2 $best]]
+      incr moved
+    }
+  }
+  if {$moved == 0} break
+}
+lassign [port_plan_means $groups] slow_mean fast_mean count
+puts [format "eco_clock: refined over all port registers: about %.1f ps (SS) and %.1f ps (FF), worst %.1f ps from the means" \
+  $slow_mean $fast_mean $refined]
+
 # ------------------------------------------------------------
 # Apply the plan
 # ------------------------------------------------------------
