@@ -58,8 +58,12 @@ exec env EXTRACT_DB=[file join $build_dir routed.odb] EXTRACT_SPEF=$spef \
 foreach spef_corner $corners {
   read_spef -corner $spef_corner $spef
 }
+# The functional SDC holds scan_en and test_mode at 0, so both figures
+# are those of the functional mode. (Until run R41 the line said they were
+# free; the 'after' figure, taken once the repair had freed them, then
+# read test_mode's paths, -827.8 ps at SS on R41's top.)
 set before [worst_slacks]
-puts "eco: before, with scan_en and test_mode free: $before"
+puts "eco: before, functional mode: $before"
 
 # ------------------------------------------------------------
 # Repair
@@ -286,7 +290,9 @@ if {$repair} {
   write_db [file join $build_dir eco.odb]
 
   extract_both_corners $spef
-  puts "eco: after: [worst_slacks]"
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  puts "eco: after, functional mode: [worst_slacks]"
 }
 
 # ------------------------------------------------------------
