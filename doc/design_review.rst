@@ -150,7 +150,10 @@ The table lists every finding with its fix and coverage.
        ECO clock round that balances them on extracted parasitics (trial R30) planned 443.0 to 451.8 ps but did
        not finish its routing; the engine's register skew fell to 32.5 ps in trial R29 (R24: 61.0 ps); in run R31
        the engine's mean register insertion is 220.6 ps and its SRAMs lead the registers by 45.5 ps at the tree
-       stage, set on measured arrivals
+       stage, set on measured arrivals; in run R41 the ECO clock round set the engine pins on extracted parasitics
+       (447.4 to 456.9 ps at SS, within 9.5 ps), and the flat figures are 788.2 ps insertion and 187.9 ps skew at
+       SS, 186.5 ps skew at FF: in the flat reading the engines' flops arrive 288 to 332 ps after their pins
+       against the 220.6 ps the top's groups are set to, a gap not yet explained
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves

@@ -429,6 +429,15 @@ its trunk routed differently.
 A trunk whose wire delay moves by 35 ps between two routings of one placement cannot be balanced within 20 ps
 on an estimate; the pins need balancing on the routed database (an ECO of the delay buffers behind the taps
 on extracted parasitics), or a trunk track that routes the same each time.
+The leads are now 45, 18 and 7 ps, interpolated between R25 (no leads, columns early) and R26 and R27 (leads of
+84, 36 and 11 ps, columns 57.7, 27.9 and 5.1 ps late); with them, run R41's extracted engine pins came at 448.8
+to 463.9 ps before its ECO round (``runs/eighth_pass.rst``).
+
+A region's delay buffers go behind its tap, and the first of them drives the region's feed net, with its clock
+gates, its root buffer and the feed's repeaters.
+That first buffer has the tap's master (BUFx12f): a BUFx2 there drove up to 19 loads over 80 um in run R27 and
+took 77 to 87 ps at SS and 26 to 36 ps at FF, so the groups behind it came late and, at FF, out of step with
+the groups fed through the trunk's wire.
 
 The ECO stage now does the first (``flow/tdec_cluster/eco_clock.tcl``, inside the repair round of
 ``flow/common/eco.tcl``).
@@ -439,6 +448,13 @@ buffers to spare can reach.
 Each register group (a region root, or a clock gate on a region feed) is then planned to the engines' mean
 register arrival, the planned engine pins plus the engine's own mean insertion, and the groups that hold port
 registers to the same target at SS and to their common mean at FF.
+The port registers' groups are then refined one at a time on the worst error over all port registers, each
+corner against its own mean as the sign-off check measures it, with the SS mean held within 15 ps of the
+register target: on R41's routed top a group with no buffer to take out (region 8) otherwise set the worst
+error, 60.0 ps at FF against 55.55 ps, and the refined plan predicts 48.7 ps.
+The delay buffers (cells) scale by about 1.9 from FF to SS and the trunk (mostly wire) by 1.4, so the groups
+near the corner pin, behind long chains, come early at FF; only a feed for the western regions made of the
+trunk's own stages would keep both corners together.
 The plan is computed rather than re-timed, since a net whose pins change loses its extracted parasitics, and
 is applied once; only the nets of the changed buffers are routed again, so the trunk keeps the wires it was
 measured on.

@@ -62,6 +62,13 @@ R33    (g)      tdec_cluster   ECO         n/a        n/a        n/a         n/a
 R34    (g)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  36 after 3 more passes    ``seventh_pass.rst``
 R36    (g)      tdec_cluster   global      n/a        n/a        n/a         537       n/a  scan strips along spine   ``seventh_pass.rst``
 R37    (g)      tdec_cluster   global      n/a        n/a        n/a         250       n/a  chains cut at collector   ``seventh_pass.rst``
+R35    2865c92  tdec_cluster   detailed    n/a        n/a        n/a         521       n/a  stopped in iteration 2    ``seventh_pass.rst``
+R38    7f56e47  tdec_engine    ECO         n/a        n/a        n/a         n/a       n/a  R31's database again      ``eighth_pass.rst``
+R39    (h)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  360 router violations     ``eighth_pass.rst``
+R40    (h)      tdec_cluster   tree        n/a        n/a        n/a         n/a       n/a  1,716 hold buffers        ``eighth_pass.rst``
+R41    7f56e47  tdec_cluster   sign-off    +55.6      0          -0.5        194       n/a  14,621 cells              ``eighth_pass.rst``
+R42    9c67734  tdec_cluster   ECO         +75.0      0          -0.5        n/a       n/a  port skew 47.9 ps         ``eighth_pass.rst``
+R43    (h)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, 176 drivers      ``eighth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -88,6 +95,10 @@ again with leaf clusters of 30 sinks and global routing, R33 the ECO stage of co
 round on, R34 sixteen more detailed-routing iterations on R27's routed top, R36 the placement stage on with the
 scan strips cut along the spine, and R37 the same with only the chains east of x 620 um cut along the spine;
 R33 and R34 were stopped.
+
+(h) R39 ran the ECO stage of commit 7f56e47 on R27's routed top, R40 the tree stage of commit e91097d without its
+new engine-column leads on R35's placement, and R43 the ECO stage of commit d4862a4 with a sizing step that was
+withdrawn on R41's routed top, each in a scratch folder; R43 was stopped in its routing.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -119,5 +130,16 @@ stages kept by their digests); its hold buffers were 1,319 at the tree stage, 16
 the ECO round, and its sign-off passed every check but ``record``, which a second run with ``--record`` renewed; a third, plain
 run ended in SIGNOFF PASS.
 
+R35 is ``make signoff-cluster`` in R31's build folder at commit 2865c92; it was stopped in its detailed routing
+at the end of a session (3,491 violations after iteration 2).
+R38 is ``make cluster-groute`` in R31's build folder at commit 7f56e47, stopped at the top's placement: its
+engine ECO stage ran again and gave R31's ``eco.odb`` byte for byte.
+R41 laid the top out in a scratch folder with the flow of commit 7f56e47 (every stage script equal to that
+commit's), from R35's floorplan and grid databases, on R31's engine views, and was signed off in R31's build
+folder; its overflow is that of global routing, its hold figure the worst over both modes (mode ``func``: +11.3
+ps at FF), and its hold buffers were 1,399 at the tree stage, 108 at global routing and 466 in the ECO round;
+its DRC had not ended when its record was written.
+R42 ran the ECO stage of commit 9c67734 on R41's routed top in a scratch folder and ``signoff run --only
+slack,clocks,electrical`` on it.
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.

@@ -10,91 +10,87 @@ The core clock is 900 MHz at SS, 0.63 V, 100 C.
 
 ![Routed engine, M2 to M5, run R31](doc/images/engine_routed.png)
 
-![Routed cluster, M2 to M7, run R26](doc/images/cluster_routed.png)
+![Routed cluster, M2 to M7, run R41](doc/images/cluster_routed.png)
 
 ## Status
 
 The engine is signed off; the cluster is not.
 
-Run R31 (`runs/seventh_pass.rst`) laid the engine out again at commit 1c9891e, from its tree stage on, in the
-build folder of trial R29 (its earlier stages kept by their digests): the tree stage now sets the SRAMs' clock
-lead on measured arrivals (45.5 ps; trial R29: 8.7 ps), and the ECO round gives the router's violating nets new
-guides.
-Its detailed routing ended with 0 violations, and its sign-off passed every check but `record`, whose figures
-had moved from run R21's; `signoff run signoff/tdec_engine.toml --record` then renewed `runs/signoff.csv` and
-ended in SIGNOFF PASS for `tdec_engine` (28 checks passed; `record` not applicable in a run that writes its
-18 figures); a third, plain run on the same database ended in SIGNOFF PASS with all 29 checks passed,
-`record` among them (20 of 20 items).
-R31: setup +133.6 / +406.1 / +439.8 ps and hold +27.0 / +16.6 / +11.5 ps at SS / TT / FF, port skew 16.4 ps,
-clock slew 31.8 ps, routing, DRC and LVS clean, IR 0.644% / 0.697%, 37,152 cells at 53.6% utilization.
-It was not rebuilt from a clean clone in this pass; run R27 showed the engine's stages repeat exactly from an
-empty folder.
+Engine: run R31 (`runs/seventh_pass.rst`, commit 1c9891e) ended in SIGNOFF PASS with all 29 checks passed,
+`record` among them: setup +133.6 / +406.1 / +439.8 ps and hold +27.0 / +16.6 / +11.5 ps at SS / TT / FF, port
+skew 16.4 ps, clock slew 31.8 ps, routing, DRC and LVS clean, IR 0.644% / 0.697%, 37,152 cells at 53.6%
+utilization.
+The engine's ECO stage, run again with the `eco.tcl` of commit 7f56e47 in R31's build folder (run R38), gave R31's
+database byte for byte.
 
-The top's figures below are still run R26's (R27 repeats them), on R24's engine.
-Run R35, `make signoff-cluster` on R31's engine views with the flow of commit 2865c92, was in its detailed
-routing when these notes were written (tree stage: engine pins 440.6 to 524.9 ps on the estimate, as in R27;
-global routing 521 overflow edges; 4,054 router violations after iteration 1, R27: 4,389).
-Its first start had exposed a flow fault: the placed engine's views, written for the top's synthesis, had
-replaced the routed engine's views in this build folder; they now have a folder of their own
-(`runs/seventh_pass.rst`).
-Four probes at the top's east end (R32 to R34, R36) did not close it: leaf clusters of 30 raised global
-routing's overflow (553 against 484), sixteen more router iterations left the 36 violations, the ECO round's
-incremental routing stopped on a pin without an access point after three iterations (372 violations left), and
-scan strips cut along the spine cleared the east end's overflow (359 edges to 0) but added as much at x 80 to
-360 um through the chains' port wires.
-In R27's routed top, 407 of the 1,533 cells at the collector are hold buffers, mostly on scan inputs of the
-output FIFO's entries; on one such shift path timed at FF, the entry's clock comes 152 ps after that of the
-flop that shifts into it.
-A fifth probe (R37) cut only the chains east of x 620 um along the spine: 67 hold buffers at the collector
-after the tree stage (R27: 337) and 250 overflow edges at global routing (R27: 484; 66 against 359 at the east
-end). Commit 3d27018 puts that rule into the top's scan stitching with chains of equal length (378 and 379
-flops); it has not been routed, and R35 was made without it.
-HEAD's engine flow differs from R31's only in that rule's branch of the shared `scan_stitch.tcl`, which the
-engine does not take: the engine's stages through placement, run from an empty folder with HEAD's files, gave
-R31's `global.odb` and `placed.odb` byte for byte. The engine's digests still see the file changed, so the
-next `make` in R31's folder lays the engine out again.
+Top: run R41 (`runs/eighth_pass.rst`) laid the top out from placement with the flow of commit 7f56e47 on R31's
+engine views, in a scratch folder, by a script with the Makefile's command lines; its database was then signed
+off in R31's build folder.
+It is the first top run with the scan rule of commit 3d27018 (the chains east of x 620 um cut along the spine),
+with a tree in which no BUFx2 delay buffer drives a region's feed (commit e91097d: such a buffer drove 19 loads
+over 80 um in R27, 77 ps at SS), and with the ECO round on, whose clock plan sets the engine pins and register
+groups on extracted parasitics and whose incremental routing now retries after a pin without an access point
+(commit 7f56e47).
+Against R26, the top's last signed-off layout before this pass:
 
-Every failed check stands in `signoff/pending` with its figure: the top's from R26, which R27 repeats.
+- routing: 0 violations after detailed routing (seven iterations) and after the ECO round (R26: 36), LVS
+  clean (R26: 7 shorts); global routing's overflow 194 edges (R26: 484);
+- clocks: port skew and clock slew pass (R26: port skew 62.0 / 76.5 / 88.5 ps against 55.55 ps); the engine
+  pins arrive within 9.5 ps of each other at SS (447.4 to 456.9 ps; R26: 443.0 to 500.9 ps);
+- slack: mode `func` passes at every corner (setup +55.6 / +232.7 / +288.3 ps, hold +19.6 / +20.8 / +11.3 ps);
+  one path in mode `shift` misses hold by 0.5 ps at FF (`reg_rst_n` to its synchronizer);
+- slew over 320 ps on 7 pins at SS and one at TT and FF (R26: 53 pins at SS);
+- IR 0.66% (VDD) and 0.88% (VSS) at the top, within 1.5%;
+- hold buffers 1,399 at the tree stage, 108 at global routing and 466 in the ECO round (R26: 2,376 and 37,
+  with no ECO round); 14,621 cells.
+
+Still open at the top: the mutant score (24 of 30 against 26; the six survivors are, by a reading of the RTL and
+probe runs, out of reach of any input within the interface, and the command notes that it did not try them for
+differences that no output uses, the design being too large), the 0.5 ps shift-mode hold path and the eight slew
+pins (a last ECO on the routed database for these is not written yet), DRC (the sign-off's DRC had not ended when
+these notes were written), the flat clock (insertion 788.2 ps at SS against 600 ps, skew 187.9 / 186.5 ps at SS
+/ FF against 100 ps) and flat timing (setup -140.7 ps at SS, hold -63.6 ps at FF), the engine pins' insertion
+(447 to 457 ps against 320 ps), trunk wire off its layers (top 3,120 shapes) and `record`.
+In the flat reading the engines' flops arrive 288 to 332 ps after their clock pins at SS, against the 220.6 ps
+mean insertion that the engine's abstract stage measures and the top's register groups are set to; that gap,
+not yet explained, is most of the flat skew.
+
+Trials R42 (the refined port plan of commit 9c67734: port skew 47.9 ps), R43 (sizing every slew driver within
+10% of the limit: withdrawn) and a `shift.sdc` with asynchronous resets (withdrawn: output setup -347 ps in test
+mode) are recorded in `runs/eighth_pass.rst`.
+HEAD's flow differs from R41's in the port plan of 9c67734 and the ECO's log lines (d4862a4), so the next
+`make` redoes the top from its ECO stage, and the engine's ECO stage (which gave R31's database again in R38).
+
+Every failed check stands in `signoff/pending` with its figure.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
 testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
-routed and streamed at full size, the engine's sign-off (R31, with its routing, DRC, LVS, slack, clocks and
-IR), the scan trace and flush on the routed netlists, the register map and port tables (`doc/interface.rst`),
-the integration notes (`doc/integration.rst`), the top's scripted clock trunk, the power grids of both levels
-with each level's IR drop and the summed drop within their limits, the engine's insertion delay (220.6 ps
-against 280 ps), the top's setup at every corner, SLVT share, utilization and outline, the rtl, structure,
-crossings, macros, equivalence and gate-level checks of both levels, the engine's mutant bar, the top's LEF with
-its reserved M7 tracks open, and flat insertion at FF (586.6 ps).
+routed and streamed at full size, the engine's sign-off (R31), the top's routing, LVS, port skew, clock slew,
+functional slack and IR (R41), the scan trace and flush on the routed netlists, the register map and port
+tables (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the top's scripted clock trunk,
+the power grids of both levels with each level's IR drop within its limit, the engine's insertion delay (220.6
+ps against 280 ps), SLVT share, utilization and outline, the rtl, structure, crossings, macros, equivalence and
+gate-level checks of both levels, the engine's mutant bar, the top's LEF with its reserved M7 tracks open, and
+flat insertion at FF (579.9 ps).
 
 Open, with the largest first:
 
-- Flat clock arrival (`make clock-flat`, R26): 841.5 ps insertion and 207.0 ps skew at SS, 202.9 ps skew at FF,
-  against 600 and 100 ps. The engine pins arrive 443.0 to 500.9 ps from the corner pin: the tree stage
-  balances them on estimates, and the trunk's routed wire delay moved by 35 ps between two routings of the same
-  placement, so the leads taken from trial R25 overshot. The ECO clock round that balances them on extracted
-  parasitics is written (planned 443.0 to 451.8 ps in trials R30 and R33) but the top's incremental routing
-  has not finished in either trial. Flat timing misses setup by 157.3 ps at SS and hold by 66.7 ps at FF.
-- The top's routing at the spine's east end by the collector: 36 violations and 7 LVS shorts (R26), and 6 DRC
-  markers there. In R27, 443 of global routing's 484 overflow edges are on M6 and M7 there, and 407 of the 1,533
-  cells in the collector's box are hold buffers on shift paths between clock groups.
-- Port skew at the top's port registers: 62.0 / 76.5 / 88.5 ps at SS / TT / FF against 55.55 ps.
-- The top's slew on 53 pins at SS (409.4 ps), one load of 94.7 fF, and hold misses of 8 to 10 ps at FF: with
-  the ECO round off, nothing repairs on extracted parasitics.
-- Trunk wire off its layers: engine 308 shapes (135.8 um, R31; most on the root net from the clock pin), top
-  1,940 shapes (434.3 um, R26).
-- Hold buffers: the engine still used 2,882 (R31: 1,319 at the tree stage, 162 at global routing, 1,401 in the
-  ECO round with its 15 ps margin); at the tree stage the largest share (535) is on scan inputs, 44 at the
-  macros.
-- The cluster's mutant score, 24 of 30 against 26: the six survivors are, by a reading of the RTL and probe
-  runs, out of reach of any input within the interface specification (`signoff/pending`).
+- Flat clock arrival (`make clock-flat`, R41): 788.2 ps insertion and 187.9 ps skew at SS, 186.5 ps skew at FF,
+  against 600 and 100 ps; flat timing misses setup by 140.7 ps at SS and hold by 63.6 ps at FF.
+- The engine pins' insertion from the corner pin, 447.4 to 456.9 ps at SS against 320 ps: eight BUFx12f trunk
+  stages of about 100 um take 56 to 64 ps each on a spine whose M6 the grid's via stacks share.
+- The cluster's mutant score, 24 of 30 against 26.
+- The top's eight slew pins and its 0.5 ps shift-mode hold path.
+- Trunk wire off its layers: engine 308 shapes (135.8 um, R31), top 3,120 shapes (497.6 um, R41).
+- Hold buffers: the engine used 2,882 (R31) and the top 1,973 (R41), against hundreds a level.
 - Issue of release 1.0 (`signoff run --release`) waits for a run that signs off both levels.
 
 The table gives the specification's targets against the measured figures of run R31 (engine, commit 1c9891e,
-its sign-off, `make scan-checks` and the engine's layout figures on its database) and R26 (top, commit aca28cd,
-on R24's engine); run R27, `make signoff` from a clean clone of 57b3c93, gave R26's top figures where its
-checks had ended.
-The top's bench, coverage and mutant figures come from R26's sign-off, its layout checks from `make
-layout-checks` and `make scan-checks` inside R26's `make signoff`.
+its sign-off, `make scan-checks` and the engine's layout figures on its database) and R41 (top, flow of commit
+7f56e47 on R31's engine; its sign-off, and `make -k layout-checks scan-checks` on its database in R31's build
+folder).
+The top's throughput and coverage figures are R26's (the RTL has not changed since, and R41's bench and coverage
+checks passed); its mutant figure is R41's.
 
 | Target | Specification | Engine | Top | Source |
 |---|---|---|---|---|
@@ -103,25 +99,25 @@ layout-checks` and `make scan-checks` inside R26's `make signoff`.
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
 | Line and branch coverage | at least 90% | 99.14% / 98.45% | 99.37% / 98.47% | coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | 24 / 16 | mutants |
-| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +17.1 / +205.2 / +297.8 ps | slack |
-| Hold WNS, func SS / TT / FF | not negative | +27.0 / +16.6 / +11.5 ps | +22.2 / +8.8 / -10.4 ps; output hold -7.6 ps at FF | slack |
-| Routing violations | none | 0 | 36 | routing |
-| DRC beyond a stock block | none | 0 | 6 markers in 2 rules | drc |
-| LVS | clean | clean | 7 shorts | lvs |
-| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.823%, VSS 0.759%; summed VDD 1.467%, VSS 1.661% | ir; `make ir-sum` |
-| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 220.6 ps | engine pins 443.0 to 500.9 ps; flat 841.5 ps at SS, 586.6 ps at FF | abstract stage; `make clock-flat` |
-| Skew | at most 100 ps flat | | flat 207.0 ps at SS, 202.9 ps at FF | `make clock-flat` |
-| Port skew at port registers | 55.55 ps | 16.4 / 14.4 / 13.7 ps | 62.0 / 76.5 / 88.5 ps at SS / TT / FF | clocks |
-| Clock slew at TT | at most 60 ps | 31.8 ps | 34.5 ps | clocks |
-| SLVT share | at most 32% of cells | 10.5% | 12.0%, flat 10.6% | `make slvt-share` |
+| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +55.6 / +232.7 / +288.3 ps | slack |
+| Hold WNS, func SS / TT / FF | not negative | +27.0 / +16.6 / +11.5 ps | +19.6 / +20.8 / +11.3 ps; shift -0.5 ps at FF (one path) | slack |
+| Routing violations | none | 0 | 0 | routing |
+| DRC beyond a stock block | none | 0 | not ended (R26: 6 markers in 2 rules) | drc |
+| LVS | clean | clean | clean | lvs |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.66%, VSS 0.88% | ir |
+| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 220.6 ps | engine pins 447.4 to 456.9 ps at SS; flat 788.2 ps at SS, 579.9 ps at FF | abstract stage; extracted top; `make clock-flat` |
+| Skew | at most 100 ps flat | | flat 187.9 ps at SS, 186.5 ps at FF | `make clock-flat` |
+| Port skew at port registers | 55.55 ps | 16.4 / 14.4 / 13.7 ps | passes at SS, TT and FF | clocks |
+| Clock slew at TT | at most 60 ps | 31.8 ps | passes | clocks |
+| SLVT share | at most 32% of cells | 10.5% | 13.2%, flat 10.6% | `make slvt-share` |
 | Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
 | Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
-| Cells | | 37,152 | 15,502 (top logic) | `make slvt-share` |
-| Hold buffers | hundreds a level | 1,319 (tree) + 162 (global routing) + 1,401 (ECO) | 2,376 (tree) + 37 (global routing) | stage logs |
-| Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 384 longest, flushed in 544 cycles | `make scan-checks` |
-| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 308 shapes (135.8 um), 0, 0 | 1,940 shapes (434.3 um), 0, 0 | `make rule-report-*` |
+| Cells | | 37,152 | 14,621 (top logic) | `make slvt-share` |
+| Hold buffers | hundreds a level | 1,319 (tree) + 162 (global routing) + 1,401 (ECO) | 1,399 (tree) + 108 (global routing) + 466 (ECO) | stage logs |
+| Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains (10 of the top's own, 379 longest), 384 longest, flushed in 544 cycles | `make scan-checks` |
+| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 308 shapes (135.8 um), 0, 0 | 3,120 shapes (497.6 um), 0, 0 | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
-| Flat timing, setup / hold | not negative | whole hierarchy: setup -157.3 ps (func SS); hold +10.6 ps (SS) and -66.7 ps (FF), both modes | | `make flat-timing` |
+| Flat timing, setup / hold | not negative | whole hierarchy: setup -140.7 ps (func SS); hold -49.9 ps (SS) and -63.6 ps (FF), both modes | | `make flat-timing` |
 | Power at TT, workload | | 149.4 mW | 1,207 mW (engines at 149.3 mW each) | power |
 | CI time, clean clone | about 20 minutes | 2,178 s in CI at commit 515ee0a; 1,569 s for `.ci/run` from a clean clone of commit aca28cd (4c95cb3: 1,300 s, with both levels' mutants at once, which later ran out of memory) | | `.ci/run` |
 
@@ -175,9 +171,9 @@ engine's, and are not replaced when the routed engine's views are older than the
 `build/digests/engine_views_tdec_engine_lef.sha256` before the top's sign-off (the placed views, which had the
 same fault, have a folder of their own since run R35).
 The ECO stage repairs on extracted parasitics and routes again only the nets it changed and those the router left
-in violation, the latter with new guides; its round is on for the engine (`ECO_REPAIR_ENGINE=1`, runs R29 and
-R31) and off for the top (`ECO_REPAIR_CLUSTER=0`), where its routing did not finish in trials R30 and R33
-(`runs/sixth_pass.rst`, `runs/seventh_pass.rst`).
+in violation, the latter with new guides; its round is on for both levels (`ECO_REPAIR_ENGINE=1`, runs R29 and
+R31; `ECO_REPAIR_CLUSTER=1` since run R41, whose top round routed to 0 violations, where trials R30 and R33 on
+R27's top had not finished, `runs/eighth_pass.rst`).
 `make pictures` draws the routed levels into `doc/images/`.
 `make signoff` ran from a clean clone in run R22, started three times in one build folder as
 `runs/fourth_pass.rst` records; its stages took about 60 minutes for the engine and 75 minutes for the top,
