@@ -130,7 +130,7 @@ The table lists every finding with its fix and coverage.
      - high
      - Each engine is loaded in the top's IR analysis with its full power, taken from the engine's own sign-off run, and the top is fed at the bump array of the integration notes; the summed drop of both levels is checked
      - the sign-off command loads a hardened block with its own run's power unless ``macro_mw`` names another figure; ``signoff/tdec_cluster.bumps.toml`` gives the bump feed points and ``make ir-sum`` the summed drop
-     - summed drop passes: run R26 sums to about 1.46% on VDD (engine 0.644%, top 0.82%) and 1.66% on VSS (0.902%, 0.76%) against 2.5%, with each engine loaded with its own run's power (149.3 mW); each level is within its own share
+     - summed drop passes: run R26 sums to about 1.46% on VDD (engine 0.644%, top 0.82%) and 1.66% on VSS (0.902%, 0.76%) against 2.5%, with each engine loaded with its own run's power (149.3 mW); run R41 on R31's engine gives 1.308% and 1.576% (``make ir-sum``: engine 0.644% and 0.697%, top 0.665% and 0.879%); each level is within its own share
    * - DR17
      - Engine pins within 20 ps and macro clocks about 40 ps ahead of the registers that feed them leave 40 ps of the
        100 ps window for the register spread of eight engines and the top, where the first routed engine spread its

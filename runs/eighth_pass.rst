@@ -108,7 +108,7 @@ ECO round                              extracted engine pins 448.8 to 463.9 ps b
 =====================================  ==========================================================================
 
 Sign-off of R41 (``signoff run signoff/tdec_cluster.toml`` in R31's build folder, configuration of commit
-d4862a4), as far as it had come when these notes were written (its DRC was still running):
+d4862a4; 6,570 s, most of it DRC on 548 windows):
 
 .. code-block:: text
 
@@ -122,10 +122,18 @@ d4862a4), as far as it had come when these notes were written (its DRC was still
     FAIL  routing      pending/*: nothing fails under the pending row tdec_cluster:routing: remove the row
     FAIL  lvs          pending/*: nothing fails under the pending row tdec_cluster:lvs: remove the row
     OPEN  mutants      all: 80 % (at least 85), 24 of 30 caught
+    FAIL  drc          pending/*: nothing fails under the pending row tdec_cluster:drc: remove the row
+    FAIL  levels       pending/*: nothing fails under the pending row tdec_cluster:levels: remove the row
+    PASS  goals        4 of 4 items passed
+    OPEN  record       17 of 21 items passed
+    SIGNOFF FAIL tdec_cluster (not signed off): 21 passed; failed: routing, drc, lvs, clocks, levels;
+          open: mutants, slack, electrical, record
 
-The three rows were removed from ``signoff/pending``.
-Timing from the sign-off's own sessions: setup +55.6 / +232.7 / +288.3 ps and hold +19.6 / +20.8 / +11.3 ps at
-SS / TT / FF in mode ``func``; IR 0.66% on VDD and 0.88% on VSS.
+The five rows were removed from ``signoff/pending``, so the run's open checks are mutants, slack, electrical and
+record.
+Figures: setup +55.6 / +232.7 / +288.3 ps and hold +19.6 / +20.8 / +11.3 ps at SS / TT / FF in mode ``func``,
+port skew 45.6 ps, clock slew 36.1 ps, IR 0.665% on VDD and 0.879% on VSS, 1,206.5 mW, 2,445.4 um2 of cells,
+456,856 um of wire; ``make ir-sum`` afterwards: 1.308% (VDD) and 1.576% (VSS) summed with the engine's.
 
 ``make -k layout-checks scan-checks`` on the same databases:
 
@@ -142,7 +150,7 @@ SLVT share                             top 13.2% of 14,621 cells, flat 10.6%; pa
 rule report, top                       3,120 trunk shapes (497.6 um) off M6-M7, 2,279 of them on M5; padding
                                        and reserved M7 pass
 scan chains and flush                  138 chains, longest 384, flushed in 544 cycles; passes
-IR sum                                 not run: it reads the sign-off's report, which the run writes at its end
+IR sum                                 1.308% (VDD) and 1.576% (VSS) against 2.5%, run after the sign-off
 =====================================  ==========================================================================
 
 The engine pins, read on R41's final database with its extracted parasitics, arrive at 447.4 to 456.9 ps at SS
@@ -169,7 +177,7 @@ changed 806 cells and routed again to 0 violations.
 Sign-off: port skew 47.9 ps, clock slew 35.8 ps, setup +75.0 ps at SS, hold +6.8 ps at FF in mode ``func`` and
 -0.5 ps at FF in mode ``shift`` (the reset path below), and slew over 320 ps on 11 pins at SS (R41: 7).
 Its port plan is kept, since the per-group plan's prediction (60.0 ps) would fail the limit, though R41's
-sign-off measured the per-group plan within the limit as well.
+sign-off measured the per-group plan at 45.6 ps, within the limit as well.
 
 Trial R43 ran the ECO stage with a sizing step before ``repair_design``: every driver of a pin whose extracted
 slew was over 288 ps (10% under the limit) went to the weakest master of its family with four times the drive.

@@ -66,7 +66,7 @@ R35    2865c92  tdec_cluster   detailed    n/a        n/a        n/a         521
 R38    7f56e47  tdec_engine    ECO         n/a        n/a        n/a         n/a       n/a  R31's database again      ``eighth_pass.rst``
 R39    (h)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  360 router violations     ``eighth_pass.rst``
 R40    (h)      tdec_cluster   tree        n/a        n/a        n/a         n/a       n/a  1,716 hold buffers        ``eighth_pass.rst``
-R41    7f56e47  tdec_cluster   sign-off    +55.6      0          -0.5        194       n/a  14,621 cells              ``eighth_pass.rst``
+R41    7f56e47  tdec_cluster   sign-off    +55.6      0          -0.5        194       0    14,621 cells              ``eighth_pass.rst``
 R42    9c67734  tdec_cluster   ECO         +75.0      0          -0.5        n/a       n/a  port skew 47.9 ps         ``eighth_pass.rst``
 R43    (h)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, 176 drivers      ``eighth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
@@ -137,8 +137,7 @@ engine ECO stage ran again and gave R31's ``eco.odb`` byte for byte.
 R41 laid the top out in a scratch folder with the flow of commit 7f56e47 (every stage script equal to that
 commit's), from R35's floorplan and grid databases, on R31's engine views, and was signed off in R31's build
 folder; its overflow is that of global routing, its hold figure the worst over both modes (mode ``func``: +11.3
-ps at FF), and its hold buffers were 1,399 at the tree stage, 108 at global routing and 466 in the ECO round;
-its DRC had not ended when its record was written.
+ps at FF), and its hold buffers were 1,399 at the tree stage, 108 at global routing and 466 in the ECO round.
 R42 ran the ECO stage of commit 9c67734 on R41's routed top in a scratch folder and ``signoff run --only
 slack,clocks,electrical`` on it.
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.

@@ -31,31 +31,37 @@ with a tree in which no BUFx2 delay buffer drives a region's feed (commit e91097
 over 80 um in R27, 77 ps at SS), and with the ECO round on, whose clock plan sets the engine pins and register
 groups on extracted parasitics and whose incremental routing now retries after a pin without an access point
 (commit 7f56e47).
-Against R26, the top's last signed-off layout before this pass:
+Against R26, the top's last sign-off run before this pass:
 
-- routing: 0 violations after detailed routing (seven iterations) and after the ECO round (R26: 36), LVS
-  clean (R26: 7 shorts); global routing's overflow 194 edges (R26: 484);
-- clocks: port skew and clock slew pass (R26: port skew 62.0 / 76.5 / 88.5 ps against 55.55 ps); the engine
-  pins arrive within 9.5 ps of each other at SS (447.4 to 456.9 ps; R26: 443.0 to 500.9 ps);
+- routing: 0 violations after detailed routing (seven iterations) and after the ECO round (R26: 36), DRC
+  clean beyond a stock block (R26: 6 markers) and LVS clean (R26: 7 shorts); global routing's overflow 194
+  edges (R26: 484);
+- clocks: port skew 45.6 ps against 55.55 ps (R26: 62.0 / 76.5 / 88.5 ps at SS / TT / FF), clock slew 36.1 ps;
+  the engine pins arrive within 9.5 ps of each other at SS (447.4 to 456.9 ps; R26: 443.0 to 500.9 ps);
 - slack: mode `func` passes at every corner (setup +55.6 / +232.7 / +288.3 ps, hold +19.6 / +20.8 / +11.3 ps);
   one path in mode `shift` misses hold by 0.5 ps at FF (`reg_rst_n` to its synchronizer);
 - slew over 320 ps on 7 pins at SS and one at TT and FF (R26: 53 pins at SS);
-- IR 0.66% (VDD) and 0.88% (VSS) at the top, within 1.5%;
+- IR 0.665% (VDD) and 0.879% (VSS) at the top, within 1.5%, and summed with the engine's 1.308% and 1.576%
+  (`make ir-sum`), within 2.5%;
 - hold buffers 1,399 at the tree stage, 108 at global routing and 466 in the ECO round (R26: 2,376 and 37,
   with no ECO round); 14,621 cells.
+
+R41's sign-off ended in SIGNOFF FAIL only because five rows of `signoff/pending` (routing, drc, lvs, clocks and
+levels) had nothing left failing under them; they are removed, and the run's open checks are mutants, slack,
+electrical and record.
 
 Still open at the top: the mutant score (24 of 30 against 26; the six survivors are, by a reading of the RTL and
 probe runs, out of reach of any input within the interface, and the command notes that it did not try them for
 differences that no output uses, the design being too large), the 0.5 ps shift-mode hold path and the eight slew
-pins (a last ECO on the routed database for these is not written yet), DRC (the sign-off's DRC had not ended when
-these notes were written), the flat clock (insertion 788.2 ps at SS against 600 ps, skew 187.9 / 186.5 ps at SS
+pins (a last ECO on the routed database for these is not written yet), the flat clock (insertion 788.2 ps at SS against 600 ps, skew 187.9 / 186.5 ps at SS
 / FF against 100 ps) and flat timing (setup -140.7 ps at SS, hold -63.6 ps at FF), the engine pins' insertion
 (447 to 457 ps against 320 ps), trunk wire off its layers (top 3,120 shapes) and `record`.
 In the flat reading the engines' flops arrive 288 to 332 ps after their clock pins at SS, against the 220.6 ps
 mean insertion that the engine's abstract stage measures and the top's register groups are set to; that gap,
 not yet explained, is most of the flat skew.
 
-Trials R42 (the refined port plan of commit 9c67734: port skew 47.9 ps), R43 (sizing every slew driver within
+Trials R42 (the refined port plan of commit 9c67734: port skew 47.9 ps against R41's 45.6 ps, its plan's
+prediction 48.7 ps against the old plan's 60.0 ps), R43 (sizing every slew driver within
 10% of the limit: withdrawn) and a `shift.sdc` with asynchronous resets (withdrawn: output setup -347 ps in test
 mode) are recorded in `runs/eighth_pass.rst`.
 HEAD's flow differs from R41's in the port plan of 9c67734 and the ECO's log lines (d4862a4), so the next
@@ -65,8 +71,8 @@ Every failed check stands in `signoff/pending` with its figure.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
 testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
-routed and streamed at full size, the engine's sign-off (R31), the top's routing, LVS, port skew, clock slew,
-functional slack and IR (R41), the scan trace and flush on the routed netlists, the register map and port
+routed and streamed at full size, the engine's sign-off (R31), the top's routing, DRC, LVS, port skew, clock slew,
+functional slack, IR and summed IR (R41), the scan trace and flush on the routed netlists, the register map and port
 tables (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the top's scripted clock trunk,
 the power grids of both levels with each level's IR drop within its limit, the engine's insertion delay (220.6
 ps against 280 ps), SLVT share, utilization and outline, the rtl, structure, crossings, macros, equivalence and
@@ -102,13 +108,13 @@ checks passed); its mutant figure is R41's.
 | Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +55.6 / +232.7 / +288.3 ps | slack |
 | Hold WNS, func SS / TT / FF | not negative | +27.0 / +16.6 / +11.5 ps | +19.6 / +20.8 / +11.3 ps; shift -0.5 ps at FF (one path) | slack |
 | Routing violations | none | 0 | 0 | routing |
-| DRC beyond a stock block | none | 0 | not ended (R26: 6 markers in 2 rules) | drc |
+| DRC beyond a stock block | none | 0 | 0 | drc |
 | LVS | clean | clean | clean | lvs |
-| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.66%, VSS 0.88% | ir |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.665%, VSS 0.879%; summed VDD 1.308%, VSS 1.576% | ir; `make ir-sum` |
 | Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 220.6 ps | engine pins 447.4 to 456.9 ps at SS; flat 788.2 ps at SS, 579.9 ps at FF | abstract stage; extracted top; `make clock-flat` |
 | Skew | at most 100 ps flat | | flat 187.9 ps at SS, 186.5 ps at FF | `make clock-flat` |
-| Port skew at port registers | 55.55 ps | 16.4 / 14.4 / 13.7 ps | passes at SS, TT and FF | clocks |
-| Clock slew at TT | at most 60 ps | 31.8 ps | passes | clocks |
+| Port skew at port registers | 55.55 ps | 16.4 / 14.4 / 13.7 ps | 45.6 ps (worst of SS, TT, FF) | clocks |
+| Clock slew at TT | at most 60 ps | 31.8 ps | 36.1 ps | clocks |
 | SLVT share | at most 32% of cells | 10.5% | 13.2%, flat 10.6% | `make slvt-share` |
 | Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
 | Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
@@ -118,7 +124,7 @@ checks passed); its mutant figure is R41's.
 | Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 308 shapes (135.8 um), 0, 0 | 3,120 shapes (497.6 um), 0, 0 | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup -140.7 ps (func SS); hold -49.9 ps (SS) and -63.6 ps (FF), both modes | | `make flat-timing` |
-| Power at TT, workload | | 149.4 mW | 1,207 mW (engines at 149.3 mW each) | power |
+| Power at TT, workload | | 149.4 mW | 1,206.5 mW (engines at 150.1 mW each) | power |
 | CI time, clean clone | about 20 minutes | 2,178 s in CI at commit 515ee0a; 1,569 s for `.ci/run` from a clean clone of commit aca28cd (4c95cb3: 1,300 s, with both levels' mutants at once, which later ran out of memory) | | `.ci/run` |
 
 ## Layout of the repository
