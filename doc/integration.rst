@@ -16,7 +16,7 @@ Its ports, formats and registers are specified in ``doc/interface.rst``, and its
 plan in ``doc/physical.rst``.
 
 2. Outline and Pins
-==================
+===================
 
 The block is 737.28 um wide and 368.64 um tall (aspect ratio 2:1, 271,790 um2), placed in orientation R0 with
 its origin at the southwest corner.
