@@ -94,6 +94,14 @@ if {$corner eq "SS"} {
 # ------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# extract_parasitics does not annotate the timer by itself: without the
+# SPEF read back, every view and the engine's insertion figure were
+# timed with no wire at all (the engine's mean register arrival read
+# 220.6 ps at SS against 335.1 ps with the SPEF read back, in a probe on run
+# R31's engine; its sign-off reads 329.3 ps).
+set abstract_spef [file join $build_dir abstract_$corner.spef]
+write_spef $abstract_spef
+read_spef $abstract_spef
 
 # ------------------------------------------------------------
 # Timing model
