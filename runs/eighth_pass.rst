@@ -157,7 +157,33 @@ The engine pins, read on R41's final database with its extracted parasitics, arr
 (within 9.5 ps) and at 260.7 to 307.1 ps at FF, the near columns, behind delay buffers, first at FF.
 In the flat reading the engines' flops arrive 288 to 332 ps after their clock pins at SS, where the engine's
 abstract stage measured a mean register insertion of 220.6 ps on its own database, and the top's groups are set
-to the engine pins plus that figure; the gap is most of the flat skew and is not explained yet.
+to the engine pins plus that figure; the gap is most of the flat skew.
+
+Cause: the abstract stages timed without wire
+=============================================
+
+The engine's own sign-off of R31 reads a mean register clock arrival of 329.3 ps at SS (231.6 ps at FF), not
+220.6 ps.
+Probes of the engine's abstract stage on R31's database, in a scratch folder, at SS:
+
+=====================================================  ====================
+Session                                                 mean register arrival
+=====================================================  ====================
+as committed (extract_parasitics, no SPEF read)         220.6 ps
+the same with the input driving cells of the SDC        232.5 ps
+the same, then ``read_spef`` of the engine's SPEF       353.2 ps
+commit 71c80df (its own extraction written and read)    335.1 ps
+=====================================================  ====================
+
+``extract_parasitics`` does not annotate the timer by itself, so both levels' abstract stages wrote every Liberty
+view, and the engine its insertion figure, with no wire: in the engine's slow view the clock pin's capacitance
+goes from 2.34 to 4.10 fF and ``hd_data[12]``'s arcs from 119.9 to 245.6 ps once the SPEF is read.
+The top's sign-off times the engines by those views, so R41's slack and port figures at the engines' pins are
+optimistic; flat timing, which reads the engines' SPEF, shows setup -140.7 ps and hold -63.6 ps.
+The engine's own sign-off extracts afresh and is not affected.
+Commit 71c80df writes the extraction and reads it back in both abstract stages; the next layout of the top uses
+the corrected views and the corrected insertion figure.
+
 
 Trial R39 ran the ECO stage of commit 7f56e47 (repair round on) on R27's routed top in a scratch folder, as R33 had.
 Its first incremental route stopped again with DRT-1231 at ``u_spine_pipe.return_iter_max[51]/SE`` in its
