@@ -153,6 +153,13 @@ if {$repair} {
     puts "eco: hold repair stopped: $message"
   }
 
+  # A level's own repairs, routed with the round's (the top: drivers that
+  # repair_design may not resize, and its reset synchronizers' inputs).
+  set extra_script [file join $level_dir eco_extra.tcl]
+  if {[file exists $extra_script]} {
+    source $extra_script
+  }
+
   # Only new and resized cells move in legalization.
   set locked {}
   foreach inst [$block getInsts] {

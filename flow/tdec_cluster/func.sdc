@@ -38,6 +38,11 @@ if {![info exists ::abstract_views] || !$::abstract_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# The kit's slew limit, 320 ps, made a design limit so that it also binds
+# the engines' input pins, whose Liberty views carry none: on run R41's
+# routed top the engines' scan inputs, long wires from the input buffers,
+# read up to 4.35 ns at SS, which neither repair nor sign-off judged.
+set_max_transition 320 [current_design]
 
 # ------------------------------------------------------------
 # Ports
