@@ -153,7 +153,11 @@ The table lists every finding with its fix and coverage.
        stage, set on measured arrivals; in run R41 the ECO clock round set the engine pins on extracted parasitics
        (447.4 to 456.9 ps at SS, within 9.5 ps), and the flat figures are 788.2 ps insertion and 187.9 ps skew at
        SS, 186.5 ps skew at FF: in the flat reading the engines' flops arrive 288 to 332 ps after their pins
-       against the 220.6 ps the top's groups are set to, a gap not yet explained
+       against the 220.6 ps the top's groups are set to: that figure was timed without wire (the abstract stages
+       never read their extraction back; 335.1 ps with it, commit 71c80df); in run R44, laid out on the views
+       with wire, the flat skew over the flops is 87.3 ps at SS (passes) and 126.6 ps at FF, 117.3 ps at SS over
+       flops and SRAMs, and flat insertion 818.1 ps at SS, 596.1 ps at FF; the engine's own insertion, 335.1 ps,
+       misses its 280 ps
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves

@@ -69,6 +69,9 @@ R40    (h)      tdec_cluster   tree        n/a        n/a        n/a         n/a
 R41    7f56e47  tdec_cluster   sign-off    +55.6      0          -0.5        194       0    14,621 cells              ``eighth_pass.rst``
 R42    9c67734  tdec_cluster   ECO         +75.0      0          -0.5        n/a       n/a  port skew 47.9 ps         ``eighth_pass.rst``
 R43    (h)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, 176 drivers      ``eighth_pass.rst``
+R44    d895203  tdec_engine    ECO         +133.6     0          +12.2       n/a       n/a  R31's database again      ``ninth_pass.rst``
+R44    98bf010  tdec_cluster   sign-off    -20.8      -196.0     -2.4        298       n/a  16,007 cells              ``ninth_pass.rst``
+R45    (i)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, 105 cells        ``ninth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -99,6 +102,9 @@ R33 and R34 were stopped.
 (h) R39 ran the ECO stage of commit 7f56e47 on R27's routed top, R40 the tree stage of commit e91097d without its
 new engine-column leads on R35's placement, and R43 the ECO stage of commit d4862a4 with a sizing step that was
 withdrawn on R41's routed top, each in a scratch folder; R43 was stopped in its routing.
+
+(i) R45 ran a last-ECO stage of its own (sizing with a 10% margin and hold repair in mode ``shift``) on R41's ECO
+database in a scratch folder; it was stopped in its fourth routing iteration and withdrawn.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -142,3 +148,9 @@ R42 ran the ECO stage of commit 9c67734 on R41's routed top in a scratch folder 
 slack,clocks,electrical`` on it.
 The engine of P5 is the one whose abstract the top runs P5 and P6 place.
 Its worst setup slack is +139.7 ps, and the top's in P6 is +167.3 ps.
+R44 is ``make views`` in R31's build folder, started at commit d895203 and ending with the flow of commit
+98bf010, and ``signoff run`` without ``drc``, ``mutants``, ``bench`` and ``coverage``: its engine line is the ECO
+stage, which gave R31's database byte for byte; its top's DRC column is empty since DRC was not run, its
+overflow is that of global routing, its hold figure the worst over both modes (mode ``func``: +3.8 ps at SS),
+and its hold buffers were 1,645 at the tree stage, 33 at global routing and 487 in the ECO round
+(``ninth_pass.rst``).
