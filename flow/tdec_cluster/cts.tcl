@@ -591,7 +591,14 @@ set_propagated_clock [all_clocks]
 
 detailed_placement
 estimate_parasitics -placement
-if {[catch {repair_timing -setup -setup_margin 20} message]} {
+# The margin is 50 ps. Run R44 met its 20 ps here (+24.8 ps at SS), read
+# +11.9 ps at global routing, -10.5 ps on the routed top and -20.8 ps at
+# sign-off, always on one path: the core reset synchronizer to the enables
+# of the output FIFO's clock gates at the east end (about 845 ps of logic
+# and repeaters against a gate clock 216 ps ahead of the synchronizer's).
+# Global routing and the ECO round, shared with the engine, keep their
+# margins of 10 and 5 ps, so the top's surplus is set here.
+if {[catch {repair_timing -setup -setup_margin 50} message]} {
   puts "cts: setup repair stopped: $message"
 }
 unset_case_analysis [get_ports scan_en]

@@ -21,6 +21,97 @@ if {$source eq "placed"} {
   set engine_dir [file join $engine_dir placed]
 }
 
+# Segments of the signal wires on one layer that reach below a height
+# (database units), as rectangles {x0 y0 x1 y1} of the layer's width,
+# each from its lower end, with room for a via there, to that height.
+# Segments on the track of a pin of their own net are left out, since
+# the pin is written there; a segment of another net on a pin's track,
+# a segment across the layer's direction, a supply wire or a patch in
+# the strip stops the script.
+proc strip_wire_rects {block layer_name limit} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set half  [expr {[$layer getWidth] / 2}]
+  set pin_nets {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer_name || [$box yMin] >= $limit} continue
+        dict set pin_nets [expr {([$box xMin] + [$box xMax]) / 2}] [[$bterm getNet] getName]
+      }
+    }
+  }
+  set rects {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name && [$box yMin] < $limit} {
+            error "abstract: supply wire of [$net getName] on $layer_name in the pin strip"
+          }
+        }
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set previous_layer ""
+    # Opcodes of dbWireDecoder: 0 path, 1 junction, 2 short, 3 virtual
+    # wire, 4 point, 5 point with extension, 6 via, 7 technology via,
+    # 8 patch, 12 end.
+    while {[set opcode [$decoder next]] != 12} {
+      set current [$decoder getLayer]
+      set current [expr {$current eq "NULL" ? "" : [$current getName]}]
+      switch -- $opcode {
+        0 - 2 - 3 {
+          set previous {}
+          set previous_layer $current
+        }
+        1 {
+          set previous [lrange [$decoder getPoint] 0 1]
+          set previous_layer $current
+        }
+        4 - 5 {
+          set point [lrange [$decoder getPoint] 0 1]
+          if {$previous ne {} && $current eq $previous_layer && $current eq $layer_name} {
+            lassign $previous x0 y0
+            lassign $point x1 y1
+            # Down to the lower end's via, whose M5 enclosure (VIA45)
+            # reaches 0.023 um below the point, against the wire's 0.012.
+            set bottom [expr {min($y0, $y1) - 2 * $half}]
+            if {$bottom < $limit} {
+              if {$x0 != $x1} {
+                error "abstract: [$net getName] runs across $layer_name in the pin strip"
+              }
+              if {[dict exists $pin_nets $x0]} {
+                if {[dict get $pin_nets $x0] ne [$net getName]} {
+                  error "abstract: [$net getName] on the pin track of [dict get $pin_nets $x0] at x $x0"
+                }
+              } else {
+                lappend rects [list [expr {$x0 - $half}] [expr {max($bottom, 0)}] [expr {$x0 + $half}] $limit]
+              }
+            }
+          }
+          set previous $point
+          set previous_layer $current
+        }
+        6 - 7 {
+          set previous_layer $current
+        }
+        8 {
+          if {$current eq $layer_name && $previous ne {} && [lindex $previous 1] < $limit + $half} {
+            error "abstract: patch on $layer_name of [$net getName] in the pin strip"
+          }
+        }
+      }
+    }
+    rename $decoder ""
+  }
+  return [lsort -unique $rects]
+}
+
 # The LEF blocks every layer the engine uses, so the top routes over
 # it on M6 and M7 only.
 file mkdir $engine_dir
@@ -41,6 +132,7 @@ if {$corner eq "SS"} {
   if {$obs < 0} {
     error "abstract: no obstruction section in $lef"
   }
+  set dbu   [[ord::get_db_block] getDefUnits]
   set die   [[ord::get_db_block] getDieArea]
   set width [format %.3f [expr {[$die xMax] / 1000.0}]]
   set height [format %.3f [expr {[$die yMax] / 1000.0}]]
@@ -49,6 +141,19 @@ if {$corner eq "SS"} {
     set bottom [expr {$layer eq "M5" ? "0.2" : "0"}]
     append section "    LAYER $layer ;\n     RECT  0 $bottom $width $height ;\n"
   }
+  # The engine's own M5 wires inside that strip. The router of the
+  # engine may run a net on M5 below 0.2 um on a track that holds no
+  # pin; with the strip open there, run R44's top dropped a via from M6
+  # onto such a wire (u_engine_4's ld_data[71], 0.384 um east of its pin)
+  # and shorted two nets, which only LVS found. Each such wire is written
+  # as an obstruction of its own width and true extent, from its end to
+  # the obstruction above, so the top keeps the kit's spacing to it and
+  # still reaches every pin on its own track.
+  set strip_rects [strip_wire_rects [ord::get_db_block] M5 [expr {int(0.2 * $dbu)}]]
+  foreach rect $strip_rects {
+    append section [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {$value / double($dbu)}}]]
+  }
+  puts "abstract: [llength $strip_rects] engine M5 wires in the south pin strip written as obstructions"
   append section "  END\nEND tdec_engine\nEND LIBRARY\n"
   set text "[string range $text 0 [expr {$obs - 1}]]$section"
 
