@@ -30,7 +30,28 @@
 #    to u_core_reset_sync's first stage, whose clock arrives 55 ps after
 #    the port registers' mean at which shift.sdc sets the input; each
 #    first stage now gets two BUFx2 in series (about 16 ps more at SS).
-# 3. Nets that the round made. The round's repair_design split 151 routed
+# 3. Clock gates whose enable misses setup. Run R44's one setup miss
+#    (-20.8 ps at SS, 16 endpoints) was the core reset synchronizer's
+#    output to the enables of the output FIFO's clock gates at the east
+#    end: about 845 ps of logic and repeaters whose gates are already the
+#    largest of their families (OAI21x1), against a gate clock about
+#    200 ps ahead of its registers, and the round's repair_timing did not
+#    clear it. Sign-off of R44 read those gates' registers with 644 ps of
+#    setup slack as launch and 75 ps of hold at SS as capture, and the
+#    gates' enables with 240 ps of hold. A gate whose enable has less
+#    than 10 ps of setup slack therefore gets delay buffers in front of
+#    its clock pin (the tree's BUFx2, about 16 ps at SS and 8 ps at FF
+#    each, as measured by eco_clock.tcl), as many as close the enable to
+#    that margin, at most three, and no more than the hold slack of its
+#    enable (worst over SS and FF, less 15 ps) and the setup slack of its
+#    registers' outputs (less 10 ps) allow. Its registers move later by
+#    the same delay. A gate with a port register below it is left alone,
+#    since the port registers' skew is held within 55.55 ps (R44: 52.9
+#    ps). The registers' inputs lose that delay of hold: on R44's routed
+#    top the round's hold repair leaves them about 12 ps at FF, so hold
+#    repair runs again after the delays, on the nets that feed them (the
+#    output FIFO's entries share their data nets, one for each bit).
+# 4. Nets that the round made. The round's repair_design split 151 routed
 #    nets with new buffers, and the nets it makes have no parasitics in
 #    this session (EST-0027: wire-load models, that is no wire), so it
 #    judged them on their pins alone: run R44's sign-off read 16 pins
@@ -189,7 +210,73 @@ if {$extra_delays == 0} {
 puts "eco_extra: $extra_delays reset synchronizer inputs delayed by two BUFx2"
 
 # ------------------------------------------------------------
-# 3. Nets that the round made, on placement estimates
+# 3. Clock gates whose enable misses setup
+# ------------------------------------------------------------
+# eco_clock.tcl, sourced earlier in the round, gives the delay buffer's
+# master and its measured delay at both corners (pad_master, pad_slow,
+# pad_fast) and numbers new buffers on from pad_count.
+foreach variable {pad_master pad_slow pad_fast pad_count} {
+  if {![info exists $variable]} {
+    error "eco_extra: $variable is not set (eco_clock.tcl not sourced)"
+  }
+}
+# A pin on no constrained path has no slack and sets no bound.
+proc eco_pin_slack {pin_name side} {
+  set value [get_property [get_pins $pin_name] slack_$side]
+  if {![string is double -strict $value] || $value > 1e6} {
+    return 1e9
+  }
+  return $value
+}
+set gate_margin  10.0
+set gate_hold    15.0
+set gate_launch  10.0
+if {![info exists port_cells]} {
+  error "eco_extra: port_cells is not set (eco_clock.tcl not sourced)"
+}
+set gates_delayed 0
+foreach inst [$extra_block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name  [$inst getName]
+  set slack [eco_pin_slack $name/ENA max]
+  if {$slack >= $gate_margin} continue
+  set wanted [expr {min(3, int(ceil(($gate_margin - $slack) / $pad_slow)))}]
+  # Room on the hold of the gate's enable and on the setup of its
+  # registers' outputs; no port register below it.
+  set hold      [eco_pin_slack $name/ENA min]
+  set launch    1e9
+  set registers [register_pins_below $inst]
+  set ports     0
+  foreach iterm $registers {
+    set register [[$iterm getInst] getName]
+    if {[dict exists $port_cells [string map {\\ ""} $register]]} { incr ports }
+    foreach term [[[$iterm getInst] getMaster] getMTerms] {
+      if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "OUTPUT"} {
+        set launch [expr {min($launch, [eco_pin_slack $register/[$term getName] max])}]
+      }
+    }
+  }
+  set allowed [expr {min(int(floor(($hold - $gate_hold) / $pad_fast)),
+                         int(floor(($launch - $gate_launch) / $pad_slow)))}]
+  set count [expr {$ports > 0 ? 0 : max(0, min($wanted, $allowed))}]
+  puts [format "eco_extra: clock gate %s (%d registers, %d port registers), enable setup %.1f ps; %d delay buffers wanted, room for %d (enable hold %.1f ps, launch setup %.1f ps); %d added" \
+    $name [llength $registers] $ports $slack $wanted $allowed $hold $launch $count]
+  if {$count > 0} {
+    adjust_pads $inst in_front $count $pad_master
+    incr gates_delayed
+  }
+}
+puts "eco_extra: $gates_delayed clock gates delayed"
+if {$gates_delayed > 0} {
+  set cells_before [llength [$extra_block getInsts]]
+  if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 0} message]} {
+    puts "eco_extra: hold repair after the gate delays stopped: $message"
+  }
+  puts "eco_extra: hold repair after the gate delays added [expr {[llength [$extra_block getInsts]] - $cells_before}] cells"
+}
+
+# ------------------------------------------------------------
+# 4. Nets that the round made, on placement estimates
 # ------------------------------------------------------------
 # eco.tcl's signatures (each net's pins before the round) tell the nets
 # whose pins changed; this file is sourced at its top level.
