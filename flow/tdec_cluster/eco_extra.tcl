@@ -234,6 +234,12 @@ set gate_launch  10.0
 if {![info exists port_cells]} {
   error "eco_extra: port_cells is not set (eco_clock.tcl not sourced)"
 }
+# The functional mode: with scan_en and test_mode free, as the round
+# leaves them after its repair, test_mode's paths read the enables of
+# every gate at about -556 ps (the first start of run R46 delayed all 16
+# output FIFO gates by three buffers on them), as in R41's log.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set gates_delayed 0
 foreach inst [$extra_block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -266,6 +272,8 @@ foreach inst [$extra_block getInsts] {
     incr gates_delayed
   }
 }
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 puts "eco_extra: $gates_delayed clock gates delayed"
 if {$gates_delayed > 0} {
   set cells_before [llength [$extra_block getInsts]]
