@@ -72,6 +72,8 @@ R43    (h)      tdec_cluster   ECO         n/a        n/a        n/a         n/a
 R44    d895203  tdec_engine    ECO         +133.6     0          +12.2       n/a       n/a  R31's database again      ``ninth_pass.rst``
 R44    98bf010  tdec_cluster   sign-off    -20.8      -196.0     -2.4        298       n/a  16,007 cells              ``ninth_pass.rst``
 R45    (i)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, 105 cells        ``ninth_pass.rst``
+R46    (j)      tdec_cluster   routed      +3.7       n/a        -3.9        n/a       n/a  machine shut down in ECO  ``tenth_pass.rst``
+R47    3c089bb  tdec_engine    release     +133.6     0          +11.5       n/a       0    SIGNOFF PASS, --release   ``tenth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -105,6 +107,10 @@ withdrawn on R41's routed top, each in a scratch folder; R43 was stopped in its 
 
 (i) R45 ran a last-ECO stage of its own (sizing with a 10% margin and hold repair in mode ``shift``) on R41's ECO
 database in a scratch folder; it was stopped in its fourth routing iteration and withdrawn.
+
+(j) R46 is ``make views`` in R31's build folder with the flow of commits 3c089bb and 2da67b1, its ECO round
+started again at d3e5fb6; its figures are the ECO round's extraction before its repairs, and the machine was shut
+down during the round, taking R31's build folder with it.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -154,3 +160,5 @@ stage, which gave R31's database byte for byte; its top's DRC column is empty si
 overflow is that of global routing, its hold figure the worst over both modes (mode ``func``: +3.8 ps at SS),
 and its hold buffers were 1,645 at the tree stage, 33 at global routing and 487 in the ECO round
 (``ninth_pass.rst``).
+R47 is ``signoff run signoff/tdec_engine.toml --release`` on R31's engine with the configuration and LEF of
+commit 3c089bb; its figures are the command's figures line, and its logs went with R31's build folder.

@@ -1,0 +1,136 @@
+.. ============================================================
+.. tenth_pass.rst  The engine's pin strip in its LEF, the top's ECO round for clock gates (R46 to R48)
+.. ============================================================
+
+==============================================================================
+Tenth Pass, the Engine's Pin Strip, Clock-Gate Enables and the Release Check
+==============================================================================
+
+This pass starts from run R44 (``ninth_pass.rst``): the engine of run R31, signed off, and the top laid out on
+the engine views with wire, whose sign-off failed ``lvs`` (one short at u_engine_4's pin strip) and left
+``slack`` (setup -20.8 ps at SS, hold -2.4 ps at SS in mode ``shift``) and ``electrical`` (16 slew pins) open.
+Run R46 is ``make views`` in R31's build folder with the flow of commits 3c089bb and 2da67b1, and then of
+d3e5fb6 from its ECO round on; run R47 is ``signoff run signoff/tdec_engine.toml --release`` on R31's engine.
+The machine that held both build folders was shut down while R46's ECO round ran, and R31's build folder and
+every log of R46 and R47 went with it; the figures below are those read from the logs while the runs went on.
+Run R48 is ``make signoff`` from a clean clone of commit d3e5fb6 with an empty ``build/``, both levels from
+synthesis.
+
+What changed in the flow
+========================
+
+The engine's LEF and its pin strip (commit 3c089bb)
+---------------------------------------------------
+
+R44's short came from the engine's LEF: its M5 obstruction starts at y = 0.2 um so that the top reaches each
+pin on the south edge from outside, and the engine's own router had run ``ld_data[71]`` on M5 inside that
+strip, 0.384 um east of its pin, where the top's router then took the track as free.
+A parse of the engine's final DEF found 297 M5 segments below y = 0.2 um: 271 on the tracks of their own net's
+pins, and 26 on tracks that hold no pin, every one on the M5 grid, none of another net on a pin's track and no
+supply wire.
+``flow/tdec_engine/abstract.tcl`` now reads the engine's signal wires (``odb::dbWireDecoder``) and writes each M5
+segment in the strip that is not on its own pin's track as an obstruction of its own width, from its lower end
+less a via's enclosure to the obstruction above; a segment of another net on a pin's track, a segment across the
+layer's direction, a supply wire or a patch in the strip stops the script.
+On R31's engine it writes 31 rectangles (the 26 segments, some in pieces).
+The rest of the strip stays open, so the top keeps the kit's spacing to the engine's real wires and still
+reaches every pin on its own track.
+
+The engine's views were written again from R31's final database; only the LEF changed.
+
+The LEF was no input of the top's layout stages
+-----------------------------------------------
+
+The first start of R46 went from the engine's views straight to the top's tree stage: the floorplan, placement
+and tree stages named the engine's fast Liberty view and its insertion figure among their inputs, but not its
+LEF, so a change of the engine's obstructions alone left the top's floorplan and placement, whose database
+holds the engine's abstract, as they were.
+It was stopped in its tree stage, and ``flow/Makefile.inc`` now lists the LEF among the top's layout inputs;
+the second start ran the top from its floorplan.
+
+The top's tree stage and the ECO round (commits 3c089bb and 2da67b1)
+--------------------------------------------------------------------
+
+- The tree stage's setup repair keeps a margin of 50 ps (was 20 ps) at the top, for R44's reset path to the
+  output FIFO's clock gates (+24.8 ps at the tree stage, +11.9 ps at global routing, -10.5 ps routed, -20.8 ps
+  signed off). Global routing and the ECO round are shared with the engine, whose stages would run again
+  if their scripts changed, so they keep their margins.
+- ``flow/tdec_cluster/eco_extra.tcl``, sourced by the top's ECO round after its repairs:
+
+  1. drivers within 10 ps of the slew limit sized, as in R44; an output port's driver is now found too;
+  2. two BUFx2 in series before each reset synchronizer's first stage (R44: one, and hold -2.4 ps at SS in
+     mode ``shift`` on ``core_rst_n``, whose synchronizer is clocked 55 ps after the port registers' mean);
+  3. clock gates whose enable has less than 10 ps of setup slack get the tree's delay buffers in front of their
+     clock pin, as many as close the enable to that margin and at most three, within the enable's hold (less
+     15 ps) and the launch slack of the gated registers (less 10 ps); a gate with a port register below it is
+     left alone; hold repair then runs again, since the gated registers' inputs lose the same delay of hold;
+  4. the nets that the round made or changed are judged again for slew on placement estimates, and their
+     drivers sized (R44's 16 slew pins sat on such nets: the round's new nets have no parasitics in its
+     session, so ``repair_design`` had judged them with no wire).
+
+Why step 3 and not the data path: the path from ``u_core_reset_sync.stage_n[1]`` to the gate enables is
+about 780 ps of logic and repeaters whose gates are the largest of their families (OAI21x1 and AO21), across the
+die from the west end of the spine to the east, and ``repair_timing`` left it as it was in the tree stage,
+global routing and the ECO round (``makeBufferedNet failed`` on ``_11420_`` and ``_11438_`` in R44's round).
+R44's sign-off read the output FIFO's entry registers with 644 ps of setup slack as launch points and the gates'
+enables with 240 ps of hold at SS, so the gate and its registers can move later.
+
+Session probes of ``eco_extra.tcl`` on R44's routed top (no routing; placement estimates, or R44's final SPEF,
+with ``eco_clock.tcl`` sourced first as in the round): every step ran; step 3 with its margin raised to 400 ps
+as a probe added three buffers to each of the 16 output FIFO gates and one other, left the port-register
+groups (the output gate, the beat and descriptor FIFOs' gates) alone, and its hold repair added 476 buffers;
+step 4 found no pin over 300 ps on the new nets.
+With the first version of step 3, which bounded the delay by the gated registers' input hold too, no gate could
+move: the round's hold repair leaves those inputs about 12 ps at FF.
+
+Run R47: the engine under the release bars
+==========================================
+
+``signoff run signoff/tdec_engine.toml --release`` on R31's engine, with the configuration of commit 3c089bb
+and the engine LEF above:
+
+.. code-block:: text
+
+    PASS  lock, placement, size, design, structure, grid, crossings, lvs, equiv, electrical, parasitics,
+          corners, slack, power, routing, coverage, bench, rtl, macros, exceptions, constrained, clocks, sdc,
+          ir, gatesim, drc, mutants, goals, record
+    N/A   rebuilt, frozen, antenna, levels, faults
+    SIGNOFF PASS tdec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures line: setup +133.6 ps, hold +11.5 ps, 33,052 synthesised cells, 29,860 um2, cell area 5,524.9 um2,
+wire 434,270 um, 149.38 mW, throughput 1,116 Mb/s, 6,452 cycles an iteration and 868 cycles of load and
+read-out; mutants passed (its survivors listed by the command), DRC on 65 of 324 windows as the command draws
+them, 59 minutes on four cores.
+The engine therefore meets the release bars; the top does not (below), so release 1.0 is not made.
+
+Run R46: the top on the new LEF
+===============================
+
+Its second start laid the top out from its floorplan on R31's engine views with the LEF above.
+
+- Placement and the tree stage's register groups came out as R44's (groups set to 796.3 ps; 1,645 hold buffers
+  at the tree stage).
+- Tree stage: setup +50.5 ps at SS, hold +10.4 ps.
+- Global routing: setup +10.1 ps, again on the reset path to the output FIFO's gate enables (about 780 ps of
+  path), hold +9.1 ps.
+- Routed, as the ECO round's extraction read it before its repairs: setup +3.7 ps and hold +26.9 ps at SS,
+  setup +220.4 ps and hold -3.9 ps at FF.
+
+The ECO round's first start (commit 2da67b1) read the engine pins 448.3 to 468.5 ps from the corner pin and set
+the register groups to 788.2 ps (35 delay pads changed); ``repair_design`` found 144 slew violations, the setup
+repair 16 endpoints, and hold repair added 500 buffers.
+In ``eco_extra.tcl``, step 1 sized ``output492`` from BUFx2 to BUFx6f (``scan_out[21]`` at 402.5 ps) and found
+``input228/A`` at 324.5 ps, driven by its port.
+Step 3 then read the enable of every clock gate at about -556 ps and put three delay buffers before each of the
+16 output FIFO gates, and its hold repair added 412 buffers: the round leaves ``scan_en`` and ``test_mode``
+free after its own repairs, and with them free ``test_mode``'s paths reach every gate enable (R41's log reads
+the same).
+That start was stopped, and step 3 now holds both ports at 0 while it reads the enables and lets them go after
+(commit d3e5fb6); the round was started again and the machine was shut down during it.
+R46 has therefore no ECO result and no sign-off; its figures above are the last it gave.
+
+Run R48: a clean-checkout ``make signoff``
+==========================================
+
+With R31's build folder gone, R48 rebuilds both levels from synthesis in a clean clone of commit d3e5fb6, the run
+that the project's closure rests on (one start, no stage kept from an earlier folder); its results follow below.

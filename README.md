@@ -55,6 +55,16 @@ Its verdict is SIGNOFF FAIL: `lvs` failed on the short above (now a row of `sign
 not read the throughput figure, which comes from the bench that this run left out; slack, electrical and
 record are open.
 
+Since R44 (`runs/tenth_pass.rst`): the engine's LEF carries the engine's own M5 wires in its south pin strip
+as obstructions (commit 3c089bb), the cause of R44's LVS short; the top's ECO round delays the clock gates whose
+enables miss setup, in the functional mode, puts two delay buffers before each reset synchronizer and judges its
+own new nets for slew (commits 3c089bb, 2da67b1, d3e5fb6).
+Run R47, `signoff run --release` on R31's engine with that LEF, ended in SIGNOFF PASS (29 passed).
+Run R46, the top laid out on the new LEF, read setup +3.7 ps at SS and hold -3.9 ps at FF when routed, and
+was cut off in its ECO round when the machine that held its build folder was shut down; none of these top
+changes has been through a sign-off yet.
+Run R48 is `make signoff` from a clean clone of d3e5fb6 with an empty `build/`.
+
 Every failed check stands in `signoff/pending` with its figure.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
@@ -77,8 +87,9 @@ Open, with the largest first:
 - The engine's mean register insertion, 335.1 ps at SS against the architecture's 280 ps.
 - The top's slack (setup -20.8 ps at SS in mode `func`, hold -2.4 ps at SS in mode `shift`) and its 16 slew
   pins; flat timing misses setup by the same 20.8 ps and passes hold.
-- One LVS short at the top (R44): the engine's LEF leaves M5 open in the 0.2 um strip along its south edge,
-  where the engine's own router ran a pin's wire; the top dropped a via on the same track.
+- One LVS short at the top (R44): the engine's LEF left M5 open in the 0.2 um strip along its south edge,
+  where the engine's own router ran a pin's wire; the top dropped a via on the same track. The LEF now
+  obstructs those wires (commit 3c089bb); no top sign-off has run on it yet.
 - The cluster's mutant score, 24 of 30 against 26 (R41).
 - Trunk wire off its layers: engine 308 shapes (135.8 um, R31), top 3,291 shapes (550.2 um, R44).
 - Hold buffers: the engine used 2,882 (R31) and the top 2,165 (R44), against hundreds a level.
