@@ -74,6 +74,9 @@ R44    98bf010  tdec_cluster   sign-off    -20.8      -196.0     -2.4        298
 R45    (i)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, 105 cells        ``ninth_pass.rst``
 R46    (j)      tdec_cluster   routed      +3.7       n/a        -3.9        n/a       n/a  machine shut down in ECO  ``tenth_pass.rst``
 R47    3c089bb  tdec_engine    release     +133.6     0          +11.5       n/a       0    SIGNOFF PASS, --release   ``tenth_pass.rst``
+R48    d3e5fb6  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, clean clone ``tenth_pass.rst``
+R48    d3e5fb6  tdec_cluster   sign-off    -6.5       -29.8      +8.6        n/a       n/a  LVS clean, 2 M5 shorts    ``tenth_pass.rst``
+R49    (k)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  far column 411.4 ps       ``tenth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -111,6 +114,9 @@ database in a scratch folder; it was stopped in its fourth routing iteration and
 (j) R46 is ``make views`` in R31's build folder with the flow of commits 3c089bb and 2da67b1, its ECO round
 started again at d3e5fb6; its figures are the ECO round's extraction before its repairs, and the machine was shut
 down during the round, taking R31's build folder with it.
+
+(k) R49 ran the tree stage of commit d3e5fb6 with the trunk rule ``{M6 *2 M7 *2}``, global and detailed routing,
+on R48's placement in a scratch clone; its detailed routing ended with 8 violations.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -162,3 +168,7 @@ and its hold buffers were 1,645 at the tree stage, 33 at global routing and 487 
 (``ninth_pass.rst``).
 R47 is ``signoff run signoff/tdec_engine.toml --release`` on R31's engine with the configuration and LEF of
 commit 3c089bb; its figures are the command's figures line, and its logs went with R31's build folder.
+R48 is ``make signoff`` from a clean clone of d3e5fb6 with an empty ``build/``, in one start; its engine
+reproduced R31's stages and figures; its top's hold figure is the worst over both modes and corners from the
+sign-off's reports, and the top's DRC column is empty since its ``drc`` check had not ended when the run was
+recorded (``tenth_pass.rst``).

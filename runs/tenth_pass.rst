@@ -132,5 +132,103 @@ R46 has therefore no ECO result and no sign-off; its figures above are the last 
 Run R48: a clean-checkout ``make signoff``
 ==========================================
 
-With R31's build folder gone, R48 rebuilds both levels from synthesis in a clean clone of commit d3e5fb6, the run
-that the project's closure rests on (one start, no stage kept from an earlier folder); its results follow below.
+R48 is ``make signoff`` in a clean clone of commit d3e5fb6 with an empty ``build/``, started once at 12:08 UTC.
+Both levels were built from synthesis: the engine from 12:08 to its views at 13:33, the top from its floorplan at
+13:34 to its views at 15:36 (detailed routing 53 minutes, the ECO round about 30), and the top's sign-off from
+15:36.
+
+The engine
+----------
+
+Its stages reproduced R31: 1,319 hold buffers at the tree stage, 162 at global routing, 0 routing violations,
+and its ECO round read setup +133.6 ps and hold +12.2 ps at FF, as R44 did.
+Its sign-off:
+
+.. code-block:: text
+
+    figures: bench_iteration_cycles=6452 bench_io_cycles=868 bench_throughput_mbps=1116 synth_cells=33052
+             die_area_um2=29860 cell_area_um2=5524.9 wire_length_um=4.3427e+05 power_mw=149.38
+             setup_slack_ns=0.1336 hold_slack_ns=0.011538 timed_endpoints=29884 aspect_ratio=1
+    SIGNOFF PASS tdec_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in the clone only because the clone has no locked limits beside it to compare
+with; the limits copied into the project are those the command compared in R47.
+
+The top
+-------
+
+- Placement and tree stage as R46 (engine pins 444.7 to 490.2 ps on the estimate, groups set to 796.3 ps,
+  1,645 hold buffers); global routing inserted 298 buffers on 178 nets and 114 hold buffers.
+- Detailed routing: 0 violations.
+- ECO round, before its repairs (extracted): setup +3.7 ps and hold +26.9 ps at SS, setup +220.4 ps and hold
+  -3.9 ps at FF; engine pins 448.3 to 468.5 ps; 35 delay buffers changed; 144 slew repairs, 16 setup
+  endpoints, 500 hold buffers; ``eco_extra.tcl``: ``output492`` sized in four steps to BUFx6f
+  (``scan_out[21]`` 402.5 -> 313.8 ps), ``input228/A`` left at 324.5 ps (driven by its port), two delay
+  buffers before each of the three reset synchronizers, no clock gate delayed (the only enable under 10 ps,
+  the output gate's at 9.4 ps, holds port registers), no new net near the slew limit on estimates.
+- After the round: setup -6.5 ps and hold +10.4 ps at SS, setup +217.9 ps and hold +10.6 ps at FF; its
+  incremental detailed routing ended with 2 violations.
+
+The top's sign-off, as far as it ran (its ``drc`` check was still running when this record was written):
+
+.. code-block:: text
+
+    PASS  size, placement, structure, design, equiv, parasitics, corners, crossings, grid, bench, clocks,
+          exceptions, constrained, sdc, rtl, coverage, macros, gatesim, power, ir
+    OPEN  electrical   fail slew/func/SS: 22 pins over; worst _08260_/A 0.4197 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.006529 ns, u_core_reset_sync.stage_n[1]$_DFF_P_/QN to
+                       u_collect.u_output_fifo.g_entry[10].u_clock_gate.u_icg/ENA; 7 of 7961 endpoints miss
+    FAIL  routing      fail rules/Short/M5: 2 ... _02766_ and inst:g_engine_7.u_engine_7 at 721.884 178.358 um,
+                       clknet_2_1_0_u_collect.u_output_fifo.g_entry[14].entry_clk and inst:g_engine_7.u_engine_7
+                       at 725.004 178.358 um
+    FAIL  lvs          fail pending/*: nothing fails under the pending row tdec_cluster:lvs: remove the row
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+
+So:
+
+- LVS is clean: the engine LEF's strip obstructions (commit 3c089bb) removed R44's short; the pending row is
+  gone.
+- Hold passes in both modes at every corner; R44's shift-mode miss on ``core_rst_n`` is closed by the two
+  delay buffers.
+- Setup misses by 6.5 ps on the same reset path (R44: -20.8 ps).
+  The clock-gate step read the enables with at least 10 ps of slack before the round's incremental routing,
+  and the routed extraction reads them 16 ps worse; the step judges on the round's pre-routing view.
+- Slew: 22 pins at SS (R44: 16), worst 419.7 ps; the step that judges the round's new nets on estimates found
+  none, so these pins read high only after routing.
+- Routing: the round's incremental routing left two M5 shorts against u_engine_7 at the lower edge of its pin
+  strip; the full routing before it had none.
+- IR: VDD 0.74% at the top.
+
+``make -k scan-checks layout-checks``, which ``make signoff`` runs after both sign-offs, did not run.
+
+Probe R49: the trunk double-spaced on M6
+========================================
+
+The tree stage's comment gave the grid's M6 via pads 0.116 um of room between neighbouring rails, the reason
+why M6 had no spacing rule.
+A read of R48's grid database found the pads of one M9 strap column 0.154 um long (along M6) and 0.054 um tall,
+on every other rail (that column's net), 0.486 um apart; the other net's column is 2.56 um away.
+The 0.116 um was the pad's length taken across the rails.
+A double-spaced M6 wire therefore fits between the pads.
+
+R49 ran the tree stage with the rule ``{M6 *2 M7 *2}``, global and detailed routing, on R48's placement in a
+scratch clone, and traced the trunk on each routed database with its own extraction at SS (a session script,
+not committed):
+
+=============================  ===============  ===============
+Trunk net, wire delay (ps)     R48              R49
+=============================  ===============  ===============
+core_clk_trunk_2 (spine)       34.5             27.0
+core_clk_trunk_3               24.1             18.8
+core_clk_trunk_4               37.9             28.9
+core_clk_trunk_5               26.2             21.4
+core_clk_trunk_6               30.2             24.2
+core_clk_trunk_7               34.7             34.7
+far column (u_engine_6, 7)     456.7 ps         411.4 ps
+=============================  ===============  ===============
+
+The far column arrives 45 ps earlier (each stage's buffer also drives less); the segments still hop to M4 and
+M5 for 2 to 7 um (42 to 98 vias a segment, as before), and detailed routing ended with 8 violations (R48: 0).
+The near columns were not balanced again (the ECO round does that).
+The rule is now in ``cts.tcl``; 411 ps still misses the 320 ps of the specification, and the flat insertion
+would fall by about the same 45 ps from R44's 818 ps.

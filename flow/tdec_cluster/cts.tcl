@@ -564,15 +564,20 @@ foreach group $groups {
 # ------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------
-# The trunk and the region feeds get double spacing on M7 at the default
-# width, because the kit's next width (0.160 um) stopped global routing
-# with GRT-0228. M6 keeps the default spacing: the grid's M6 via pads on
-# neighbouring rails leave 0.116 um, one wire at default spacing, and a
-# double-spaced M6 trunk hopped down to M4 and M5 at each stack (run R21,
-# 2,556 short shapes off M6-M7 on the trunk nets). The tool has no layer
-# range of its own for a net, so their layers come from the clock layer
-# range that rules.tcl sets for global routing.
-create_ndr -name clock_trunk -spacing {M7 *2}
+# The trunk and the region feeds get double spacing on M6 and M7 at the
+# default width, because the kit's next width (0.160 um) stopped global
+# routing with GRT-0228. Until run R48 M6 kept the default spacing, on the
+# reading that the grid's M6 via pads on neighbouring rails leave only
+# 0.116 um; on R48's grid the pads of one M9 strap column are 0.054 um
+# tall and land on every other rail (one net), 0.486 um apart, and the
+# two nets' columns are 2.56 um apart, so a double-spaced M6 wire passes
+# between them. Probe R49 (R48's placement, this rule, tree stage to
+# detailed routing) read the far engine column 45 ps earlier at SS
+# (411.4 against 456.7 ps extracted), each spine segment 4 to 9 ps less
+# wire delay, and left 8 detailed-routing violations where R48 left 0.
+# The tool has no layer range of its own for a net, so their layers come
+# from the clock layer range that rules.tcl sets for global routing.
+create_ndr -name clock_trunk -spacing {M6 *2 M7 *2}
 set trunk_count 0
 foreach net [$block getNets] {
   if {[string match core_clk_trunk_* [$net getName]] || [string match core_clk_region_*_feed* [$net getName]]} {

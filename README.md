@@ -26,7 +26,22 @@ Its timing views are now written with its extraction read back (commit 71c80df):
 insertion reads 335.1 ps at SS (its sign-off: 329.3 ps), which misses the architecture's 280 ps; the 220.6 ps
 that this README gave before was timed with no wire.
 
-Top: run R44 (`runs/ninth_pass.rst`) laid the top out again from its floorplan in R31's build folder, on the
+Run R48 (`runs/tenth_pass.rst`), `make signoff` from a clean clone of commit d3e5fb6 with an empty `build/`,
+rebuilt the engine from synthesis with R31's figures and SIGNOFF PASS (28 passed; `lock` not applicable in
+the clone, which has no locked limits beside it).
+
+Top, run R48 (same run, flow of d3e5fb6, on the rebuilt engine): LVS is clean (R44's short is gone with the
+engine LEF's strip obstructions), hold passes in both modes (+8.6 / +18.8 / +10.6 ps at SS / TT / FF), IR 0.74%
+(VDD) and 1.09% (VSS), and the sign-off's `clocks` check passes.
+Open at the top in R48: setup -6.5 ps at SS in mode `func` (7 endpoints, the same reset path to the output
+FIFO's clock-gate enables; R44: -20.8 ps), slew over 320 ps on 22 pins at SS (worst 419.7 ps), two M5 shorts
+against u_engine_7 at its pin strip left by the ECO round's incremental routing, and the mutant score (24 of
+30); its `drc` check had not ended when the session closed the run, and `make scan-checks layout-checks`
+(flat clock, flat timing, rule report) did not run on R48, so those rows below still give R44's figures.
+Probe R49 ran the top's trunk with double spacing on M6 as well as M7 (now in `cts.tcl`): the far engine
+column arrived 45 ps earlier (411.4 against 456.7 ps, extracted at SS), still over the 320 ps.
+
+Before it, run R44 (`runs/ninth_pass.rst`) laid the top out again from its floorplan in R31's build folder, on the
 engine views with wire, with the flow of commit 98bf010: a 320 ps slew limit on the design in both SDCs,
 which now binds the engines' input pins (R41's engine scan inputs read up to 4.35 ns, unjudged), and the ECO
 round's own repairs (`flow/tdec_cluster/eco_extra.tcl`: drivers near the slew limit sized, scan flops
@@ -85,23 +100,21 @@ Open, with the largest first:
   320 ps: the spine's M6 segments carry 2.2 to 2.8 times the capacitance of the west strip's M7 per micron
   (`runs/ninth_pass.rst`).
 - The engine's mean register insertion, 335.1 ps at SS against the architecture's 280 ps.
-- The top's slack (setup -20.8 ps at SS in mode `func`, hold -2.4 ps at SS in mode `shift`) and its 16 slew
-  pins; flat timing misses setup by the same 20.8 ps and passes hold.
-- One LVS short at the top (R44): the engine's LEF left M5 open in the 0.2 um strip along its south edge,
-  where the engine's own router ran a pin's wire; the top dropped a via on the same track. The LEF now
-  obstructs those wires (commit 3c089bb); no top sign-off has run on it yet.
+- The top's setup, -6.5 ps at SS in mode `func` (R48; R44 -20.8 ps), and its 22 slew pins (R48); hold passes
+  (R48); flat timing (R44) missed setup by R44's 20.8 ps and passed hold.
+- Two M5 shorts at the top (R48) against u_engine_7 at the lower edge of its pin strip, left by the ECO round's
+  incremental routing (R44's LVS short is closed: R48's LVS is clean).
 - The cluster's mutant score, 24 of 30 against 26 (R41).
 - Trunk wire off its layers: engine 308 shapes (135.8 um, R31), top 3,291 shapes (550.2 um, R44).
 - Hold buffers: the engine used 2,882 (R31) and the top 2,165 (R44), against hundreds a level.
 - R44's DRC (not run in this pass) and a clean-checkout `make signoff`.
 - Release 1.0 (`signoff run --release`) waits for a run that signs off both levels.
 
-The table gives the specification's targets against the measured figures of run R31 (engine, commit 1c9891e,
-its sign-off, `make scan-checks` and the engine's layout figures on its database) and R44 (top, flow of commit
-98bf010 on R31's engine and its views with wire; `signoff run` without `drc`, `mutants`, `bench` and
-`coverage`, and `make -k layout-checks scan-checks`, in R31's build folder).
-The top's throughput and coverage figures are R26's and its mutant figure R41's: the RTL has not changed since
-either run, and R41's bench, coverage and mutant checks ran on the same RTL.
+The table gives the specification's targets against the measured figures of run R48 where a figure is marked
+(R48), `make signoff` from a clean clone of commit d3e5fb6, whose engine reproduced R31's figures (the engine
+column is R31's and R48's), and otherwise of run R44 (top, flow of commit 98bf010 on R31's engine; `signoff
+run` without `drc`, `mutants`, `bench` and `coverage`, and `make -k layout-checks scan-checks`).
+The top's throughput, coverage and mutant figures were measured again in R48 with the same values.
 
 | Target | Specification | Engine | Top | Source |
 |---|---|---|---|---|
@@ -110,13 +123,13 @@ either run, and R41's bench, coverage and mutant checks ran on the same RTL.
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
 | Line and branch coverage | at least 90% | 99.14% / 98.45% | 99.37% / 98.47% | coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | 24 / 16 | mutants |
-| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | -20.8 / +207.5 / +296.4 ps | slack |
-| Hold WNS, func SS / TT / FF | not negative | +27.0 / +16.6 / +11.5 ps | +3.8 / +16.9 / +9.3 ps; shift -2.4 ps at SS (one path) | slack |
-| Routing violations | none | 0 | 0 | routing |
-| DRC beyond a stock block | none | 0 | not run on R44 (R41: 0) | drc |
-| LVS | clean | clean | 1 short at u_engine_4's pin strip | lvs |
-| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.749%, VSS 1.101%; summed VDD 1.392%, VSS 1.798% | ir; `make ir-sum` |
-| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 335.1 ps (its sign-off: 329.3 ps) | engine pins 459.6 to 477.3 ps at SS (extracted, before the ECO round); flat 818.1 ps at SS, 596.1 ps at FF | abstract stage; ECO stage; `make clock-flat` |
+| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | -6.5 / +167.0 / +220.7 ps (R48) | slack |
+| Hold WNS, func SS / TT / FF | not negative | +27.0 / +16.6 / +11.5 ps | +8.6 / +18.8 / +10.6 ps, both modes (R48) | slack |
+| Routing violations | none | 0 | 2 M5 shorts at u_engine_7 (R48, after the ECO round) | routing |
+| DRC beyond a stock block | none | 0 | not ended in R48, not run on R44 (R41: 0) | drc |
+| LVS | clean | clean | clean (R48) | lvs |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.74%, VSS 1.09% (R48); summed VDD 1.392%, VSS 1.798% (R44) | ir; `make ir-sum` |
+| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 335.1 ps (its sign-off: 329.3 ps) | engine pins 448.3 to 468.5 ps at SS (R48, extracted, before the ECO round; probe R49 with the M6 spacing rule: far column 411.4 ps); flat 818.1 ps at SS, 596.1 ps at FF | abstract stage; ECO stage; `make clock-flat` |
 | Skew | at most 100 ps flat | | flat over flops 87.3 ps at SS, 126.6 ps at FF; over flops and SRAMs 117.3 ps at SS, 126.6 ps at FF | `make clock-flat` |
 | Port skew at port registers | 55.55 ps | 16.4 / 14.4 / 13.7 ps | 52.9 / 31.9 / 49.6 ps | clocks |
 | Clock slew at TT | at most 60 ps | 31.8 ps | 34.5 ps | clocks |
@@ -124,7 +137,7 @@ either run, and R41's bench, coverage and mutant checks ran on the same RTL.
 | Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
 | Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
 | Cells | | 37,152 | 16,007 (top logic) | `make slvt-share` |
-| Hold buffers | hundreds a level | 1,319 (tree) + 162 (global routing) + 1,401 (ECO) | 1,645 (tree) + 33 (global routing) + 487 (ECO) | stage logs |
+| Hold buffers | hundreds a level | 1,319 (tree) + 162 (global routing) + 1,401 (ECO) | 1,645 (tree) + 114 (global routing) + 500 (ECO) (R48) | stage logs |
 | Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains (10 of the top's own, 379 longest), 384 longest, flushed in 544 cycles | `make scan-checks` |
 | Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 308 shapes (135.8 um), 0, 0 | 3,291 shapes (550.2 um), 0, 0 | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
