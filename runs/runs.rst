@@ -75,7 +75,7 @@ R45    (i)      tdec_cluster   ECO         n/a        n/a        n/a         n/a
 R46    (j)      tdec_cluster   routed      +3.7       n/a        -3.9        n/a       n/a  machine shut down in ECO  ``tenth_pass.rst``
 R47    3c089bb  tdec_engine    release     +133.6     0          +11.5       n/a       0    SIGNOFF PASS, --release   ``tenth_pass.rst``
 R48    d3e5fb6  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, clean clone ``tenth_pass.rst``
-R48    d3e5fb6  tdec_cluster   sign-off    -6.5       -29.8      +8.6        n/a       n/a  LVS clean, 2 M5 shorts    ``tenth_pass.rst``
+R48    d3e5fb6  tdec_cluster   sign-off    -6.5       -29.8      +8.6        n/a       0    LVS clean, 2 M5 shorts    ``tenth_pass.rst``
 R49    (k)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  far column 411.4 ps       ``tenth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
@@ -170,5 +170,4 @@ R47 is ``signoff run signoff/tdec_engine.toml --release`` on R31's engine with t
 commit 3c089bb; its figures are the command's figures line, and its logs went with R31's build folder.
 R48 is ``make signoff`` from a clean clone of d3e5fb6 with an empty ``build/``, in one start; its engine
 reproduced R31's stages and figures; its top's hold figure is the worst over both modes and corners from the
-sign-off's reports, and the top's DRC column is empty since its ``drc`` check had not ended when the run was
-recorded (``tenth_pass.rst``).
+sign-off's reports (``tenth_pass.rst``).

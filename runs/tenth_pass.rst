@@ -169,7 +169,7 @@ The top
 - After the round: setup -6.5 ps and hold +10.4 ps at SS, setup +217.9 ps and hold +10.6 ps at FF; its
   incremental detailed routing ended with 2 violations.
 
-The top's sign-off, as far as it ran (its ``drc`` check was still running when this record was written):
+The top's sign-off:
 
 .. code-block:: text
 
@@ -183,11 +183,15 @@ The top's sign-off, as far as it ran (its ``drc`` check was still running when t
                        at 725.004 178.358 um
     FAIL  lvs          fail pending/*: nothing fails under the pending row tdec_cluster:lvs: remove the row
     OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+    PASS  drc          3 of 3 items passed, 6654 s
+    SIGNOFF FAIL tdec_cluster (not signed off): 23 passed; failed: routing, lvs; open: mutants, slack,
+                 electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
 So:
 
-- LVS is clean: the engine LEF's strip obstructions (commit 3c089bb) removed R44's short; the pending row is
-  gone.
+- LVS is clean: the engine LEF's strip obstructions (commit 3c089bb) removed R44's short; ``lvs`` failed only
+  on its pending row, which is now removed.
+- DRC is clean at the top (1 h 51 min).
 - Hold passes in both modes at every corner; R44's shift-mode miss on ``core_rst_n`` is closed by the two
   delay buffers.
 - Setup misses by 6.5 ps on the same reset path (R44: -20.8 ps).

@@ -36,8 +36,11 @@ engine LEF's strip obstructions), hold passes in both modes (+8.6 / +18.8 / +10.
 Open at the top in R48: setup -6.5 ps at SS in mode `func` (7 endpoints, the same reset path to the output
 FIFO's clock-gate enables; R44: -20.8 ps), slew over 320 ps on 22 pins at SS (worst 419.7 ps), two M5 shorts
 against u_engine_7 at its pin strip left by the ECO round's incremental routing, and the mutant score (24 of
-30); its `drc` check had not ended when the session closed the run, and `make scan-checks layout-checks`
-(flat clock, flat timing, rule report) did not run on R48, so those rows below still give R44's figures.
+30); DRC is clean. Its verdict: SIGNOFF FAIL (23 passed; failed routing, and lvs on its stale pending row,
+since removed; open mutants, slack, electrical, record).
+Of `make scan-checks layout-checks`, which `make signoff` runs after both sign-offs, the session recorded
+only what had ended before it stopped the run (`runs/tenth_pass.rst`); the flat clock, flat timing and rule
+report rows below give R44's figures.
 Probe R49 ran the top's trunk with double spacing on M6 as well as M7 (now in `cts.tcl`): the far engine
 column arrived 45 ps earlier (411.4 against 456.7 ps, extracted at SS), still over the 320 ps.
 
@@ -126,7 +129,7 @@ The top's throughput, coverage and mutant figures were measured again in R48 wit
 | Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | -6.5 / +167.0 / +220.7 ps (R48) | slack |
 | Hold WNS, func SS / TT / FF | not negative | +27.0 / +16.6 / +11.5 ps | +8.6 / +18.8 / +10.6 ps, both modes (R48) | slack |
 | Routing violations | none | 0 | 2 M5 shorts at u_engine_7 (R48, after the ECO round) | routing |
-| DRC beyond a stock block | none | 0 | not ended in R48, not run on R44 (R41: 0) | drc |
+| DRC beyond a stock block | none | 0 | 0 (R48) | drc |
 | LVS | clean | clean | clean (R48) | lvs |
 | Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.74%, VSS 1.09% (R48); summed VDD 1.392%, VSS 1.798% (R44) | ir; `make ir-sum` |
 | Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 335.1 ps (its sign-off: 329.3 ps) | engine pins 448.3 to 468.5 ps at SS (R48, extracted, before the ECO round; probe R49 with the M6 spacing rule: far column 411.4 ps); flat 818.1 ps at SS, 596.1 ps at FF | abstract stage; ECO stage; `make clock-flat` |
