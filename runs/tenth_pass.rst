@@ -203,7 +203,24 @@ So:
   strip; the full routing before it had none.
 - IR: VDD 0.74% at the top.
 
-``make -k scan-checks layout-checks``, which ``make signoff`` runs after both sign-offs, did not run.
+``make -k scan-checks layout-checks``, which ``make signoff`` runs after both sign-offs, had given these lines
+when the session stopped the run at about 17:45 (``clock-flat`` and ``flat-timing`` had not ended, so they have
+no R48 figure):
+
+.. code-block:: text
+
+    PASS scan_chains tdec_engine: 16 chains, 6135 scan flops; scan_shift: flushed in 544 cycles
+    PASS scan_chains tdec_cluster: 138 chains, 3457 scan flops; scan_shift: 138 chains flushed in 544 cycles
+    PASS  SLVT tdec_engine             10.5% of cells (3903 of 37152)
+    PASS  SLVT tdec_cluster            13.0% of cells (2069 of 15889)
+    PASS  SLVT flat (8 engines + top)  10.6% of cells (33293 of 313105)
+    PASS  engine utilization           53.6%, target 52% within 2 points
+    PASS  top aspect                   737.28 x 368.64 um, width:height 2.0000
+    PASS  sum VDD                1.384% = engine 0.644% + top 0.741%, limit 2.5%
+    PASS  sum VSS                1.789% = engine 0.697% + top 1.092%, limit 2.5%
+    PASS  reserved tracks free     2880 of 2880 (the top's LEF)
+    FAIL  trunk off layers (engine) 308 shapes, 135.82 um, outside M4-M5; padding 0; M7 shapes 0
+    FAIL  trunk off layers (top)   2922 shapes, 482.34 um, outside M6-M7; padding 0; reserved M7 0
 
 Probe R49: the trunk double-spaced on M6
 ========================================

@@ -40,7 +40,8 @@ against u_engine_7 at its pin strip left by the ECO round's incremental routing,
 since removed; open mutants, slack, electrical, record).
 Of `make scan-checks layout-checks`, which `make signoff` runs after both sign-offs, the session recorded
 only what had ended before it stopped the run (`runs/tenth_pass.rst`); the flat clock, flat timing and rule
-report rows below give R44's figures.
+report's engine and top, SLVT, IR sum and scan rows are R48's, and the flat clock and flat timing rows
+R44's.
 Probe R49 ran the top's trunk with double spacing on M6 as well as M7 (now in `cts.tcl`): the far engine
 column arrived 45 ps earlier (411.4 against 456.7 ps, extracted at SS), still over the 320 ps.
 
@@ -108,7 +109,7 @@ Open, with the largest first:
 - Two M5 shorts at the top (R48) against u_engine_7 at the lower edge of its pin strip, left by the ECO round's
   incremental routing (R44's LVS short is closed: R48's LVS is clean).
 - The cluster's mutant score, 24 of 30 against 26 (R41).
-- Trunk wire off its layers: engine 308 shapes (135.8 um, R31), top 3,291 shapes (550.2 um, R44).
+- Trunk wire off its layers: engine 308 shapes (135.8 um, R31), top 2,922 shapes (482.3 um, R48; R44: 3,291).
 - Hold buffers: the engine used 2,882 (R31) and the top 2,165 (R44), against hundreds a level.
 - R44's DRC (not run in this pass) and a clean-checkout `make signoff`.
 - Release 1.0 (`signoff run --release`) waits for a run that signs off both levels.
@@ -131,18 +132,18 @@ The top's throughput, coverage and mutant figures were measured again in R48 wit
 | Routing violations | none | 0 | 2 M5 shorts at u_engine_7 (R48, after the ECO round) | routing |
 | DRC beyond a stock block | none | 0 | 0 (R48) | drc |
 | LVS | clean | clean | clean (R48) | lvs |
-| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.74%, VSS 1.09% (R48); summed VDD 1.392%, VSS 1.798% (R44) | ir; `make ir-sum` |
+| Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.74%, VSS 1.09%; summed VDD 1.384%, VSS 1.789% (R48) | ir; `make ir-sum` |
 | Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 335.1 ps (its sign-off: 329.3 ps) | engine pins 448.3 to 468.5 ps at SS (R48, extracted, before the ECO round; probe R49 with the M6 spacing rule: far column 411.4 ps); flat 818.1 ps at SS, 596.1 ps at FF | abstract stage; ECO stage; `make clock-flat` |
 | Skew | at most 100 ps flat | | flat over flops 87.3 ps at SS, 126.6 ps at FF; over flops and SRAMs 117.3 ps at SS, 126.6 ps at FF | `make clock-flat` |
 | Port skew at port registers | 55.55 ps | 16.4 / 14.4 / 13.7 ps | 52.9 / 31.9 / 49.6 ps | clocks |
 | Clock slew at TT | at most 60 ps | 31.8 ps | 34.5 ps | clocks |
-| SLVT share | at most 32% of cells | 10.5% | 13.2%, flat 10.6% | `make slvt-share` |
+| SLVT share | at most 32% of cells | 10.5% | 13.0%, flat 10.6% (R48) | `make slvt-share` |
 | Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
 | Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
-| Cells | | 37,152 | 16,007 (top logic) | `make slvt-share` |
+| Cells | | 37,152 | 15,889 (top logic, R48) | `make slvt-share` |
 | Hold buffers | hundreds a level | 1,319 (tree) + 162 (global routing) + 1,401 (ECO) | 1,645 (tree) + 114 (global routing) + 500 (ECO) (R48) | stage logs |
 | Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains (10 of the top's own, 379 longest), 384 longest, flushed in 544 cycles | `make scan-checks` |
-| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 308 shapes (135.8 um), 0, 0 | 3,291 shapes (550.2 um), 0, 0 | `make rule-report-*` |
+| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 308 shapes (135.8 um), 0, 0 (R31, R48) | 2,922 shapes (482.3 um), 0, 0 (R48) | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup -20.8 ps (func SS), +248.6 ps (func FF); hold +12.9 / +4.2 ps (func SS / FF), +6.7 / +4.2 ps (shift SS / FF) | | `make flat-timing` |
 | Power at TT, workload | | 149.4 mW | 1,207 mW | power |
