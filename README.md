@@ -80,9 +80,8 @@ enables miss setup, in the functional mode, puts two delay buffers before each r
 own new nets for slew (commits 3c089bb, 2da67b1, d3e5fb6).
 Run R47, `signoff run --release` on R31's engine with that LEF, ended in SIGNOFF PASS (29 passed).
 Run R46, the top laid out on the new LEF, read setup +3.7 ps at SS and hold -3.9 ps at FF when routed, and
-was cut off in its ECO round when the machine that held its build folder was shut down; none of these top
-changes has been through a sign-off yet.
-Run R48 is `make signoff` from a clean clone of d3e5fb6 with an empty `build/`.
+was cut off in its ECO round when the machine that held its build folder was shut down; run R48 (above)
+ran the top's sign-off with these changes in place (SIGNOFF FAIL, above).
 
 Every failed check stands in `signoff/pending` with its figure.
 
