@@ -45,7 +45,9 @@
 #    that margin, at most three, and no more than the hold slack of its
 #    enable (worst over SS and FF, less 15 ps) and the setup slack of its
 #    registers' outputs (less 10 ps) allow. Its registers move later by
-#    the same delay. A gate with a port register below it is left alone,
+#    the same delay, and since run R50's first round (see eco_procs.tcl)
+#    the delay is also bounded by the hold slack of the registers' data
+#    inputs less 15 ps. A gate with a port register below it is left alone,
 #    since the port registers' skew is held within 55.55 ps (R44: 52.9
 #    ps). The registers' inputs lose that delay of hold: on R44's routed
 #    top the round's hold repair leaves them about 12 ps at FF, so hold
@@ -143,46 +145,13 @@ set gate_launch  10.0
 if {![info exists port_cells]} {
   error "eco_extra: port_cells is not set (eco_clock.tcl not sourced)"
 }
-# The functional mode: with scan_en and test_mode free, as the round
-# leaves them after its repair, test_mode's paths read the enables of
-# every gate at about -556 ps (the first start of run R46 delayed all 16
-# output FIFO gates by three buffers on them), as in R41's log.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-set gates_delayed 0
-foreach inst [$extra_block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set name  [$inst getName]
-  set slack [eco_pin_slack $name/ENA max]
-  if {$slack >= $gate_margin} continue
-  set wanted [expr {min(3, int(ceil(($gate_margin - $slack) / $pad_slow)))}]
-  # Room on the hold of the gate's enable and on the setup of its
-  # registers' outputs; no port register below it.
-  set hold      [eco_pin_slack $name/ENA min]
-  set launch    1e9
-  set registers [register_pins_below $inst]
-  set ports     0
-  foreach iterm $registers {
-    set register [[$iterm getInst] getName]
-    if {[dict exists $port_cells [string map {\\ ""} $register]]} { incr ports }
-    foreach term [[[$iterm getInst] getMaster] getMTerms] {
-      if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "OUTPUT"} {
-        set launch [expr {min($launch, [eco_pin_slack $register/[$term getName] max])}]
-      }
-    }
-  }
-  set allowed [expr {min(int(floor(($hold - $gate_hold) / $pad_fast)),
-                         int(floor(($launch - $gate_launch) / $pad_slow)))}]
-  set count [expr {$ports > 0 ? 0 : max(0, min($wanted, $allowed))}]
-  puts [format "eco_extra: clock gate %s (%d registers, %d port registers), enable setup %.1f ps; %d delay buffers wanted, room for %d (enable hold %.1f ps, launch setup %.1f ps); %d added" \
-    $name [llength $registers] $ports $slack $wanted $allowed $hold $launch $count]
-  if {$count > 0} {
-    adjust_pads $inst in_front $count $pad_master
-    incr gates_delayed
-  }
-}
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# The enables are read in the functional mode: with scan_en and
+# test_mode free, as the round leaves them after its repair, test_mode's
+# paths read the enables of every gate at about -556 ps (the first start
+# of run R46 delayed all 16 output FIFO gates by three buffers on them),
+# as in R41's log. The registers' inputs keep 15 ps of hold
+# (eco_procs.tcl).
+set gates_delayed [eco_delay_gates eco_extra $gate_margin $gate_hold $gate_launch 15.0]
 puts "eco_extra: $gates_delayed clock gates delayed"
 if {$gates_delayed > 0} {
   set cells_before [llength [$extra_block getInsts]]

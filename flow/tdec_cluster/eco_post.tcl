@@ -26,10 +26,11 @@
 #    delay buffers in front of its clock pin, as eco_extra.tcl's step 3
 #    does, bounded by its enable's hold and its registers' launch setup,
 #    and none where a port register is below it;
-# 4. hold repair at SS and FF with a 5 ps margin, for what the edits above
-#    take (the round's 15 ps margin left +10.4 and +10.6 ps at SS and FF
-#    in R48, so a larger one here would add buffers for slack that
-#    sign-off already passes);
+# 4. hold repair at SS and FF of what still fails (no margin): the
+#    round's 15 ps margin left +10.4 and +10.6 ps at SS and FF in R48,
+#    and the gate delays of step 3 keep 2 ps on the registers' inputs,
+#    so a margin here would add buffers on the output FIFO's shared data
+#    nets (see eco_procs.tcl);
 # 5. legalization of the new and resized cells only, and incremental
 #    routing of the nets whose pins changed or moved, with the nets that
 #    the round's detailed routing left in violation, which get new guides.
@@ -206,58 +207,29 @@ set port_outputs {}
 foreach port [all_outputs] {
   if {![string match scan_* [get_full_name $port]]} { lappend port_outputs $port }
 }
+# The registers' inputs keep 2 ps of hold, so that no delay here calls
+# for hold buffers.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set port_cells {}
 foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
                     [get_fanin -to $port_outputs -startpoints_only -flat]] {
   if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
   dict set port_cells [get_full_name $cell] 1
 }
-
-set gate_margin 10.0
-set gate_hold   15.0
-set gate_launch 10.0
-set gates_delayed 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set name  [$inst getName]
-  set slack [eco_pin_slack $name/ENA max]
-  if {$slack >= $gate_margin} continue
-  set wanted [expr {min(3, int(ceil(($gate_margin - $slack) / $pad_slow)))}]
-  set hold      [eco_pin_slack $name/ENA min]
-  set launch    1e9
-  set registers [register_pins_below $inst]
-  set ports     0
-  foreach iterm $registers {
-    set register [[$iterm getInst] getName]
-    if {[dict exists $port_cells [string map {\\ ""} $register]]} { incr ports }
-    foreach term [[[$iterm getInst] getMaster] getMTerms] {
-      if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "OUTPUT"} {
-        set launch [expr {min($launch, [eco_pin_slack $register/[$term getName] max])}]
-      }
-    }
-  }
-  set allowed [expr {min(int(floor(($hold - $gate_hold) / $pad_fast)),
-                         int(floor(($launch - $gate_launch) / $pad_slow)))}]
-  set count [expr {$ports > 0 ? 0 : max(0, min($wanted, $allowed))}]
-  puts [format "eco_post: clock gate %s (%d registers, %d port registers), enable setup %.1f ps; %d delay buffers wanted, room for %d (enable hold %.1f ps, launch setup %.1f ps); %d added" \
-    $name [llength $registers] $ports $slack $wanted $allowed $hold $launch $count]
-  if {$count > 0} {
-    adjust_pads $inst in_front $count $pad_master
-    incr gates_delayed
-  }
-}
+set gates_delayed [eco_delay_gates eco_post 10.0 15.0 10.0 2.0]
 puts "eco_post: $gates_delayed clock gates delayed"
 
 # ------------------------------------------------------------
 # 4. Hold at SS and FF
 # ------------------------------------------------------------
+# With scan_en and test_mode free (eco_delay_gates leaves them so), as in
+# the round, so that the shift paths are repaired too.
 set cells_before [llength [$block getInsts]]
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0} message]} {
+if {[catch {repair_timing -hold -hold_margin 0 -setup_margin 0} message]} {
   puts "eco_post: hold repair stopped: $message"
 }
 puts "eco_post: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # ------------------------------------------------------------
 # 5. Legalization and incremental routing
