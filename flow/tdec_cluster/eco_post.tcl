@@ -159,6 +159,59 @@ foreach item $left {
   puts "eco_post:   [join $item { }]"
 }
 
+# 1b. Repeaters at the middle of the nets that sizing leaves over the
+# limit. In run R50 (first pass of this file) the 23 pins left were each
+# the one load of a repeater that the round's repair_design had put in
+# (wire11895 to wire12021), 86 to 116 um from it; sized to BUFx6f they
+# still read 330 to 553 ps, since the routed wire is slower than the
+# estimate that repair_design spaced them by (the round's check of its
+# new nets on placement estimates found none within 20 ps of the limit).
+# A net with one load gets a repeater of its driver's master (BUFx4f for
+# a driver that is not a buffer) halfway between driver and load, which
+# halves the wire behind each; a net with several loads is reported.
+set post_repeaters 0
+set post_nets {}
+foreach item $left {
+  set pin_name [lindex $item 0]
+  if {[string first / $pin_name] < 0} {
+    puts "eco_post: $pin_name is a port; left"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net   [$iterm getNet]
+  if {[dict exists $post_nets [$net getName]]} continue
+  dict set post_nets [$net getName] 1
+  set driver {}
+  set loads  {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { lappend driver $other } else { lappend loads $other }
+  }
+  if {[llength $driver] != 1 || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    puts "eco_post: [$net getName] has [llength $driver] drivers, [llength $loads] loads and [llength [$net getBTerms]] ports; left"
+    continue
+  }
+  set driver [lindex $driver 0]
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match BUF* $master]} { set master BUFx4f_ASAP7_75t_SL }
+  lassign [box_center [$driver getBBox]] x0 y0
+  lassign [box_center [[lindex $loads 0] getBBox]] x1 y1
+  incr post_repeaters
+  set name    eco_post_repeater_$post_repeaters
+  set new_net [odb::dbNet_create $block ${name}_net]
+  if {$new_net eq "NULL"} {
+    error "eco_post: net ${name}_net exists already"
+  }
+  set load [lindex $loads 0]
+  $load disconnect
+  $load connect $new_net
+  set cell [[ord::get_db] findMaster $master]
+  place_clock_buffer $name $master $net $new_net \
+    [expr {($x0 + $x1) / 2 - [$cell getWidth] / 2}] [expr {($y0 + $y1) / 2 - [$cell getHeight] / 2}]
+  puts [format "eco_post: %s (%s) at the middle of %s, %.1f um from driver to load, for %s at %.1f ps" \
+    $name $master [$net getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] $pin_name [lindex $item 1]]
+}
+puts "eco_post: $post_repeaters repeaters put in"
+
 # ------------------------------------------------------------
 # 2. Setup, by sizing and threshold swaps only
 # ------------------------------------------------------------
