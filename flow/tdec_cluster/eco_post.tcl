@@ -1,8 +1,9 @@
 # ============================================================
 # eco_post.tcl  The top's pass after its ECO round
 # ============================================================
-# Reads the ECO round's routed database (eco_round.odb) and its own
-# extraction of it, and writes eco.odb.
+# Reads the ECO round's routed database (eco_round.odb), or the first
+# pass's result (eco_post_1.odb), and its own extraction of it, and writes
+# eco.odb.
 #
 # The round (eco.tcl with eco_clock.tcl and eco_extra.tcl) judges its
 # edits before its incremental routing: nets it makes or changes have no
@@ -38,7 +39,22 @@
 # violation is written through unchanged, as with ECO_REPAIR other than 1.
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-read_db [file join $build_dir eco_round.odb]
+# The stage runs the pass twice (ECO_POST_PASS 1 and 2). The second reads
+# the first's result: its repeaters and sizing had no parasitics when the
+# first pass's setup repair and clock-gate step judged the design, and
+# in run R51 their routed wire took setup from +12.7 ps there to -7.2 ps;
+# probe R52, this pass run again on R51's result, read that extraction
+# and mended it. A pass with nothing to mend writes its input through.
+set post_pass [expr {[info exists ::env(ECO_POST_PASS)] ? $::env(ECO_POST_PASS) : 1}]
+if {$post_pass == 1} {
+  set post_input      eco_round.odb
+  set post_violations eco_violations.rpt
+} else {
+  set post_input      eco_post_[expr {$post_pass - 1}].odb
+  set post_violations eco_post_[expr {$post_pass - 1}]_violations.rpt
+}
+set post_name eco_post_$post_pass
+read_db [file join $build_dir $post_input]
 source $rc_script
 source [file join $common_dir rules.tcl]
 set_dont_use $dont_use
@@ -56,7 +72,7 @@ set block [ord::get_db_block]
 if {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
   puts "eco_post: ECO_REPAIR is not 1; the round's database is written through"
   write_db [file join $build_dir eco.odb]
-  set stage_name eco_post
+  set stage_name $post_name
   source [file join $common_dir stage_report.tcl]
   return
 }
@@ -64,8 +80,8 @@ if {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
 # ------------------------------------------------------------
 # The round's result, extracted in a session of its own
 # ------------------------------------------------------------
-set spef [file join $build_dir eco_post_before.spef]
-exec env EXTRACT_DB=[file join $build_dir eco_round.odb] EXTRACT_SPEF=$spef \
+set spef [file join $build_dir ${post_name}_before.spef]
+exec env EXTRACT_DB=[file join $build_dir $post_input] EXTRACT_SPEF=$spef \
   openroad -threads 4 -no_splash -exit [file join $common_dir extract.tcl] >@ stdout 2>@ stderr
 foreach spef_corner $corners {
   read_spef -corner $spef_corner $spef
@@ -101,7 +117,7 @@ puts "eco_post: before, [llength $slew_before] pins over the 320 ps slew limit"
 
 # The nets that the round's detailed routing left in violation
 set violating {}
-set violations [file join $report_dir eco_violations.rpt]
+set violations [file join $report_dir $post_violations]
 if {![file exists $violations]} {
   error "eco_post: $violations not found"
 }
@@ -121,9 +137,9 @@ dict for {slack_corner slacks} [post_worst_slacks] {
   if {[dict get $slacks setup] < 0 || [dict get $slacks hold] < 0} { set needed 1 }
 }
 if {!$needed} {
-  puts "eco_post: setup, hold, slew and routing of the round pass; its database is written through"
+  puts "eco_post: pass $post_pass: setup, hold, slew and routing of the round pass; its database is written through"
   write_db [file join $build_dir eco.odb]
-  set stage_name eco_post
+  set stage_name $post_name
   source [file join $common_dir stage_report.tcl]
   return
 }
@@ -346,7 +362,7 @@ foreach name [dict keys $violating] {
 }
 puts "eco_post: [dict size $changed_insts] cells new, resized or moved; $rerouted nets to route again, and $again nets in the round's violations"
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file [file join $report_dir eco_post_congestion.rpt]
+  -congestion_report_file [file join $report_dir ${post_name}_congestion.rpt]
 
 # A pin without an access point (DRT-1231) on an untouched net: the wires
 # of every net on that pin's cell are removed and the route is run again,
@@ -354,10 +370,10 @@ global_route -end_incremental -allow_congestion \
 # stage.
 set routed_ok 0
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  set route_log [file join $report_dir eco_post_droute_$attempt.log]
+  set route_log [file join $report_dir ${post_name}_droute_$attempt.log]
   utl::teeFileBegin $route_log
   set failed [catch {detailed_route \
-        -output_drc [file join $report_dir eco_post_violations.rpt] -droute_end_iter 8 -verbose 1} message]
+        -output_drc [file join $report_dir ${post_name}_violations.rpt] -droute_end_iter 8 -verbose 1} message]
   utl::teeFileEnd
   if {!$failed} {
     set routed_ok 1
@@ -402,7 +418,7 @@ write_db [file join $build_dir eco.odb]
 # (extraction drops the router's patches from the wires in memory).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file join $build_dir eco_post_after.spef]
+set spef [file join $build_dir ${post_name}_after.spef]
 write_spef $spef
 foreach spef_corner $corners {
   read_spef -corner $spef_corner $spef
@@ -411,5 +427,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 puts "eco_post: after, functional mode: [post_worst_slacks]"
 puts "eco_post: after, [llength [eco_slew_violators]] pins over the 320 ps slew limit"
-set stage_name eco_post
+set stage_name $post_name
 source [file join $common_dir stage_report.tcl]

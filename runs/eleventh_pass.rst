@@ -1,0 +1,156 @@
+.. ============================================================
+.. eleventh_pass.rst  The top's ECO post pass (R50, R51)
+.. ============================================================
+
+======================================================
+Eleventh Pass, the Top's ECO Post Pass (R50, R51)
+======================================================
+
+This pass starts from run R48 (``tenth_pass.rst``): the engine signed off, and the top's sign-off open on setup
+(-6.5 ps at SS), slew (22 pins) and routing (two M5 shorts from the ECO round's incremental routing), with the
+trunk double-spaced on M6 as well as M7 since commit 72ec124 (probe R49).
+The build folder of R48 was gone with the machine that held it, so both levels were built again from synthesis on
+a new machine of the same kind, which ran the flow's stages about twice as fast as R48's (the engine from
+synthesis to its views in 45 minutes against 85).
+
+What R48 left, and the cause of each
+====================================
+
+R48's three layout misses at the top had one cause: the ECO round judges its edits before its own incremental
+routing, when the nets it makes or changes have no parasitics.
+
+- Setup: the clock-gate step (``eco_extra.tcl`` step 3) read the output FIFO gates' enables with 10 ps or more,
+  and the extraction after the round read them 16.5 ps worse.
+- Slew: the round's check of its new nets on placement estimates found none near the limit; sign-off read 22 pins
+  over it.
+- Routing: the round's incremental detailed routing left two M5 shorts where the full routing had none.
+
+The ECO post pass (commits 8aee6dd, e1ed0ad, bd95480)
+=====================================================
+
+The top's ECO stage is now the round and a pass after it, ``flow/tdec_cluster/eco_post.tcl``, in the same make
+rule: the round's database is moved to ``eco_round.odb``, and the pass writes ``eco.odb``.
+The pass extracts the round's result in a session of its own, reads it at SS and FF, and writes it through
+unchanged when setup, hold, slew and routing all pass. Otherwise it:
+
+1. sizes the driver of every pin within 10 ps of the slew limit to the next cell of its family, four rounds;
+2. puts a repeater halfway along each one-load net that is still over the limit (commit bd95480);
+3. repairs setup by sizing and threshold swaps only, with no new buffer, in the functional mode;
+4. delays the clock gates whose enables are still under 10 ps (``eco_delay_gates`` in ``eco_procs.tcl``);
+5. repairs hold without margin, with the scan pins free;
+6. legalizes the new and resized cells only, routes again the nets whose pins changed or moved and the nets that
+   the round's routing left in violation (these with new guides), and extracts the result.
+
+The procedures that the round's ``eco_extra.tcl`` and the pass share are in ``eco_procs.tcl``.
+
+Run R50
+=======
+
+R50 is a clean clone with an empty ``build/`` on the new machine, made in three starts, each recorded here:
+
+- at commit 5b9c675, ``make -j2 build/tdec_engine/views/tdec_engine.lef build/tdec_cluster/synth.v`` from 18:29
+  to 19:14 UTC: the engine from synthesis to its views, and the top's synthesis;
+- at commit 8aee6dd, ``make signoff`` from 19:15: the engine's sign-off, and the top from its floorplan to its
+  ECO stage, stopped in the ECO post pass at 20:25 (below, "first ECO round");
+- at commit e1ed0ad, ``make signoff`` from 20:59: every stage before the top's ECO stage kept by its digest, the
+  top's ECO stage, finish and views, and both sign-offs.
+
+No file that a kept stage reads changed between 5b9c675 and e1ed0ad (the digests compare their content), so its
+layout is that of one ``make signoff`` at e1ed0ad.
+
+The engine
+----------
+
+Its stages gave R31's and R48's figures again: 1,319 hold buffers at the tree stage, 162 at global routing,
+0 detailed-routing violations, and its ECO round read before its repairs setup +134.7 ps and hold +23.7 ps at
+SS, setup +435.5 ps and hold -3.9 ps at FF, and after it +133.6 / +35.1 ps at SS and +435.1 / +12.2 ps at FF.
+Its sign-off, with the locked limits beside the clone:
+
+.. code-block:: text
+
+    figures: bench_iteration_cycles=6452 bench_io_cycles=868 bench_throughput_mbps=1116 ... synth_cells=33052
+             die_area_um2=29860 core_area_um2=29118 cell_area_um2=5524.9 wire_length_um=4.3427e+05
+             power_mw=149.38 period_ns=1.111 setup_slack_ns=0.1336 hold_slack_ns=0.011538
+             timed_endpoints=29884 exceptions=4 excepted_endpoints=0 aspect_ratio=1
+    SIGNOFF PASS tdec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top to its routing
+----------------------
+
+- Tree stage: the trunk of eight BUFx12f stages of 102.1 um, engine pins 444.7 to 490.2 ps on the estimate,
+  1,645 hold buffers (as R48).
+- Global routing: 298 buffers on 176 nets, 114 hold buffers (cells named hold* in its database; its log reports
+  31 insertions).
+- Detailed routing: 0 violations (8 in its last iterations but one; probe R49 on R48's placement had ended at 8).
+- Extracted before the ECO round: setup -33.1 ps and hold +13.8 ps at SS, setup +224.4 ps and hold +5.3 ps at
+  FF (R48: +3.7 ps at SS), the worst path again the core reset synchronizer to the output FIFO's clock-gate
+  enables; engine pins 411.4 to 456.9 ps (R48: 448.3 to 468.5 ps), the far column at 411.4 ps as in probe R49.
+
+First ECO round (stopped)
+-------------------------
+
+At commit 8aee6dd the round's clock-gate step had a margin of 30 ps and no bound on the hold of the gated
+registers' inputs. It delayed all 16 output FIFO gates by one or two buffers, and the hold repair that followed
+them put 202 buffers on the FIFO's data nets, which each run to all 16 entries, judged with no wire.
+After its routing the round read setup -65.1 ps at SS, and the post pass read 202 pins over the slew limit,
+worst 1,968.6 ps at ``g_entry[8].word[52]/SI``, behind a BUFx2 driving 102 fF.
+The run was stopped in the post pass.
+The step now bounds each gate's delay by the hold slack of its registers' data inputs (read with the scan pins
+free) less 15 ps in the round and less 2 ps in the post pass, so that no delay calls for hold buffers
+(commit e1ed0ad). A session script on R50's routed top before the round (not committed), with the post pass's
+2 ps, allowed one buffer on 10 of the 17 gates and none on the other 7.
+
+Second ECO round and post pass
+------------------------------
+
+- Round: engine columns set to 411.6 ps (predicted pins 403.1 to 415.8 ps), register groups to 743.6 ps, 37
+  delay buffers changed; 141 slew buffers, 16 setup endpoints, 385 hold buffers; ``eco_extra.tcl`` sized
+  ``output492`` to BUFx4 and one spine flop to SDFHx2, put the reset synchronizers' delays in, and delayed no
+  clock gate (every register input bound at about 15 ps); incremental routing 7,004 violations after its first
+  iteration, 0 after its seventh; after the round setup +0.1 ps and hold +19.9 ps at SS, setup +225.3 ps and
+  hold +8.7 ps at FF.
+- Post pass (commit e1ed0ad, without step 2 above): before it 53 pins over the slew limit; 147 sizing steps in four rounds, 24
+  pins left; setup repair (9 endpoints) by 3 resizes and a pin swap, +0.1 -> +5.1 ps; one delay buffer on 7 of
+  the 16 FIFO gates; no hold violation; 123 nets routed again, 2,007 violations after the first iteration and 0
+  at the end; after it setup +3.3 ps and hold +15.4 ps at SS, setup +211.3 ps and hold +3.9 ps at FF, and 23
+  pins over the slew limit.
+
+The 23 pins are each the one load of a repeater that the round's ``repair_design`` had put in (``wire11895`` to
+``wire12021``), 86 to 116 um from it, read at 330 to 553 ps after the pass had sized the repeaters to BUFx6f:
+the routed wire is slower than the estimate by which ``repair_design`` spaced them (a session script on R50's
+``eco.odb`` and the pass's extraction, not committed).
+Step 2 above (commit bd95480) puts a repeater halfway along each such net.
+
+R50's top sign-off
+------------------
+
+.. code-block:: text
+
+    OPEN  electrical   fail slew/func/SS: 23 pins over; worst wire8876/A 0.5533 ns (at most 0.32)
+    FAIL  slack        30 of 31 items passed: fail pending/*: nothing fails under the pending row
+                       tdec_cluster:slack: remove the row
+    FAIL  routing      5 of 6 items passed: fail pending/*: nothing fails under the pending row
+                       tdec_cluster:routing: remove the row
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+
+Setup and hold pass in both modes at every corner, and routing is clean; both rows are removed from
+``signoff/pending`` (commits bd95480, a93170d).
+
+Probe R52: the post pass a second time
+======================================
+
+R52 ran ``eco_post.tcl`` of commit bd95480 once more on R51's ``eco.odb`` (as its input, with R51's post-pass
+routing violations report, which was empty) in a scratch copy on processors 8 to 14, beside R51's sign-off:
+
+- before it, on its own extraction: setup -7.2 ps and hold +15.6 ps at SS, setup +211.2 ps and hold +5.6 ps at
+  FF, no pin over the slew limit (3 within 10 ps of it);
+- 2 drivers sized, no repeater; setup repair -7.2 -> +6.0 ps by sizing; one delay buffer on six output FIFO
+  gates (g_entry 3, 5, 6, 7, 11, 12), each within its registers' input hold; no hold repair needed;
+- 10 cells new, resized or moved, 24 nets routed again, 0 violations at the end;
+- after it: setup +4.0 ps and hold +15.6 ps at SS, setup +211.2 ps and hold +3.9 ps at FF, no pin over the slew
+  limit.
+
+The top's ECO stage therefore runs the pass twice, the second on the first's result
+(``ECO_POST_PASS``; a pass with nothing to mend writes its input through). No sign-off has run the two-pass
+stage yet; R52's figures are the pass's own extraction, not the sign-off's.
