@@ -138,6 +138,8 @@ dict for {slack_corner slacks} [post_worst_slacks] {
 }
 if {!$needed} {
   puts "eco_post: pass $post_pass: setup, hold, slew and routing of the round pass; its database is written through"
+  # The next pass reads this pass's violations report: the input's, unchanged.
+  file copy -force $violations [file join $report_dir ${post_name}_violations.rpt]
   write_db [file join $build_dir eco.odb]
   set stage_name $post_name
   source [file join $common_dir stage_report.tcl]
