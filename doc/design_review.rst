@@ -61,7 +61,9 @@ The table lists every finding with its fix and coverage.
      - high
      - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are exempt from pin registers
      - scan shift simulation through every chain, sign-off timing in mode ``shift``
-     - open: the scan shift simulation passes in run R17, and sign-off timing in mode ``shift`` fails on hold at both levels
+     - passes: the scan shift simulation flushes every chain of both levels, and sign-off timing in mode ``shift``
+       passes hold at both levels in run R50 (top +19.9 / +12.1 / +3.9 ps at SS / TT / FF; R17 had failed it at
+       both levels)
    * - DR6
      - A port accepts a beat in the cycle reset falls, and the beat is lost
      - medium
@@ -73,7 +75,7 @@ The table lists every finding with its fix and coverage.
      - high
      - SLVT trunk drivers, double-width trunks, at most two gates in series, 320 ps top and 280 ps engine
      - flat insertion and skew script on the routed top
-     - open: 841.6 ps flat insertion at SS in run R22 (R21: 895.7 ps, R17: 1,220 ps; DR17)
+     - open: 740.0 ps flat insertion at SS in run R50 (R44: 818.1 ps, R22: 841.6 ps, R17: 1,220 ps; DR17)
    * - DR8
      - A 160 um engine gives 31.6% with cells over core less macros, and sizing to 52% then leaves no room for the macros
      - medium
@@ -130,7 +132,7 @@ The table lists every finding with its fix and coverage.
      - high
      - Each engine is loaded in the top's IR analysis with its full power, taken from the engine's own sign-off run, and the top is fed at the bump array of the integration notes; the summed drop of both levels is checked
      - the sign-off command loads a hardened block with its own run's power unless ``macro_mw`` names another figure; ``signoff/tdec_cluster.bumps.toml`` gives the bump feed points and ``make ir-sum`` the summed drop
-     - summed drop passes: run R26 sums to about 1.46% on VDD (engine 0.644%, top 0.82%) and 1.66% on VSS (0.902%, 0.76%) against 2.5%, with each engine loaded with its own run's power (149.3 mW); run R41 on R31's engine gives 1.308% and 1.576% (``make ir-sum``: engine 0.644% and 0.697%, top 0.665% and 0.879%); each level is within its own share
+     - summed drop passes: run R26 sums to about 1.46% on VDD (engine 0.644%, top 0.82%) and 1.66% on VSS (0.902%, 0.76%) against 2.5%, with each engine loaded with its own run's power (149.3 mW); run R41 on R31's engine gives 1.308% and 1.576% (``make ir-sum``: engine 0.644% and 0.697%, top 0.665% and 0.879%); run R50 gives 1.379% and 1.633% (top 0.735% and 0.936%); each level is within its own share
    * - DR17
      - Engine pins within 20 ps and macro clocks about 40 ps ahead of the registers that feed them leave 40 ps of the
        100 ps window for the register spread of eight engines and the top, where the first routed engine spread its
@@ -157,7 +159,10 @@ The table lists every finding with its fix and coverage.
        never read their extraction back; 335.1 ps with it, commit 71c80df); in run R44, laid out on the views
        with wire, the flat skew over the flops is 87.3 ps at SS (passes) and 126.6 ps at FF, 117.3 ps at SS over
        flops and SRAMs, and flat insertion 818.1 ps at SS, 596.1 ps at FF; the engine's own insertion, 335.1 ps,
-       misses its 280 ps
+       misses its 280 ps; in run R50, with the trunk double-spaced on M6 as well as M7, the
+       ECO round predicted the engine pins at 403.1 to 415.8 ps, and ``make clock-flat`` reads 740.0 ps insertion
+       at SS (551.2 ps at FF), skew 60.6 ps over the flops and 93.5 ps over flops and SRAMs at SS (both pass),
+       121.8 ps at FF
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves

@@ -77,6 +77,9 @@ R47    3c089bb  tdec_engine    release     +133.6     0          +11.5       n/a
 R48    d3e5fb6  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, clean clone ``tenth_pass.rst``
 R48    d3e5fb6  tdec_cluster   sign-off    -6.5       -29.8      +8.6        n/a       0    LVS clean, 2 M5 shorts    ``tenth_pass.rst``
 R49    (k)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  far column 411.4 ps       ``tenth_pass.rst``
+R50    5b9c675  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, 29 passed   ``eleventh_pass.rst``
+R50    e1ed0ad  tdec_cluster   sign-off    +3.3       0          +3.9        n/a       0    23 slew pins              ``eleventh_pass.rst``
+R52    (l)      tdec_cluster   ECO         +4.0       n/a        +3.9        n/a       n/a  no slew pin, 0 routing    ``eleventh_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -117,6 +120,9 @@ down during the round, taking R31's build folder with it.
 
 (k) R49 ran the tree stage of commit d3e5fb6 with the trunk rule ``{M6 *2 M7 *2}``, global and detailed routing,
 on R48's placement in a scratch clone; its detailed routing ended with 8 violations.
+
+(l) R52 ran the ECO post pass of commit bd95480 a second time, on R51's ECO database in a scratch copy; its figures
+are the pass's own extraction.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -171,3 +177,9 @@ commit 3c089bb; its figures are the command's figures line, and its logs went wi
 R48 is ``make signoff`` from a clean clone of d3e5fb6 with an empty ``build/``, in one start; its engine
 reproduced R31's stages and figures; its top's hold figure is the worst over both modes and corners from the
 sign-off's reports (``tenth_pass.rst``).
+R50 is a clean clone on a new machine with an empty ``build/``, made in three starts: the engine to its views and
+the top's synthesis at commit 5b9c675, ``make signoff`` at 8aee6dd (stopped in the top's first ECO post pass),
+and ``make signoff`` at e1ed0ad, which kept every earlier stage by its digest; no input of a kept stage changed
+between those commits. Its engine reproduced R31's and R48's stages and figures; its top's hold figure is the
+worst over both modes and corners; its top's hold buffers were 1,645 at the tree stage, 114 at global routing and
+385 in the ECO round (``eleventh_pass.rst``).

@@ -21,10 +21,11 @@ Runs R50 and R51 (`runs/eleventh_pass.rst`) built both levels from synthesis in 
 `build/` on this machine, the top's ECO stage at two commits:
 
 - Engine (R50, the flow of commit 5b9c675, unchanged since): SIGNOFF PASS, 29 passed, `lock` and `record`
-  among them; R31's and R48's figures again.
+  among them; R31's and R48's figures again. Its `drc` ran the deck on 65 of the engine's 324 windows, which
+  the command draws by `--seed`; the top's on 548 of 2,738.
 - Top, R50 (commit e1ed0ad: the ECO round and one post pass): setup and hold pass in both modes at every corner
   (setup +3.3 / +171.6 / +226.2 ps, hold +19.9 / +12.1 / +3.9 ps at SS / TT / FF), routing 0 violations,
-  DRC clean, LVS clean, IR 0.735% (VDD) and 0.936% (VSS); open: slew over 320 ps on 23 pins (worst 553.3 ps),
+  DRC clean on the 548 of 2,738 windows that the command's deck ran, LVS clean, IR 0.735% (VDD) and 0.936% (VSS); open: slew over 320 ps on 23 pins (worst 553.3 ps),
   the mutant score (24 of 30) and the record. Its verdict: SIGNOFF FAIL (25 passed; failed `routing` and `slack`
   only on their pending rows, since removed; open mutants, electrical, record). `make scan-checks
   layout-checks` on R50: scan chains and flush, SLVT, utilization, aspect, channels, IR sum, reserved M7 tracks
@@ -81,7 +82,7 @@ The table gives the specification's targets against the measured figures of run 
 | Hold WNS, SS / TT / FF, both modes | not negative | +27.0 / +16.6 / +11.5 ps | +19.9 / +12.1 / +3.9 ps | slack |
 | Slew over 320 ps | none | none | 23 pins, worst 553.3 ps; R51 none | electrical |
 | Routing violations | none | 0 | 0; R51 0 | routing |
-| DRC beyond a stock block | none | 0 | 0 | drc |
+| DRC beyond a stock block | none | 0 on the 65 of 324 windows that the command's deck ran | 0 on 548 of 2,738 windows (the command's sample) | drc |
 | LVS | clean | clean | clean; R51 clean | lvs |
 | Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.735%, VSS 0.936%; summed VDD 1.379%, VSS 1.633% | ir; `make ir-sum` |
 | Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 335.1 ps (its sign-off: 329.3 ps) | engine pins 403 to 416 ps at SS (predicted by the ECO round); flat 740.0 ps at SS, 551.2 ps at FF | abstract stage; ECO stage; `make clock-flat` |
