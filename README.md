@@ -155,9 +155,13 @@ in violation, the latter with new guides; its round is on for both levels (`ECO_
 R31; `ECO_REPAIR_CLUSTER=1` since run R41, whose top round routed to 0 violations, where trials R30 and R33 on
 R27's top had not finished, `runs/eighth_pass.rst`).
 At the top the round also sources `flow/tdec_cluster/eco_extra.tcl` after its repairs: it sizes the drivers of
-pins within 10 ps of the slew limit (scan flops included, which `repair_design` may not resize) and puts a
-delay buffer before each reset synchronizer's first stage, for the hold that mode `shift` times; trial R45
-had run such repairs as a stage of their own, which cost a whole incremental route (`runs/ninth_pass.rst`).
+pins within 10 ps of the slew limit (scan flops included, which `repair_design` may not resize), puts two
+delay buffers before each reset synchronizer's first stage, for the hold that mode `shift` times, and delays
+clock gates whose enables miss setup within the hold of their registers' inputs.
+Two passes of `flow/tdec_cluster/eco_post.tcl` follow the round in the same stage: each reads the result before
+it extracted, sizes slew drivers, puts repeaters halfway along one-load nets still over the limit, repairs setup
+by sizing, delays clock gates, repairs hold, and routes the changed nets again; a pass with nothing to mend
+writes its input through (`runs/eleventh_pass.rst`).
 `make pictures` draws the routed levels into `doc/images/`.
 `make signoff` ran from a clean clone in run R22, started three times in one build folder as
 `runs/fourth_pass.rst` records; its stages took about 60 minutes for the engine and 75 minutes for the top,
