@@ -55,7 +55,12 @@ signoff-engine: build/tdec_engine/views/tdec_engine.lef
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(SIGNOFF) run signoff/tdec_engine.toml; echo $$? > $(SIGNOFF_STATUS)/engine
 
-signoff-cluster: views
+# The top's check levels reads the engine's own sign-off of the same GDS, so
+# the top's sign-off waits for it: in run R51, whose top layout was already
+# built, both started together and levels failed ('no run of its own has
+# judged this GDS'). Under make -j2 the engine's sign-off still runs beside
+# the top's layout.
+signoff-cluster: views signoff-engine
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(SIGNOFF) run signoff/tdec_cluster.toml; echo $$? > $(SIGNOFF_STATUS)/cluster
 
