@@ -204,6 +204,50 @@ Flat timing of the whole hierarchy passes in both modes; the flat clock misses i
 ps, the near columns (u_engine_0 and 1) first; the trunk shapes off their layers rose from R48's 2,922 to 3,322
 with the M6 spacing rule.
 
+Run R51
+=======
+
+R51 is a clean clone of commit bd95480 whose ``build/`` was copied from R50's without its sign-off folders;
+``make cluster-final views`` redid the top's ECO stage (the only stage whose inputs changed), finish and views,
+and ``make signoff`` ran both sign-offs and the project checks, from 22:24 UTC, beside probe R52 and, from 22:50,
+the ECO stage of R53.
+
+- ECO round: the same figures as R50's second round, to the tenth of a picosecond.
+- Post pass: before it 53 pins over the slew limit; 147 sizing steps in four rounds, 24 pins left, and a repeater
+  (BUFx6f, the driver's master) halfway along each of those 24 one-load nets; setup repair +0.1 -> +12.7 ps, on
+  nets that had no parasitics yet, so no clock gate was delayed; 76 cells new, resized or moved, 132 nets
+  routed again, 0 violations at the end; after it setup -7.2 ps and hold +15.6 ps at SS, setup +211.2 ps and
+  hold +5.6 ps at FF, no pin over the slew limit.
+
+Its sign-offs:
+
+.. code-block:: text
+
+    SIGNOFF PASS tdec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  electrical   13 of 14 items passed: fail pending/*: nothing fails under the pending row
+                       tdec_cluster:electrical: remove the row
+    OPEN  slack        fail setup/func/SS: -0.007218 ns, u_core_reset_sync.stage_n[1]$_DFF_P_/QN to
+                       u_collect.u_output_fifo.g_entry[6].u_clock_gate.u_icg/ENA; 12 of 7961 endpoints miss,
+                       by 0.04474 ns in all
+    PASS  routing, lvs, ir, drc (548 of 2738 windows, 3394 s), and every other check of R50
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+                       note: survivors were not tried for equivalence: yosys exited with -9
+    FAIL  levels       fail tdec_engine: no run of its own has judged this GDS
+    OPEN  record       fail cell_area_um2: 2578.1; hold_slack_ns: 0.008679; wire_length_um
+    SIGNOFF FAIL tdec_cluster (not signed off): 25 passed; failed: electrical, levels; open: mutants, slack,
+                 record; not applicable: frozen, antenna, rebuilt, faults
+
+- Setup -7.2 / +170.6 / +224.3 ps and hold +19.8 / +16.4 / +8.7 ps at SS / TT / FF (both modes for hold);
+  no slew, load or fanout miss, so the electrical row is removed (commit 4b2718f).
+- ``levels`` failed because the two sign-offs started together: the top's check reads the engine's own run of the
+  same GDS, which had not ended. In R50 the engine's sign-off had ended long before. ``make signoff`` now starts
+  the top's sign-off after the engine's (commit 8580fbc); the engine's still runs beside the top's layout.
+- The mutant proofs' equivalence step was killed (exit -9, the kernel's out-of-memory stop) while R53's ECO
+  stage and R51's project checks ran beside it; the score, 24 of 30, is that of the simulations.
+- Project checks: as R50's within a few tenths (flat insertion 740.3 ps at SS, skew 60.7 ps over the flops and
+  93.8 ps over flops and SRAMs at SS, 122.0 ps at FF; trunk shapes off their layers 308 and 3,324; IR sum 1.379%
+  and 1.633%; SLVT 13.0% and 10.6% flat); 15,766 cells at the top.
+
 Probe R52: the post pass a second time
 ======================================
 

@@ -79,6 +79,7 @@ R48    d3e5fb6  tdec_cluster   sign-off    -6.5       -29.8      +8.6        n/a
 R49    (k)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  far column 411.4 ps       ``tenth_pass.rst``
 R50    5b9c675  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, 29 passed   ``eleventh_pass.rst``
 R50    e1ed0ad  tdec_cluster   sign-off    +3.3       0          +3.9        n/a       0    23 slew pins              ``eleventh_pass.rst``
+R51    bd95480  tdec_cluster   sign-off    -7.2       -44.7      +8.7        n/a       0    no slew pin               ``eleventh_pass.rst``
 R52    (l)      tdec_cluster   ECO         +4.0       n/a        +3.9        n/a       n/a  no slew pin, 0 routing    ``eleventh_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
@@ -183,3 +184,5 @@ and ``make signoff`` at e1ed0ad, which kept every earlier stage by its digest; n
 between those commits. Its engine reproduced R31's and R48's stages and figures; its top's hold figure is the
 worst over both modes and corners; its top's hold buffers were 1,645 at the tree stage, 114 at global routing and
 385 in the ECO round (``eleventh_pass.rst``).
+R51 is a clean clone of bd95480 with R50's build folder less its sign-off folders; its ECO stage, finish, views,
+both sign-offs and the project checks ran again (``eleventh_pass.rst``).

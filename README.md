@@ -31,8 +31,12 @@ Runs R50 and R51 (`runs/eleventh_pass.rst`) built both levels from synthesis in 
   layout-checks` on R50: scan chains and flush, SLVT, utilization, aspect, channels, IR sum, reserved M7 tracks
   and flat timing pass; the flat clock and the rule report's trunk count fail (below).
 - Top, R51 (commit bd95480: the post pass with repeaters on the nets that sizing left over the slew limit):
-  no slew, load or fanout miss; setup -7.2 ps at SS (12 endpoints, the core reset synchronizer to the output
-  FIFO's clock-gate enables), since the pass judged its own repeaters before their routing.  Its sign-off was running when this was written; `runs/eleventh_pass.rst` gives what it had read.
+  no slew, load or fanout miss, routing 0, DRC clean on 548 of 2,738 windows, LVS clean; setup -7.2 / +170.6 /
+  +224.3 ps and hold +19.8 / +16.4 / +8.7 ps at SS / TT / FF: 12 endpoints miss setup at SS, the core reset
+  synchronizer to the output FIFO's clock-gate enables, since the pass judged its own repeaters before their
+  routing. Its verdict: SIGNOFF FAIL (25 passed; failed `electrical` on its pending row, since removed, and
+  `levels`, since both sign-offs started together and the top's read the engine's before it had ended, now
+  ordered in `make signoff`; open mutants, slack, record).
 - Probe R52 ran that pass a second time on R51's result in a scratch copy: on its own extraction, setup +4.0 ps
   and hold +15.6 ps at SS, setup +211.2 ps and hold +3.9 ps at FF, no pin over the slew limit, routing 0
   violations (six clock gates delayed by one buffer, two drivers sized, 24 nets routed again). The ECO stage
