@@ -265,3 +265,33 @@ routing violations report, which was empty) in a scratch copy on processors 8 to
 The top's ECO stage therefore runs the pass twice, the second on the first's result
 (``ECO_POST_PASS``; a pass with nothing to mend writes its input through). No sign-off has run the two-pass
 stage yet; R52's figures are the pass's own extraction, not the sign-off's.
+
+Run R53: the two-pass ECO stage, partial sign-off
+=================================================
+
+R53 is a clean clone of commit 52426b9 (the ECO stage runs the post pass twice) with R51's build folder less its
+sign-off folders; ``make cluster-eco`` on processors 8 to 14 redid the top's ECO stage from 22:50, then (at
+commit 6632030, whose changes since 52426b9 are records, pending rows and the sign-off order in the Makefile)
+``make views`` and ``signoff run signoff/tdec_cluster.toml --only slack,electrical,routing --out
+build/signoff/r53_partial``.
+
+- Round and first pass: R51's figures to the tenth (setup -7.2 ps at SS after the first pass).
+- Second pass: R52's figures to the tenth: two drivers sized, setup repair to +6.0 ps, one delay buffer on six
+  output FIFO gates, 24 nets routed again, 0 violations; after it setup +4.0 ps and hold +15.6 ps at SS, setup
+  +211.2 ps and hold +3.9 ps at FF, no pin over the slew limit.
+
+The partial sign-off:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 61 s
+    FAIL  slack        30 of 31 items passed, 61 s
+            fail pending/*: nothing fails under the pending row tdec_cluster:slack: remove the row
+    PASS  routing      5 of 5 items passed, 204 s
+    figures: wire_length_um=4.7049e+05 period_ns=1.111 setup_slack_ns=0.003997 hold_slack_ns=0.003948
+    SIGNOFF FAIL tdec_cluster (not signed off): 2 passed; failed: slack; not run: lock, design, bench, ...
+
+Setup +4.0 / +172.6 / +225.9 ps and hold +19.8 / +12.1 / +3.9 ps at SS / TT / FF in both modes; no slew, load
+or fanout miss; routing clean. The slack row is removed from ``signoff/pending``.
+R53 ran no other check: its DRC, LVS, IR, mutants and the project checks were not run on this database, and a
+full ``make signoff`` of the two-pass stage is still to be made.

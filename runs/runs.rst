@@ -81,6 +81,7 @@ R50    5b9c675  tdec_engine    sign-off    +133.6     0          +11.5       n/a
 R50    e1ed0ad  tdec_cluster   sign-off    +3.3       0          +3.9        n/a       0    23 slew pins              ``eleventh_pass.rst``
 R51    bd95480  tdec_cluster   sign-off    -7.2       -44.7      +8.7        n/a       0    no slew pin               ``eleventh_pass.rst``
 R52    (l)      tdec_cluster   ECO         +4.0       n/a        +3.9        n/a       n/a  no slew pin, 0 routing    ``eleventh_pass.rst``
+R53    52426b9  tdec_cluster   partial     +4.0       0          +3.9        n/a       n/a  slack, slew, routing met  ``eleventh_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -186,3 +187,5 @@ worst over both modes and corners; its top's hold buffers were 1,645 at the tree
 385 in the ECO round (``eleventh_pass.rst``).
 R51 is a clean clone of bd95480 with R50's build folder less its sign-off folders; its ECO stage, finish, views,
 both sign-offs and the project checks ran again (``eleventh_pass.rst``).
+R53 is a clean clone of 52426b9 with R51's build folder less its sign-off folders: the top's ECO stage (round and
+two post passes), views, and ``signoff run --only slack,electrical,routing`` (``eleventh_pass.rst``).
