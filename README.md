@@ -17,15 +17,16 @@ The core clock is 900 MHz at SS, 0.63 V, 100 C.
 The engine is signed off; the cluster is not, and the design as a whole is not signed off.
 Release 1.0 has not been made.
 
-Runs R50 and R51 (`runs/eleventh_pass.rst`) built both levels from synthesis in a clean clone with an empty
-`build/` on this machine, the top's ECO stage at two commits:
+Runs R50, R51 and R53 (`runs/eleventh_pass.rst`) built both levels from synthesis in a clean clone with an
+empty `build/` on this machine, the top's ECO stage at three commits:
 
 - Engine (R50, the flow of commit 5b9c675, unchanged since): SIGNOFF PASS, 29 passed, `lock` and `record`
   among them; R31's and R48's figures again. Its `drc` ran the deck on 65 of the engine's 324 windows, which
   the command draws by `--seed`; the top's on 548 of 2,738.
 - Top, R50 (commit e1ed0ad: the ECO round and one post pass): setup and hold pass in both modes at every corner
   (setup +3.3 / +171.6 / +226.2 ps, hold +19.9 / +12.1 / +3.9 ps at SS / TT / FF), routing 0 violations,
-  DRC clean on the 548 of 2,738 windows that the command's deck ran, LVS clean, IR 0.735% (VDD) and 0.936% (VSS); open: slew over 320 ps on 23 pins (worst 553.3 ps),
+  DRC clean on the 548 of 2,738 windows that the command's deck ran, LVS clean, IR 0.735% (VDD) and 0.936%
+  (VSS); open: slew over 320 ps on 23 pins (worst 553.3 ps),
   the mutant score (24 of 30) and the record. Its verdict: SIGNOFF FAIL (25 passed; failed `routing` and `slack`
   only on their pending rows, since removed; open mutants, electrical, record). `make scan-checks
   layout-checks` on R50: scan chains and flush, SLVT, utilization, aspect, channels, IR sum, reserved M7 tracks
@@ -37,17 +38,21 @@ Runs R50 and R51 (`runs/eleventh_pass.rst`) built both levels from synthesis in 
   routing. Its verdict: SIGNOFF FAIL (25 passed; failed `electrical` on its pending row, since removed, and
   `levels`, since both sign-offs started together and the top's read the engine's before it had ended, now
   ordered in `make signoff`; open mutants, slack, record).
-- Probe R52 ran that pass a second time on R51's result in a scratch copy: on its own extraction, setup +4.0 ps
-  and hold +15.6 ps at SS, setup +211.2 ps and hold +3.9 ps at FF, no pin over the slew limit, routing 0
-  violations (six clock gates delayed by one buffer, two drivers sized, 24 nets routed again). The ECO stage
-  now runs the pass twice (commit below); no sign-off has run it yet.
+- Probe R52 ran that pass a second time on R51's result in a scratch copy (setup +4.0 ps at SS on its own
+  extraction), and the ECO stage now runs the pass twice (commit 52426b9).
+- Top, R53 (commit 52426b9: the two-pass ECO stage in its make rule, on R51's build folder), a partial sign-off
+  (`--only slack,electrical,routing`): setup +4.0 / +172.6 / +225.9 ps and hold +19.8 / +12.1 / +3.9 ps at
+  SS / TT / FF in both modes, no slew, load or fanout miss, routing clean. Its other checks (DRC, LVS, IR,
+  mutants) and the project checks were not run on this database; a full `make signoff` of the two-pass stage
+  is still to be made.
 
 Every check that fails stands in `signoff/pending` with its figure.
 
 Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
 testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
 routed and streamed at full size, the engine's sign-off, the top's routing, DRC, LVS, port skew, clock slew,
-IR and summed IR, the top's setup and hold (R50) and its slew (R51), flat timing of the whole hierarchy (R50),
+IR and summed IR, the top's setup, hold, slew and routing together (R53, partial sign-off; R50 and R51
+in full), flat timing of the whole hierarchy (R50),
 the scan trace and flush on the routed netlists, the register map and port tables (`doc/interface.rst`), the
 integration notes (`doc/integration.rst`), the top's scripted clock trunk, SLVT share, utilization and outline,
 the rtl, structure, crossings, macros, equivalence and gate-level checks of both levels, the engine's mutant bar,
@@ -61,8 +66,8 @@ Open, with the largest first:
 - The engine pins' insertion from the corner pin, 403 to 416 ps at SS (R50's ECO round, predicted from its
   extraction) against 320 ps: eight BUFx12f stages of 102 um, whose spine segments on M6 hop to M4 and M5.
 - The engine's mean register insertion, 335.1 ps at SS against the architecture's 280 ps.
-- The top's ECO stage closing setup and slew in one run: R50 met setup with 23 slew pins, R51 met slew with
-  setup -7.2 ps; the two-pass stage, which met both in probe R52 on the pass's own extraction, has not run in a sign-off.
+- A full sign-off of the top with the two-pass ECO stage: R53 met setup, hold, slew and routing in a partial
+  sign-off; R50 (setup met, 23 slew pins) and R51 (slew met, setup -7.2 ps) are the last full ones.
 - The cluster's mutant score, 24 of 30 against 26: the six survivors are listed in `signoff/pending` with the
   reading of each; the command did not try them for differences that no output uses (the design is too large).
 - The top's record (`runs/signoff.csv` holds run R21's figures): not renewed while the level is not signed off.
@@ -73,7 +78,8 @@ Open, with the largest first:
 - Release 1.0 (`signoff run --release`) and `doc/release.rst`.
 
 The table gives the specification's targets against the measured figures of run R50 (engine: flow of commit
-5b9c675; top: commit e1ed0ad) and, where marked, R51 (top: commit bd95480).
+5b9c675; top: commit e1ed0ad) and, where marked, R51 (top: commit bd95480) and R53 (top: commit 52426b9,
+partial sign-off).
 
 | Target | Specification | Engine (R50) | Top (R50; R51 where marked) | Source |
 |---|---|---|---|---|
@@ -82,10 +88,10 @@ The table gives the specification's targets against the measured figures of run 
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
 | Line and branch coverage | at least 90% | 99.14% / 98.45% | 99.37% / 98.47% | coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | 24 / 16 | mutants |
-| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +3.3 / +171.6 / +226.2 ps; R51 -7.2 ps at SS | slack |
-| Hold WNS, SS / TT / FF, both modes | not negative | +27.0 / +16.6 / +11.5 ps | +19.9 / +12.1 / +3.9 ps | slack |
-| Slew over 320 ps | none | none | 23 pins, worst 553.3 ps; R51 none | electrical |
-| Routing violations | none | 0 | 0; R51 0 | routing |
+| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +3.3 / +171.6 / +226.2 ps; R51 -7.2 ps at SS; R53 +4.0 / +172.6 / +225.9 ps | slack |
+| Hold WNS, SS / TT / FF, both modes | not negative | +27.0 / +16.6 / +11.5 ps | +19.9 / +12.1 / +3.9 ps; R53 +19.8 / +12.1 / +3.9 ps | slack |
+| Slew over 320 ps | none | none | 23 pins, worst 553.3 ps; R51 and R53 none | electrical |
+| Routing violations | none | 0 | 0; R51 and R53 0 | routing |
 | DRC beyond a stock block | none | 0 on the 65 of 324 windows that the command's deck ran | 0 on 548 of 2,738 windows (the command's sample) | drc |
 | LVS | clean | clean | clean; R51 clean | lvs |
 | Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.735%, VSS 0.936%; summed VDD 1.379%, VSS 1.633% | ir; `make ir-sum` |
