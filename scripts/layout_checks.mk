@@ -15,10 +15,10 @@ FLAT_CORNERS           ?= SS FF
 STA_CHECK              ?= sta -threads 4 -no_splash -exit
 OPENROAD_CHECK         ?= openroad -threads 4 -no_splash -exit
 
-.PHONY: layout-checks flat-timing clock-flat slvt-share utilization outline ir-sum
+.PHONY: layout-checks flat-timing clock-flat slvt-share utilization outline hold-cells ir-sum
 .PHONY: rule-report-engine rule-report-cluster lef-reserved-tracks
 
-layout-checks: flat-timing clock-flat slvt-share utilization outline ir-sum lef-reserved-tracks \
+layout-checks: flat-timing clock-flat slvt-share utilization outline hold-cells ir-sum lef-reserved-tracks \
   rule-report-engine rule-report-cluster
 
 # ------------------------------------------------------------
@@ -65,6 +65,9 @@ utilization:
 
 outline:
 	@FIGURES=outline $(FIGURE_SETTINGS) $(OPENROAD_CHECK) scripts/layout_figures.tcl
+
+hold-cells:
+	@FIGURES=hold $(FIGURE_SETTINGS) $(OPENROAD_CHECK) scripts/layout_figures.tcl
 
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --engine $(LAYOUT_ENGINE_SIGNOFF)/report.json \

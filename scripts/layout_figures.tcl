@@ -1,5 +1,5 @@
 # ============================================================
-# layout_figures.tcl  SLVT share, utilization and top outline
+# layout_figures.tcl  SLVT share, utilization, outline and hold cells
 # ============================================================
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -51,7 +51,7 @@ proc physical_only {master} {
 if {[catch {
 
 foreach figure $figures {
-  if {$figure ni {slvt utilization outline}} { error "FIGURES holds slvt, utilization and outline only, not $figure" }
+  if {$figure ni {slvt utilization outline hold}} { error "FIGURES holds slvt, utilization, outline and hold only, not $figure" }
 }
 
 # ------------------------------------------------------------
@@ -196,6 +196,65 @@ if {"outline" in $figures} {
   verdict "top channels" [expr {$widest <= round($channel_limit * $dbu)}] [format \
     "widest %.2f um (%s), limit %g um, between engines and to the core edge" \
     [expr {$widest / double($dbu)}] $where $channel_limit]
+}
+
+
+# ------------------------------------------------------------
+# Hold cells by the pin they serve
+# ------------------------------------------------------------
+# A hold cell is one that repair_timing named hold*. Each is followed
+# through any further hold cells to the pins its chain feeds, and counted
+# once under the first of them by kind, so the count shows which paths
+# the repairs were for. A figure only: the plan gives no limit.
+proc hold_sink {inst} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL"} { return "no load" }
+    set next ""
+    set kinds {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match hold* [$load getName]]} {
+        set next $load
+        continue
+      }
+      set master [$load getMaster]
+      set pin    [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        lappend kinds "macro [$master getName]"
+      } elseif {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+        lappend kinds "flop $pin"
+      } elseif {[regexp {^ICG} [$master getName]]} {
+        lappend kinds "clock gate $pin"
+      } else {
+        lappend kinds "logic"
+      }
+    }
+    if {[llength $kinds]} { return [lindex [lsort $kinds] 0] }
+    if {$next eq ""} { return "no load" }
+    set inst $next
+  }
+  error "[$inst getName]: a chain of more than 100 hold cells"
+}
+
+if {"hold" in $figures} {
+  foreach {name file} [list tdec_engine $engine_odb tdec_cluster $cluster_odb] {
+    set block [open_block $file $name]
+    set kinds {}
+    set total 0
+    foreach inst [$block getInsts] {
+      if {![string match hold* [$inst getName]]} continue
+      incr total
+      dict incr kinds [hold_sink $inst]
+    }
+    set parts {}
+    foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] { lappend parts "$kind $count" }
+    info_line "hold cells $name" "$total: [join $parts {, }]"
+  }
 }
 
 } message]} {

@@ -165,6 +165,9 @@ set off_um   0.0
 set access   0
 set unrouted {}
 set examples {}
+set off_layers {}
+set off_reach {}
+set off_nets {}
 foreach net $trunks {
   set shapes [wire_shapes $net]
   if {![llength $shapes]} {
@@ -199,15 +202,30 @@ foreach net $trunks {
     incr off
     set off_um [expr {$off_um + max($x1 - $x0, $y1 - $y0) / double($dbu)}]
     if {[llength $examples] < 3} { lappend examples "[$net getName]:[$layer getName]" }
+    dict incr off_layers [$layer getName]
+    set gap 1e12
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      set gap [expr {min($gap, max($px0 - $x0, $x1 - $px1, $py0 - $y0, $y1 - $py1, 0))}]
+    }
+    set gap [expr {$gap / double($dbu)}]
+    dict incr off_reach [expr {$gap <= 2 ? "1-2 um" : $gap <= 5 ? "2-5 um" : $gap <= 20 ? "5-20 um" : "over 20 um"}]
+    dict incr off_nets [$net getName]
   }
 }
 info_line "clock nets" "[llength $trunks] trunks, [llength $leaves] leaf nets (leaf layers not judged)"
+if {$off} {
+  set worst [lrange [lsort -stride 2 -index 1 -integer -decreasing $off_nets] 0 9]
+  info_line "off layers by layer" [join [lsort -stride 2 -index 0 $off_layers] " "]
+  info_line "off layers by reach" "[join [lsort -stride 2 -index 0 $off_reach] { }] from the nearest pin of the net"
+  info_line "off layers by net" "[dict size $off_nets] nets, most: $worst"
+}
 info_line "pin access" "$access trunk shapes below [join $clock_layers -] within $pin_reach um of a pin of their net, allowed"
 verdict "trunks routed" [expr {[llength $unrouted] == 0}] \
   "[llength $unrouted] of [llength $trunks] trunks without wires [lrange $unrouted 0 2]"
 verdict "trunk off layers" [expr {$off == 0 && [llength $unrouted] == 0}] \
   [format "%d shapes (segments, via pads and patches), %.2f um, outside %s and not pin access, limit 0, on %d of %d trunks %s" \
-    $off $off_um [join $clock_layers -] [expr {[llength $trunks] - [llength $unrouted]}] [llength $trunks] $examples]
+    $off $off_um [join $clock_layers -] [dict size $off_nets] [llength $trunks] $examples]
 
 # ------------------------------------------------------------
 # (b) Padding of large cells
