@@ -15,7 +15,8 @@ A status of "open" means the covering test or run does not yet exist or has not 
 the bench runs of commit 2a5cd74, the four-state check and the floorplan checks of runs P5 and P6 in ``runs/``,
 and for DR12 to DR15 to the bench runs, four-state check and model self-test of the RTL that carries their fixes.
 Figures and results of run R17 are those of ``runs/second_pass.rst``, of run R21 those of ``runs/third_pass.rst``, and
-of runs R22 and R23 those of ``runs/fourth_pass.rst``, and of run R31 those of ``runs/seventh_pass.rst``.
+of runs R22 and R23 those of ``runs/fourth_pass.rst``, of run R31 those of ``runs/seventh_pass.rst``, and of run
+R54 those of ``runs/twelfth_pass.rst``.
 
 1. Findings
 ===========
@@ -162,7 +163,8 @@ The table lists every finding with its fix and coverage.
        misses its 280 ps; in run R50, with the trunk double-spaced on M6 as well as M7, the
        ECO round predicted the engine pins at 403.1 to 415.8 ps, and ``make clock-flat`` reads 740.0 ps insertion
        at SS (551.2 ps at FF), skew 60.6 ps over the flops and 93.5 ps over flops and SRAMs at SS (both pass),
-       121.8 ps at FF
+       121.8 ps at FF; the release run R54 reads 740.2 ps at SS (551.4 ps at FF), 60.6 and 93.7 ps at SS, 122.0 ps
+       at FF, and keeps the miss listed in the release notes
    * - DR18
      - With the idle term in every clock gate's enable, the descriptor registers, which load exactly while the engine
        is idle, see no clock edge, so the engine decodes with the previous block's K, f1, f2 and tag or never leaves

@@ -101,8 +101,8 @@ feed points in the analysis                every 4 um along each M9 strap of the
 ``scripts/bumps.tcl`` writes the feed points into ``signoff/tdec_cluster.bumps.toml`` from the top's database.
 The analysis loads each engine with the total power of its own sign-off run.
 The static drop budget of 2.5% of the supply is shared as 1.0% inside each engine and 1.5% in the top.
-In run R50 the top dropped 0.735% (VDD) and 0.936% (VSS) and the engine 0.644% and 0.697%, so the block uses
-1.379% and 1.633% of the chip's 2.5% (``make ir-sum`` on R50; run R44: 1.392% and 1.798%).
+In run R54 the top dropped 0.735% (VDD) and 0.936% (VSS) and the engine 0.644% and 0.697%, so the block uses
+1.379% and 1.633% of the chip's 2.5% (``make ir-sum`` on R54, as on R50; run R44: 1.392% and 1.798%).
 The top's M8 runs only over the engines, and short M8 links join the M9 straps of the strips and channels to
 the mesh over the nearest engine.
 
@@ -114,7 +114,7 @@ The block's own tree balances every register of the cluster, the engines' regist
 tree needs only to reach the two pins.
 The insertion delay from each pin to the registers is stated in the timing views.
 
-The table gives the clock arrival as delivered by run R50 (``make clock-flat`` on the routed levels), measured
+The table gives the clock arrival as delivered by run R54 (``make clock-flat`` on the routed levels), measured
 flat from the corner pin over every register and SRAM clock pin.
 Insertion at SS misses the block's own target of 600 ps, and skew at FF its 100 ps, as ``signoff/pending``
 lists; at FF the near engine columns, behind their delay buffers, arrive before the far ones.
@@ -123,10 +123,10 @@ lists; at FF the near engine columns, behind their delay buffers, arrive before 
 Figure                                      SS                 FF
 ==========================================  =================  =================
 ``core_clk`` insertion, engine registers    697 to 740 ps      468 to 551 ps
-``core_clk`` insertion, top registers       679 to 737 ps      429 to 527 ps
+``core_clk`` insertion, top registers       680 to 737 ps      429 to 527 ps
 ``core_clk`` insertion, SRAM clock pins     646 to 696 ps      437 to 518 ps
-``core_clk`` skew, registers                60.6 ps            121.8 ps
-``core_clk`` skew, registers and SRAMs      93.5 ps            121.8 ps
+``core_clk`` skew, registers                60.6 ps            122.0 ps
+``core_clk`` skew, registers and SRAMs      93.7 ps            122.0 ps
 ``reg_clk`` insertion, top registers        77 to 116 ps       48 to 71 ps
 ==========================================  =================  =================
 
