@@ -74,7 +74,7 @@ R44    98bf010  tdec_cluster   sign-off    -20.8      -196.0     -2.4        298
 R45    (i)      tdec_cluster   ECO         n/a        n/a        n/a         n/a       n/a  stopped, 105 cells        ``ninth_pass.rst``
 R46    (j)      tdec_cluster   routed      +3.7       n/a        -3.9        n/a       n/a  machine shut down in ECO  ``tenth_pass.rst``
 R47    3c089bb  tdec_engine    release     +133.6     0          +11.5       n/a       0    SIGNOFF PASS, --release   ``tenth_pass.rst``
-R48    d3e5fb6  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, clean clone ``tenth_pass.rst``
+R48    d3e5fb6  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, clean       ``tenth_pass.rst``
 R48    d3e5fb6  tdec_cluster   sign-off    -6.5       -29.8      +8.6        n/a       0    LVS clean, 2 M5 shorts    ``tenth_pass.rst``
 R49    (k)      tdec_cluster   detailed    n/a        n/a        n/a         n/a       n/a  far column 411.4 ps       ``tenth_pass.rst``
 R50    5b9c675  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, 29 passed   ``eleventh_pass.rst``
@@ -82,6 +82,8 @@ R50    e1ed0ad  tdec_cluster   sign-off    +3.3       0          +3.9        n/a
 R51    bd95480  tdec_cluster   sign-off    -7.2       -44.7      +8.7        n/a       0    no slew pin               ``eleventh_pass.rst``
 R52    (l)      tdec_cluster   ECO         +4.0       n/a        +3.9        n/a       n/a  no slew pin, 0 routing    ``eleventh_pass.rst``
 R53    52426b9  tdec_cluster   partial     +4.0       0          +3.9        n/a       n/a  slack, slew, routing met  ``eleventh_pass.rst``
+R54    d8cb88a  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, 29 passed   ``twelfth_pass.rst``
+R54    d8cb88a  tdec_cluster   sign-off    +4.0       0          +3.9        n/a       0    OPEN: mutants, record     ``twelfth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -189,3 +191,7 @@ R51 is a clean clone of bd95480 with R50's build folder less its sign-off folder
 both sign-offs and the project checks ran again (``eleventh_pass.rst``).
 R53 is a clean clone of 52426b9 with R51's build folder less its sign-off folders: the top's ECO stage (round and
 two post passes), views, and ``signoff run --only slack,electrical,routing`` (``eleventh_pass.rst``).
+R54 is ``make signoff`` from a clean clone of d8cb88a with an empty ``build/``, in one start (195 minutes), the
+release run of 1.0; its engine reproduced R50's stages and figures, its top R53's ECO stage; its hold figure is
+the worst over both modes and corners; its hold buffers were those of R50 at both levels; after it, the top's
+record was renewed from its layout and both levels ran ``signoff run --release`` (``twelfth_pass.rst``).

@@ -8,114 +8,88 @@ Each engine decodes a codeblock of up to 6,144 bits with two radix-2 max-log SIS
 extrinsics every cycle (shuffled schedule).
 The core clock is 900 MHz at SS, 0.63 V, 100 C.
 
-![Routed engine, M2 to M5, run R50](doc/images/engine_routed.png)
-
-![Routed cluster, M2 to M7, run R50](doc/images/cluster_routed.png)
+![Routed cluster, M2 to M7, run R54](doc/images/cluster_routed.png)
 
 ## Status
 
-The engine is signed off; the cluster is not, and the design as a whole is not signed off.
-Release 1.0 has not been made.
+Release 1.0 (`doc/release.rst`) is the layout of run R54, a `make signoff` from a clean clone of commit d8cb88a
+with an empty `build/` (`runs/twelfth_pass.rst`).
+**The design is not signed off.**
+The engine passes its sign-off (SIGNOFF PASS, 29 passed) and the command's release bars.
+The top's sign-off ends in SIGNOFF OPEN: every check passes but `mutants` (24 of 30 caught against 26) and
+`record` (R21's figures; renewed from R54's layout after the run).
+With the record renewed, its release run (`signoff run --release`) fails on `mutants` alone (29 passed).
+Among the project's own checks, the flat clock and the rule report's trunk-layer count fail.
+Every miss stands in `signoff/pending` with its figure, and `doc/release.rst` section 5 gives each with its best
+figure and cause.
 
-Runs R50, R51 and R53 (`runs/eleventh_pass.rst`) built both levels from synthesis in a clean clone with an
-empty `build/` on this machine, the top's ECO stage at three commits:
+The table gives the specification's targets against run R54 (commit d8cb88a) unless another run is named.
 
-- Engine (R50, the flow of commit 5b9c675, unchanged since): SIGNOFF PASS, 29 passed, `lock` and `record`
-  among them; R31's and R48's figures again. Its `drc` ran the deck on 65 of the engine's 324 windows, which
-  the command draws by `--seed`; the top's on 548 of 2,738.
-- Top, R50 (commit e1ed0ad: the ECO round and one post pass): setup and hold pass in both modes at every corner
-  (setup +3.3 / +171.6 / +226.2 ps, hold +19.9 / +12.1 / +3.9 ps at SS / TT / FF), routing 0 violations,
-  DRC clean on the 548 of 2,738 windows that the command's deck ran, LVS clean, IR 0.735% (VDD) and 0.936%
-  (VSS); open: slew over 320 ps on 23 pins (worst 553.3 ps),
-  the mutant score (24 of 30) and the record. Its verdict: SIGNOFF FAIL (25 passed; failed `routing` and `slack`
-  only on their pending rows, since removed; open mutants, electrical, record). `make scan-checks
-  layout-checks` on R50: scan chains and flush, SLVT, utilization, aspect, channels, IR sum, reserved M7 tracks
-  and flat timing pass; the flat clock and the rule report's trunk count fail (below).
-- Top, R51 (commit bd95480: the post pass with repeaters on the nets that sizing left over the slew limit):
-  no slew, load or fanout miss, routing 0, DRC clean on 548 of 2,738 windows, LVS clean; setup -7.2 / +170.6 /
-  +224.3 ps and hold +19.8 / +16.4 / +8.7 ps at SS / TT / FF: 12 endpoints miss setup at SS, the core reset
-  synchronizer to the output FIFO's clock-gate enables, since the pass judged its own repeaters before their
-  routing. Its verdict: SIGNOFF FAIL (25 passed; failed `electrical` on its pending row, since removed, and
-  `levels`, since both sign-offs started together and the top's read the engine's before it had ended, now
-  ordered in `make signoff`; open mutants, slack, record).
-- Probe R52 ran that pass a second time on R51's result in a scratch copy (setup +4.0 ps at SS on its own
-  extraction), and the ECO stage now runs the pass twice (commit 52426b9).
-- Top, R53 (commit 52426b9: the two-pass ECO stage in its make rule, on R51's build folder), a partial sign-off
-  (`--only slack,electrical,routing`): setup +4.0 / +172.6 / +225.9 ps and hold +19.8 / +12.1 / +3.9 ps at
-  SS / TT / FF in both modes, no slew, load or fanout miss, routing clean. Its other checks (DRC, LVS, IR,
-  mutants) and the project checks were not run on this database; a full `make signoff` of the two-pass stage
-  is still to be made.
-
-Every check that fails stands in `signoff/pending` with its figure.
-
-Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
-testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
-routed and streamed at full size, the engine's sign-off, the top's routing, DRC, LVS, port skew, clock slew,
-IR and summed IR, the top's setup, hold, slew and routing together (R53, partial sign-off; R50 and R51
-in full), flat timing of the whole hierarchy (R50),
-the scan trace and flush on the routed netlists, the register map and port tables (`doc/interface.rst`), the
-integration notes (`doc/integration.rst`), the top's scripted clock trunk, SLVT share, utilization and outline,
-the rtl, structure, crossings, macros, equivalence and gate-level checks of both levels, the engine's mutant bar,
-and the top's LEF with its reserved M7 tracks open.
-
-Open, with the largest first:
-
-- Flat clock (`make clock-flat`, R50): insertion 740.0 ps over the flops and 695.5 ps over the SRAMs at SS
-  against 600 ps (R44: 818.1 ps); skew 60.6 ps over the flops and 93.5 ps over flops and SRAMs at SS (pass),
-  121.8 ps at FF against 100 ps, the near engine columns behind their delay buffers arriving early at FF.
-- The engine pins' insertion from the corner pin, 403 to 416 ps at SS (R50's ECO round, predicted from its
-  extraction) against 320 ps: eight BUFx12f stages of 102 um, whose spine segments on M6 hop to M4 and M5.
-- The engine's mean register insertion, 335.1 ps at SS against the architecture's 280 ps.
-- A full sign-off of the top with the two-pass ECO stage: R53 met setup, hold, slew and routing in a partial
-  sign-off; R50 (setup met, 23 slew pins) and R51 (slew met, setup -7.2 ps) are the last full ones.
-- The cluster's mutant score, 24 of 30 against 26: the six survivors are listed in `signoff/pending` with the
-  reading of each; the command did not try them for differences that no output uses (the design is too large).
-- The top's record (`runs/signoff.csv` holds run R21's figures): not renewed while the level is not signed off.
-- Trunk wire off its layers: engine 308 shapes (135.8 um), top 3,322 shapes (544.1 um) (R50).
-- Hold buffers: the engine 1,319 + 162 + 1,401 and the top 1,645 + 114 + 385 (R50, cells named hold* in each
-  stage's database; the stage logs report fewer insertions: 11 for the engine's ECO round, 31 for the top's
-  global routing), against hundreds a level.
-- Release 1.0 (`signoff run --release`) and `doc/release.rst`.
-
-The table gives the specification's targets against the measured figures of run R50 (engine: flow of commit
-5b9c675; top: commit e1ed0ad) and, where marked, R51 (top: commit bd95480) and R53 (top: commit 52426b9,
-partial sign-off).
-
-| Target | Specification | Engine (R50) | Top (R50; R51 where marked) | Source |
+| Target | Specification | Engine (R54) | Top (R54) | Source |
 |---|---|---|---|---|
 | Sustained throughput, 8 engines, 6,144-bit blocks | at least 1,000 Mb/s | | 1,116 Mb/s | bench `test=workload` |
 | Full iteration of a 6,144-bit block | at most 6,800 cycles | 6,452 cycles | | bench |
 | Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
 | Line and branch coverage | at least 90% | 99.14% / 98.45% | 99.37% / 98.47% | coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | 24 / 16 | mutants |
-| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +3.3 / +171.6 / +226.2 ps; R51 -7.2 ps at SS; R53 +4.0 / +172.6 / +225.9 ps | slack |
-| Hold WNS, SS / TT / FF, both modes | not negative | +27.0 / +16.6 / +11.5 ps | +19.9 / +12.1 / +3.9 ps; R53 +19.8 / +12.1 / +3.9 ps | slack |
-| Slew over 320 ps | none | none | 23 pins, worst 553.3 ps; R51 and R53 none | electrical |
-| Routing violations | none | 0 | 0; R51 and R53 0 | routing |
-| DRC beyond a stock block | none | 0 on the 65 of 324 windows that the command's deck ran | 0 on 548 of 2,738 windows (the command's sample) | drc |
-| LVS | clean | clean | clean; R51 clean | lvs |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | **24** / 16 | mutants |
+| Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +4.0 / +172.6 / +225.9 ps | slack |
+| Hold WNS, SS / TT / FF, both modes | not negative | +27.0 / +16.6 / +11.5 ps | +19.8 / +12.1 / +3.9 ps | slack |
+| Slew over 320 ps | none | none | none | electrical |
+| Routing violations | none | 0 | 0 | routing |
+| DRC beyond a stock block | none | 0 on the 65 of 324 windows that the command's deck ran | 0 on 548 of 2,738 windows | drc |
+| LVS | clean | clean | clean | lvs |
 | Static IR drop | engine 1.0%, top 1.5%, summed 2.5% | VDD 0.644%, VSS 0.697% | VDD 0.735%, VSS 0.936%; summed VDD 1.379%, VSS 1.633% | ir; `make ir-sum` |
-| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | mean register 335.1 ps (its sign-off: 329.3 ps) | engine pins 403 to 416 ps at SS (predicted by the ECO round); flat 740.0 ps at SS, 551.2 ps at FF | abstract stage; ECO stage; `make clock-flat` |
-| Skew | at most 100 ps flat | | flops 60.6 ps, flops and SRAMs 93.5 ps at SS; 121.8 ps at FF | `make clock-flat` |
-| Port skew at port registers | 55.55 ps | 16.4 ps | 49.8 ps | clocks |
+| Insertion delay | engine 280 ps, top 320 ps to the engine pins, flat 600 ps | **335.1 ps** mean register (its sign-off: 329.3 ps) | engine pins **403 to 416 ps** at SS (predicted by the ECO round); flat **740.2 ps** at SS, 551.4 ps at FF | abstract stage; ECO stage; `make clock-flat` |
+| Skew | at most 100 ps flat | 32.8 ps inside the engine | flops 60.6 ps, flops and SRAMs 93.7 ps at SS; **122.0 ps** at FF | `make clock-flat` |
+| Port skew at port registers | 55.55 ps | 16.4 ps | 49.7 ps | clocks |
 | Clock slew at TT | at most 60 ps | 31.8 ps | 34.3 ps | clocks |
-| SLVT share | at most 32% of cells | 10.5% | 13.0%, flat 10.6% | `make slvt-share` |
+| SLVT share | at most 32% of cells | 10.5% | 13.1%, flat 10.6% | `make slvt-share` |
 | Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
 | Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
-| Cells | | 37,152 | 15,749 (top logic) | `make slvt-share` |
-| Hold buffers | hundreds a level | 1,319 (tree) + 162 (global routing) + 1,401 (ECO) | 1,645 (tree) + 114 (global routing) + 385 (ECO round) + 0 (post pass) | stage logs |
+| Placed cells | | 37,152 | 15,772 (top logic) | `make slvt-share` |
+| Hold cells (named hold*) | hundreds a level | **2,882** (1,319 tree, 162 global routing, 1,401 ECO), 1,731 on scan-in pins | **2,144** (1,645 tree, 114 global routing, 385 ECO), 1,229 on flop data pins | `make hold-cells` |
 | Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 384 longest, flushed in 544 cycles | `make scan-checks` |
-| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | 308 shapes (135.8 um), 0, 0 | 3,322 shapes (544.1 um), 0, 0 | `make rule-report-*` |
+| Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | **308 shapes** (135.8 um), 0, 0 | **3,322 shapes** (544.1 um), 0, 0 | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
-| Flat timing, setup / hold | not negative | whole hierarchy: setup +3.3 ps (func SS), +252.0 ps (func FF); hold +19.9 / +3.9 ps (func and shift, SS / FF) | | `make flat-timing` |
+| Flat timing, setup / hold | not negative | whole hierarchy: setup +4.1 ps (func SS), +251.9 ps (func FF); hold +19.8 / +3.9 ps (func and shift, SS / FF) | | `make flat-timing` |
 | Power at TT, workload | | 149.4 mW | 1,207 mW | power |
-| CI time, clean clone | about 20 minutes | 2,138 s in CI for the previous landing (commit 5b9c675); 1,569 s for `.ci/run` from a clean clone of commit aca28cd | | `.ci/run` |
+| CI time | about 20 minutes | 1,326 s in CI for the landing of commit d8cb88a | | `.ci/run` |
+
+Figures in bold miss their target.
+Timing and power rest on the SRAM macros' views, which exist at the typical corner only, so they are estimates.
+
+Closed: the specification, the model-checked extrinsic store, the reference model, the full RTL and its
+testbench with coverage in CI, one level of clock gating in the engine, both levels placed, clock-tree built,
+routed and streamed at full size, the engine's sign-off and release bars, every sign-off check of the top but
+`mutants` (setup, hold, slew, routing, DRC on the drawn windows, LVS, IR, crossings, equivalence, gate-level
+bench and the rest, R54), flat timing of the whole hierarchy, the summed IR drop, the scan trace and flush on
+the routed netlists, the register map and port tables (`doc/interface.rst`), the integration notes
+(`doc/integration.rst`), the hand-off views (`make views`), the top's scripted clock trunk, SLVT share,
+utilization and outline, and the top's LEF with its reserved M7 tracks open.
+
+Open, with the largest first:
+
+- Flat clock (`make clock-flat`, R54): insertion 740.2 ps over the flops and 695.8 ps over the SRAMs at SS
+  against 600 ps; skew 122.0 ps at FF against 100 ps, the near engine columns behind their delay buffers
+  arriving early at FF (at SS 60.6 ps over the flops and 93.7 ps over flops and SRAMs pass).
+- The engine pins' insertion from the corner pin, 403 to 416 ps at SS (the ECO round's prediction from its
+  extraction) against 320 ps: eight BUFx12f stages of about 100 um, whose spine segments on M6 drop to M4 and M5
+  under the rail stacks.
+- The engine's mean register insertion, 335.1 ps at SS against the architecture's 280 ps.
+- Trunk wire off its layers: engine 308 shapes on 46 nets, top 3,322 shapes on 187 nets, most of them via pads
+  where the detailed router leaves the guides' layers: on the spine under the rail stacks' M6 pads, and on the
+  local nets that the tree builder made under the taps and clock gates (`runs/twelfth_pass.rst`).
+- The cluster's mutant score, 24 of 30 against 26: the six survivors are listed in `signoff/pending` with the
+  reading of each; the command did not try them for differences that no output uses (the design is too large).
+- Hold cells in the thousands at each level: three fifths of the engine's feed scan-in pins.
+- DRC is judged by the command on a sample of windows (65 of 324 for the engine, 548 of 2,738 for the top); the
+  windows not drawn were not checked.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`spec.rst`), interfaces and register map (`interface.rst`), physical design (`physical.rst`), integration notes (`integration.rst`), review findings (`design_review.rst`), reference model (`model.rst`) |
+| `doc/` | specification (`spec.rst`), interfaces and register map (`interface.rst`), physical design (`physical.rst`), integration notes (`integration.rst`), release notes (`release.rst`), review findings (`design_review.rst`), reference model (`model.rst`) |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds behavioural models of the kit's SRAM macros |
 | `model/` | bit-exact Python reference model and vector generator |
 | `tests/cases/` | generated bench vectors |
@@ -142,8 +116,9 @@ The two levels' function checks run one after the other, beside the layout group
 command runs on the first eight processors (`taskset`): each of the cluster's mutant proofs grows past 3 GB,
 and with all fifteen processors, or with both levels' mutants at once, the proofs outgrew the machine's 47 GB
 and the kernel killed the command (CI on commit 210e0b3).
-A clean clone of commit aca28cd passed it in 1,569 s on this machine, with an empty HOME, peaking at 34 GB in
-use (five-second samples), while a top routing ran beside it.
+CI passed it in 1,326 s for the landing of commit d8cb88a. A clean clone of commit aca28cd passed it in 1,569 s
+on this machine, with an empty HOME, peaking at 34 GB in use (five-second samples), while a top routing ran
+beside it.
 
 ## Build
 
@@ -152,8 +127,12 @@ use (five-second samples), while a top routing ran beside it.
 | `make` | bench, four-state check, both levels from synthesis to GDS, and the hand-off views |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/views/` |
 | `make signoff` | everything above, then `signoff run` on both levels and the scan and layout checks |
+| `make hold-cells` | the hold cells of both routed levels, by the pins they serve |
 | `make engine-place`, `make cluster-place` | one level through placement; `-cts`, `-groute`, `-route`, `-eco`, `-final` for later stages |
 
+The release bars are applied after `make signoff` by `signoff run signoff/tdec_engine.toml --release --out
+build/signoff/release_engine`, and the same for `tdec_cluster`; the folder of its own keeps the sign-off's
+reports, which the top's `levels` check reads.
 `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
 `make ENGINE_VIEW_SOURCE=cts cluster-route` lays the top out on views of the engine's tree database, so it can
 run beside the engine's routing. Those views are written into `build/tdec_engine/views/` over the routed
@@ -173,9 +152,7 @@ it extracted, sizes slew drivers, puts repeaters halfway along one-load nets sti
 by sizing, delays clock gates, repairs hold, and routes the changed nets again; a pass with nothing to mend
 writes its input through (`runs/eleventh_pass.rst`).
 `make pictures` draws the routed levels into `doc/images/`.
-`make signoff` ran from a clean clone in run R22, started three times in one build folder as
-`runs/fourth_pass.rst` records; its stages took about 60 minutes for the engine and 75 minutes for the top,
-and the top's sign-off run (47 minutes) and the checks (20 minutes) about an hour more.
-In run R26 (`runs/fifth_pass.rst`), with the engine's stages kept, the top took 76 minutes from synthesis to its
-views, its sign-off run 63 minutes (DRC 48 of them), and the checks 16 minutes after it; the whole `make signoff`
-took 155 minutes.
+`make signoff` from a clean clone with an empty `build/` took 195 minutes in run R54 (`runs/twelfth_pass.rst`):
+the engine to its views in 44 minutes, the top from its floorplan to its views in 91 (its ECO stage 53 of them),
+the engine's sign-off beside the top's layout, the top's sign-off in 46 minutes (DRC 45 of them) and the scan and
+layout checks in 14.
