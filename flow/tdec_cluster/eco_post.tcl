@@ -74,7 +74,7 @@ if {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
   write_db [file join $build_dir eco.odb]
   set stage_name $post_name
   source [file join $common_dir stage_report.tcl]
-  return
+  exit
 }
 
 # ------------------------------------------------------------
@@ -143,7 +143,7 @@ if {!$needed} {
   write_db [file join $build_dir eco.odb]
   set stage_name $post_name
   source [file join $common_dir stage_report.tcl]
-  return
+  exit
 }
 
 remove_fillers
