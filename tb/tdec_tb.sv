@@ -1680,6 +1680,25 @@ module tdec_tb;
     wait_frames("reset_core after the third reset");
     check_quiet();
     check_idle_registers();
+
+    // Every engine has decoded a block and is idle when the reset falls, so the reset finds
+    // each engine's units holding the state of a finished block rather than that of a reset.
+    begin_step("reset with every engine idle after a block, then a block on every engine");
+    for (int engine = 0; engine < engine_count; engine++) begin
+      steer_block(engine % own_blocks, engine);
+    end
+    wait_frames("reset_core before a reset of idle engines");
+    core_reset_assert();
+    wait_cycles(ResetCycles);
+    core_reset_release();
+    reg_expect(AddrStatus, StatusIdle, "STATUS after a reset of idle engines");
+    for (int engine = 0; engine < engine_count; engine++) begin
+      steer_block((engine + 1) % own_blocks, engine);
+    end
+    set_control(engine_mask);
+    wait_frames("reset_core after a reset of idle engines");
+    check_quiet();
+    check_idle_registers();
   endtask
 
   // ============================================================
