@@ -90,7 +90,8 @@ Each miss below stands in ``signoff/pending`` with its figure.
 
 The table counts the attempts that the run records give for each miss, aimed at its cause and with a stated
 reason.
-Three of the misses have had fewer than three such attempts, so they are not yet settled as out of reach.
+The attempts of the thirteenth pass (runs R55 to R61) were made on this release's layout and are not part of it;
+their figures are marked as trials.
 
 ==========================  ===============================  =======================================================  ========
 Miss                        Best figure (run)                Cause                                                    Attempts
@@ -99,20 +100,23 @@ flat clock insertion        740.2 ps at SS against 600 ps    the trunk's 403 to 
                             (R54); 122.0 ps skew at FF       engine's own 335 ps; the near columns' delay buffers
                                                              scale apart from wire between SS and FF
 top insertion               403.1 to 415.8 ps against 320    eight BUFx12f stages of about 100 um, whose M6 spine     4
-                            ps (R50 and R54, predicted)      segments drop to M4 and M5 under the rail stacks
-engine insertion            335.1 ps against 280 ps (R54,    not analysed since the figure was first read with        3, all
-                            as R44)                          wire (commit 71c80df)                                    before
-                                                                                                                      that
-trunk layers                engine 308, top 3,322 shapes     the detailed router leaves the guides' layers, at the    1
-                            (R54)                            top under the rail stacks' M6 pads, which stand inside
-                                                             the trunk rule's double spacing
-mutants                     24 of 30 against 26 (R54)        six survivors read as unobservable or unreachable, by    1
-                                                             reading and probe runs, not by proof
+                            ps (R50 and R54, predicted);     segments drop to M4 and M5 under the rail stacks
+                            383.7 to 393.6 ps in trial R55
+engine insertion            335.1 ps against 280 ps (R54);   a third of the mean is balancing (the tree builder's     3 since
+                            282.5 ps in trial R60, with      delay buffers and the flow's pads); the root net's       the wire
+                            46.9 ps spread and 8 shorts      wire and slew; a root buffer behind every gate           fix
+trunk layers                engine 308, top 3,322 shapes     stack pads under the M9 straps in the spine, which the   4 top,
+                            (R54); top 854 in probe R56,     router passes on M4 and M5; signal wires filling M6      2 engine
+                            engine 266 in trial R61          beside the trunk; in the engine M4 stack pads and leaf
+                                                             nets that also drive a delay buffer
+mutants                     24 of 30 against 26 (R54)        six survivors equivalent at the ports under every        3
+                                                             input tried (lockstep runs), one proved unreachable,
+                                                             one needing 2^29 frames
 hold cells                  engine 2,882, top 2,144 (R54)    three fifths of the engine's on scan-in pins, and        3 engine,
                                                              margins of 10 to 15 ps                                   4 top
 ==========================  ===============================  =======================================================  ========
 
-The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``twelfth_pass.rst``), and the figures of
+The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``thirteenth_pass.rst``), and the figures of
 this release in ``runs/twelfth_pass.rst``.
 
 6. Reproducing the Release

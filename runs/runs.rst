@@ -84,6 +84,13 @@ R52    (l)      tdec_cluster   ECO         +4.0       n/a        +3.9        n/a
 R53    52426b9  tdec_cluster   partial     +4.0       0          +3.9        n/a       n/a  slack, slew, routing met  ``eleventh_pass.rst``
 R54    d8cb88a  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, 29 passed   ``twelfth_pass.rst``
 R54    d8cb88a  tdec_cluster   sign-off    +4.0       0          +3.9        n/a       0    OPEN: mutants, record     ``twelfth_pass.rst``
+R55    (m)      tdec_cluster   sign-off    +16.1      0          +3.2        375       n/a  FAIL: ir, drc, clocks     ``thirteenth_pass.rst``
+R56    (m)      tdec_cluster   detailed    n/a        n/a        n/a         1,026     0    854 trunk shapes          ``thirteenth_pass.rst``
+R57    (m)      tdec_cluster   detailed    n/a        n/a        n/a         228       0    2,013 trunk shapes        ``thirteenth_pass.rst``
+R58    (n)      tdec_engine    tree        +131.3     0          +9.9        n/a       n/a  310.0 ps mean insertion   ``thirteenth_pass.rst``
+R59    (n)      tdec_engine    ECO         +126.1     0          +9.8        n/a       6    308.7 ps mean insertion   ``thirteenth_pass.rst``
+R60    (n)      tdec_engine    ECO         +127.3     0          +13.6       n/a       8    282.5 ps mean insertion   ``thirteenth_pass.rst``
+R61    (n)      tdec_engine    global      +109.3     0          +10.0       129       2    266 trunk shapes          ``thirteenth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -127,6 +134,18 @@ on R48's placement in a scratch clone; its detailed routing ended with 8 violati
 
 (l) R52 ran the ECO post pass of commit bd95480 a second time, on R51's ECO database in a scratch copy; its figures
 are the pass's own extraction.
+
+(m) R55 to R57 laid the top out in clean clones of 81d1379 from its grid stage, on R54's engine (its build folder,
+views and sign-off copied), with rail stacks taken out of the spine's rows by ``flow/tdec_cluster/pdn.tcl``
+changes that were not committed: R55 kept every other group's first pair (24 um) and was signed off, R56 ran
+global and detailed routing on R55's tree with half of M6 kept from the signals in the spine, and R57 kept every
+group's first pair (12 um); R55's DRC check failed on 3,045 markers (M8.A.1), R56 and R57 were stopped in the ECO
+round's first step, and their DRC column holds the detailed router's count.
+
+(n) R58 to R61 are engine trials of ``flow/tdec_engine/cts.tcl`` changes that were not committed, from R54's
+placement in clones of 81d1379: R58 stopped at the tree stage, R59 and R60 ran through the ECO stage and the
+views (their DRC column is the ECO's routing violations), and R61 through detailed routing (its figures are
+global routing's, and its DRC column the detailed router's violations).
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.

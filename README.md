@@ -22,6 +22,12 @@ With the record renewed, its release run (`signoff run --release`) fails on `mut
 Among the project's own checks, the flat clock and the rule report's trunk-layer count fail.
 Every miss stands in `signoff/pending` with its figure, and `doc/release.rst` section 5 gives each with its best
 figure and cause.
+After the release, the thirteenth pass (`runs/thirteenth_pass.rst`, runs R55 to R61) made aimed attempts on the
+trunk layers, the engine's insertion delay and the mutant score; none of its layouts passed where R54 does, so
+none replaced R54's.
+Every listed miss now has at least three aimed attempts on record.
+Since R54, the bench's `reset_core` runs end with a reset of idle engines (commit 35f019e) and the top's ECO post
+pass ends a pass with nothing to mend without an error (commit c5074d2); R54's layout ran neither change.
 
 The table gives the specification's targets against run R54 (commit d8cb88a) unless another run is named.
 
@@ -74,13 +80,19 @@ Open, with the largest first:
   arriving early at FF (at SS 60.6 ps over the flops and 93.7 ps over flops and SRAMs pass).
 - The engine pins' insertion from the corner pin, 403 to 416 ps at SS (the ECO round's prediction from its
   extraction) against 320 ps: eight BUFx12f stages of about 100 um, whose spine segments on M6 drop to M4 and M5
-  under the rail stacks.
-- The engine's mean register insertion, 335.1 ps at SS against the architecture's 280 ps.
-- Trunk wire off its layers: engine 308 shapes on 46 nets, top 3,322 shapes on 187 nets, most of them via pads
-  where the detailed router leaves the guides' layers: on the spine under the rail stacks' M6 pads, and on the
-  local nets that the tree builder made under the taps and clock gates (`runs/twelfth_pass.rst`).
-- The cluster's mutant score, 24 of 30 against 26: the six survivors are listed in `signoff/pending` with the
-  reading of each; the command did not try them for differences that no output uses (the design is too large).
+  under the rail stacks. With fewer stacks in the spine, run R55 predicted 384 to 394 ps, on a grid that failed
+  the IR check.
+- The engine's mean register insertion, 335.1 ps at SS against the architecture's 280 ps. A third of it is the
+  tree builder's and the flow's balancing delay; trial R60 reached 282.5 ps routed, with a wider register spread,
+  more hold cells and 8 routing shorts, and was not signed off.
+- Trunk wire off its layers: engine 308 shapes on 46 nets, top 3,322 shapes on 187 nets. At the top, 79% lie
+  within 0.3 um of a rail stack's M6 pad in the spine, where the detailed router dips under the M9 straps.
+  Fewer stacks in the spine brought the count to 1,267 (run R55) but failed IR, DRC and port skew, and probe R56
+  reached 854; in the engine, trial R61 reached 266 (`runs/thirteenth_pass.rst`).
+- The cluster's mutant score, 24 of 30 against 26: the six survivors showed no port difference from the
+  unmutated design in about 170 lockstep runs, one is proved unreachable and one needs 2^29 frames
+  (`signoff/pending`); the command did not try them for differences that no output uses (the design is too
+  large).
 - Hold cells in the thousands at each level: three fifths of the engine's feed scan-in pins.
 - DRC is judged by the command on a sample of windows (65 of 324 for the engine, 548 of 2,738 for the top); the
   windows not drawn were not checked.
