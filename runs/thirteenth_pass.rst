@@ -84,7 +84,8 @@ The port registers came 38 ps earlier than the ECO round planned them (mean 685.
 cause was not found.
 ``make clock-flat`` at SS on R55 read 761.4 ps over the flops (R54: 740.2 ps), 95.9 ps of skew over the flops
 (60.6 ps) and 135.6 ps over flops and SRAMs (93.7 ps), so the faster trunk did not shorten the flat insertion,
-and the top's own registers spread wider.
+and the top's own registers spread wider; at FF it read 529.8 ps and 111.2 ps of skew (R54: 551.4 and 122.0 ps).
+``make ir-sum`` read 2.585% (VDD) and 2.897% (VSS) against 2.5%.
 The second ECO post pass, which had nothing to mend, stopped on a ``return`` outside a procedure after writing
 its database; ``flow/tdec_cluster/eco_post.tcl`` now ends such a pass with ``exit``.
 
@@ -278,8 +279,8 @@ Not run or not checked
 - R55 to R57 were laid out on R54's engine in clones, not by ``make signoff`` from a clean checkout.
 - R56, R57 and the engine trials R58 to R61 were not signed off; R58 was not routed, and R61 stopped after
   detailed routing.
-- R55's drop was measured; R57's was only estimated. R55's ``make clock-flat`` ran at SS only, and its flat
-  timing and summed IR were not judged.
+- R55's drop was measured and R57's only estimated; R55's flat timing (``make flat-timing``) was not run on its
+  sign-off's parasitics.
 - The port-skew miss of R55 was not traced to its cause.
 - In the engine, the trunk layers have had two aimed attempts (eb8c06c and R61).
 - The new bench step was not run on the netlists (``gatesim``) in this pass.
