@@ -80,8 +80,9 @@ Every other check passed, ``record`` included, and ``mutants`` stayed open at 24
 
 The drop sits at the delay buffers of the spine's clock regions, which draw far more than the 6 mW average of
 the top's logic that the change was sized on, so 24 um of rail between stacks is too long there.
-The port registers came 38 ps earlier than the ECO round planned them (mean 685.3 ps against 723.8 ps); that
-cause was not found.
+The port registers' mean came 38 ps before the ECO round's plan (685.3 against 723.8 ps), as R54's had come 46 ps
+before it (697.3 against 743.6 ps), but the beat FIFO's entry 0 stayed near the plan at 744.8 ps, where R54's
+groups kept within 31.3 ps of their mean; why that group moved apart was not found.
 ``make clock-flat`` at SS on R55 read 761.4 ps over the flops (R54: 740.2 ps), 95.9 ps of skew over the flops
 (60.6 ps) and 135.6 ps over flops and SRAMs (93.7 ps), so the faster trunk did not shorten the flat insertion,
 and the top's own registers spread wider; at FF it read 529.8 ps and 111.2 ps of skew (R54: 551.4 and 122.0 ps).
