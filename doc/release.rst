@@ -17,6 +17,9 @@ The top (``tdec_cluster``) passes every check of its sign-off but the mutant bar
 and the project's own checks miss the flat clock and the trunk-layer rule.
 The release goes on from these routed databases, and every miss is listed in section 5 with its best figure and
 its cause.
+Run R62, ``make signoff`` from a clean clone of commit 1183eca, rebuilt both levels with the same figures and
+verdicts (``runs/fourteenth_pass.rst``); its top's ``record`` check passes, the record having been renewed from
+R54's layout.
 
 2. Verdicts
 ===========
@@ -90,8 +93,8 @@ Each miss below stands in ``signoff/pending`` with its figure.
 
 The table counts the attempts that the run records give for each miss, aimed at its cause and with a stated
 reason.
-The attempts of the thirteenth pass (runs R55 to R61) were made on this release's layout and are not part of it;
-their figures are marked as trials.
+The attempts of the thirteenth and fourteenth passes (runs R55 to R61 and R63) were made on this release's layout
+and are not part of it; their figures are marked as trials.
 
 ==========================  ===============================  =======================================================  ========
 Miss                        Best figure (run)                Cause                                                    Attempts
@@ -106,8 +109,10 @@ engine insertion            335.1 ps against 280 ps (R54);   a third of the mean
                             282.5 ps in trial R60, with      delay buffers and the flow's pads); the root net's       the wire
                             46.9 ps spread and 8 shorts      wire and slew; a root buffer behind every gate           fix
 trunk layers                engine 308, top 3,322 shapes     stack pads under the M9 straps in the spine, which the   4 top,
-                            (R54); top 854 in probe R56,     router passes on M4 and M5; signal wires filling M6      2 engine
-                            engine 266 in trial R61          beside the trunk; in the engine M4 stack pads and leaf
+                            (R54); top 854 in probe R56,     router passes on M4 and M5; signal wires filling M6      3 engine
+                            engine 266 in trial R61, 243     beside the trunk; in the engine M3 jogs of M4 trunk
+                            in trial R63 (22 routing         wires past the M4 pads of the rail stacks, where the
+                            violations)                      straps' wide-metal spacing keeps M5 jogs out, and leaf
                                                              nets that also drive a delay buffer
 mutants                     24 of 30 against 26 (R54)        six survivors equivalent at the ports under every        3
                                                              input tried (lockstep runs), one proved unreachable,
@@ -116,7 +121,7 @@ hold cells                  engine 2,882, top 2,144 (R54)    three fifths of the
                                                              margins of 10 to 15 ps                                   4 top
 ==========================  ===============================  =======================================================  ========
 
-The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``thirteenth_pass.rst``), and the figures of
+The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``fourteenth_pass.rst``), and the figures of
 this release in ``runs/twelfth_pass.rst``.
 
 6. Reproducing the Release

@@ -91,6 +91,9 @@ R58    (n)      tdec_engine    tree        +131.3     0          +9.9        n/a
 R59    (n)      tdec_engine    ECO         +126.1     0          +9.8        n/a       6    308.7 ps mean insertion   ``thirteenth_pass.rst``
 R60    (n)      tdec_engine    ECO         +127.3     0          +13.6       n/a       8    282.5 ps mean insertion   ``thirteenth_pass.rst``
 R61    (n)      tdec_engine    global      +109.3     0          +10.0       129       2    266 trunk shapes          ``thirteenth_pass.rst``
+R62    1183eca  tdec_engine    sign-off    +133.6     0          +11.5       n/a       0    SIGNOFF PASS, 28 passed   ``fourteenth_pass.rst``
+R62    1183eca  tdec_cluster   sign-off    +4.0       0          +3.9        n/a       0    OPEN: mutants             ``fourteenth_pass.rst``
+R63    (o)      tdec_engine    detailed    n/a        n/a        n/a         n/a       22   243 trunk shapes          ``fourteenth_pass.rst``
 =====  =======  =============  ==========  =========  =========  ==========  ========  ===  ========================  ====================================
 
 (a) These runs used flow scripts that were not yet committed; their RTL is that of commit 3354fe5 or earlier.
@@ -146,6 +149,10 @@ round's first step, and their DRC column holds the detailed router's count.
 placement in clones of 81d1379: R58 stopped at the tree stage, R59 and R60 ran through the ECO stage and the
 views (their DRC column is the ECO's routing violations), and R61 through detailed routing (its figures are
 global routing's, and its DRC column the detailed router's violations).
+
+(o) R63 ran the detailed routing of R62's engine again from its global-routing database, in a clone of 1183eca
+with M3 obstructions beside the M5 straps on the trunks' M4 guides (a ``flow/common/droute.tcl`` step that was not
+committed), on four threads; its DRC column holds the detailed router's violations, and it was not carried further.
 
 Overflow in R1 to R3, R8 and R9 is that of a global-routing probe with layer reductions of 0.3, 0.2 and 0.1 and no extra
 iterations; R3 fell to 8,054 after eight iterations.
@@ -214,3 +221,7 @@ R54 is ``make signoff`` from a clean clone of d8cb88a with an empty ``build/``, 
 release run of 1.0; its engine reproduced R50's stages and figures, its top R53's ECO stage; its hold figure is
 the worst over both modes and corners; its hold buffers were those of R50 at both levels; after it, the top's
 record was renewed from its layout and both levels ran ``signoff run --release`` (``twelfth_pass.rst``).
+R62 is ``make signoff`` from a clean clone of 1183eca with an empty ``build/``, in one start (181 minutes), in a
+folder with no ``../shared/lock`` beside it, so its ``lock`` check was not applicable; both levels reproduced R54's
+stages and figures, its hold figure is the worst over both modes and corners, and its hold buffers were those of
+R54 at both levels (``fourteenth_pass.rst``).

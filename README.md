@@ -25,11 +25,16 @@ figure and cause.
 After the release, the thirteenth pass (`runs/thirteenth_pass.rst`, runs R55 to R61) made aimed attempts on the
 trunk layers, the engine's insertion delay and the mutant score; none of its layouts passed where R54 does, so
 none replaced R54's.
-Every listed miss now has at least three aimed attempts on record.
 Since R54, the bench's `reset_core` runs end with a reset of idle engines (commit 35f019e) and the top's ECO post
-pass ends a pass with nothing to mend without an error (commit c5074d2); R54's layout ran neither change.
+pass ends a pass with nothing to mend without an error (commit c5074d2).
+Run R62, `make signoff` from a clean clone of commit 1183eca, which has both changes, rebuilt both levels in 181
+minutes with R54's figures and verdicts (engine SIGNOFF PASS; top SIGNOFF OPEN on `mutants` alone, its record
+renewed) and ran the new bench step on the routed netlists (`runs/fourteenth_pass.rst`).
+The fourteenth pass also traced the engine's trunk shapes to M3 jogs beside the M5 straps and made a third
+attempt on them (trial R63, not taken), so every listed miss now has at least three aimed attempts on record.
 
-The table gives the specification's targets against run R54 (commit d8cb88a) unless another run is named.
+The table gives the specification's targets against run R54 (commit d8cb88a) unless another run is named; run R62
+(commit 1183eca) gave the same figures.
 
 | Target | Specification | Engine (R54) | Top (R54) | Source |
 |---|---|---|---|---|
@@ -59,7 +64,7 @@ The table gives the specification's targets against run R54 (commit d8cb88a) unl
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup +4.1 ps (func SS), +251.9 ps (func FF); hold +19.8 / +3.9 ps (func and shift, SS / FF) | | `make flat-timing` |
 | Power at TT, workload | | 149.4 mW | 1,207 mW | power |
-| CI time | about 20 minutes | 1,326 s in CI for the landing of commit d8cb88a; 1,328 s for `.ci/run` from a clean clone of commit d862dc5 with an empty HOME | | `.ci/run` |
+| CI time | about 20 minutes | 1,272 s for `.ci/run` from a clean clone of commit 1183eca with an empty HOME, beside run R62's engine layout; 1,326 s in CI for the landing of commit d8cb88a | | `.ci/run` |
 
 Figures in bold miss their target.
 Timing and power rest on the SRAM macros' views, which exist at the typical corner only, so they are estimates.
@@ -88,7 +93,9 @@ Open, with the largest first:
 - Trunk wire off its layers: engine 308 shapes on 46 nets, top 3,322 shapes on 187 nets. At the top, 79% lie
   within 0.3 um of a rail stack's M6 pad in the spine, where the detailed router dips under the M9 straps.
   Fewer stacks in the spine brought the count to 1,267 (run R55) but failed IR, DRC and port skew, and probe R56
-  reached 854; in the engine, trial R61 reached 266 (`runs/thirteenth_pass.rst`).
+  reached 854; in the engine, where 280 of the 308 are M3 jogs of M4 trunk wires, most beside the M5 straps, trial
+  R61 reached 266 and trial R63 243, with 22 routing violations (`runs/thirteenth_pass.rst`,
+  `runs/fourteenth_pass.rst`).
 - The cluster's mutant score, 24 of 30 against 26: the six survivors showed no port difference from the
   unmutated design in about 170 lockstep runs, one is proved unreachable and one needs 2^29 frames
   (`signoff/pending`); the command did not try them for differences that no output uses (the design is too
@@ -129,7 +136,8 @@ command runs on the first eight processors (`taskset`): each of the cluster's mu
 and with all fifteen processors, or with both levels' mutants at once, the proofs outgrew the machine's 47 GB
 and the kernel killed the command (CI on commit 210e0b3).
 CI passed it in 1,326 s for the landing of commit d8cb88a, and a clean clone of commit d862dc5 with an empty
-HOME in 1,328 s on this machine, alone on it. A clean clone of commit aca28cd passed it in 1,569 s
+HOME in 1,328 s on this machine, alone on it; a clean clone of commit 1183eca with an empty HOME passed it in
+1,272 s, beside the engine layout of run R62. A clean clone of commit aca28cd passed it in 1,569 s
 on this machine, with an empty HOME, peaking at 34 GB in use (five-second samples), while a top routing ran
 beside it.
 
@@ -165,7 +173,8 @@ it extracted, sizes slew drivers, puts repeaters halfway along one-load nets sti
 by sizing, delays clock gates, repairs hold, and routes the changed nets again; a pass with nothing to mend
 writes its input through (`runs/eleventh_pass.rst`).
 `make pictures` draws the routed levels into `doc/images/`.
-`make signoff` from a clean clone with an empty `build/` took 195 minutes in run R54 (`runs/twelfth_pass.rst`):
+`make signoff` from a clean clone with an empty `build/` took 195 minutes in run R54 (`runs/twelfth_pass.rst`) and
+181 in run R62 (`runs/fourteenth_pass.rst`); in R54:
 the engine to its views in 44 minutes, the top from its floorplan to its views in 91 (its ECO stage 53 of them),
 the engine's sign-off beside the top's layout, the top's sign-off in 46 minutes (DRC 45 of them) and the scan and
 layout checks in 14.
