@@ -55,7 +55,15 @@ remains.
 
 ``signoff run signoff/tdec_engine.toml --release`` on R62's engine, with its own ``--out``, ended in SIGNOFF PASS
 (28 passed; ``lock`` not applicable as above).
-The same run on the top had not ended when this record was written.
+The same run on the top failed on the mutant bar alone, as R54's did:
+
+.. code-block:: text
+
+    FAIL  mutants      1 of 2 items passed, 1380 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2530 s
+    SIGNOFF FAIL tdec_cluster (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna,
+                 rebuilt, faults
 
 CI
 ==
