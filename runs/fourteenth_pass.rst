@@ -73,6 +73,8 @@ UTC). It ran on the same machine as R62's first stages (the engine through its r
 processors and is not a figure of CI alone.
 Its early check of the cluster again gave 24 of 30 mutants caught (16 of 20 in control logic), in 954 s, and the
 engine's gave 26 of 30.
+A clean clone of commit 58dbbdd (this pass's records) passed it in 1,178 s with an empty HOME (13:47:46 to 14:07:24
+UTC), alone on the machine.
 
 Trunk jogs in the engine
 ========================
