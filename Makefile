@@ -43,11 +43,11 @@ fourstate:
 ci:
 	bash .ci/run
 
-# Every level from the netlist to GDS and views, then the sign-off command
-# and the project's own checks on the routed levels. The engine's sign-off
-# runs beside the top's layout under make -j2. A failing check stops
-# nothing after it, so the whole picture is printed, and make fails at the
-# end if any of them failed.
+# Every level from the netlist to GDS and views, then the sign-off command,
+# the four-state reset check of the RTL and the project's own checks on the
+# routed levels. The engine's sign-off runs beside the top's layout under
+# make -j2. A failing check stops nothing after it, so the whole picture is
+# printed, and make fails at the end if any of them failed.
 .PHONY: signoff-engine signoff-cluster
 SIGNOFF_STATUS := build/signoff_status
 
@@ -68,7 +68,7 @@ signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@status=0; \
 	$(MAKE) -j2 signoff-engine signoff-cluster || status=1; \
-	$(MAKE) -k -j4 --output-sync=target scan-checks layout-checks || status=1; \
+	$(MAKE) -k -j4 --output-sync=target fourstate scan-checks layout-checks || status=1; \
 	for level in engine cluster; do \
 	  [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
 	done; \

@@ -225,3 +225,5 @@ R62 is ``make signoff`` from a clean clone of 1183eca with an empty ``build/``, 
 folder with no ``../shared/lock`` beside it, so its ``lock`` check was not applicable; both levels reproduced R54's
 stages and figures, its hold figure is the worst over both modes and corners, and its hold buffers were those of
 R54 at both levels (``fourteenth_pass.rst``).
+The four-state reset check of release 1.0's RTL, which neither R54 nor R62 ran, is recorded in
+``fifteenth_pass.rst``.

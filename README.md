@@ -19,7 +19,8 @@ The engine passes its sign-off (SIGNOFF PASS, 29 passed) and the command's relea
 The top's sign-off ends in SIGNOFF OPEN: every check passes but `mutants` (24 of 30 caught against 26) and
 `record` (R21's figures; renewed from R54's layout after the run).
 With the record renewed, its release run (`signoff run --release`) fails on `mutants` alone (29 passed).
-Among the project's own checks, the flat clock and the rule report's trunk-layer count fail.
+Among the project's own checks, the flat clock and the rule report's trunk-layer count fail, and the four-state
+reset check passes on the release RTL (`runs/fifteenth_pass.rst`).
 Every miss stands in `signoff/pending` with its figure, and `doc/release.rst` section 5 gives each with its best
 figure and cause.
 After the release, the thirteenth pass (`runs/thirteenth_pass.rst`, runs R55 to R61) made aimed attempts on the
@@ -147,7 +148,7 @@ beside it.
 |---|---|
 | `make` | bench, four-state check, both levels from synthesis to GDS, and the hand-off views |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/views/` |
-| `make signoff` | everything above, then `signoff run` on both levels and the scan and layout checks |
+| `make signoff` | both levels to GDS and the hand-off views, then `signoff run` on both levels (bench included), the four-state check and the scan and layout checks |
 | `make hold-cells` | the hold cells of both routed levels, by the pins they serve |
 | `make engine-place`, `make cluster-place` | one level through placement; `-cts`, `-groute`, `-route`, `-eco`, `-final` for later stages |
 
