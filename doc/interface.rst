@@ -124,6 +124,8 @@ The two input ports are independent, so a codeblock's beats may arrive before or
 While no engine can take the next descriptor, it waits, and the ports take only what the front end can hold,
 which is the waiting descriptor, four more descriptor beats and two codeblock beats.
 ``s_axis_desc_tready`` and ``s_axis_cb_tready`` are then low, and no beat is dropped.
+The codeblock port holds at most two beats of a codeblock whose descriptor has not been sent to an engine, also
+before that descriptor arrives.
 The waiting descriptor is sent in the first cycle in which the busy flag of an enabled engine has returned clear
 along the spine, and when several engines become idle in one cycle, the lowest-numbered enabled one takes it.
 The dispatcher streams one block at a time, so a waiting descriptor is also held until the previous codeblock's
@@ -165,8 +167,10 @@ Frames leave in the order in which their engines finished, and the words of one 
 with another frame.
 When two engines finish in the same cycle, the engine with the lower number goes first.
 The order of frames is therefore free with respect to the order of descriptors, and the tag identifies the block.
-While ``m_axis_hd_tready`` is low, finished frames wait in the 16-word output FIFO and in their engines, and an
-engine whose frame waits stays busy and takes no new block.
+Load beats reach the engines of pair p (engines 2p and 2p + 1) p cycles later than engines 0 and 1, and blocks
+with equal K, f1, f2 and iteration count take equally long to decode.
+While ``m_axis_hd_tready`` is low, finished frames wait in the output register, the 16-word output FIFO and their
+engines, and an engine whose frame waits stays busy and takes no new block.
 
 6. Register Port and Register Map
 =================================
@@ -192,14 +196,15 @@ access, and ``reg_rdata`` keeps its value until the next access is acknowledged.
 The port carries one access at a time.
 A new access starts only once ``reg_ack`` has fallen and the core has also lowered its own acknowledge, so two
 accesses never meet and take effect in the order of their requests.
+A request raised in the cycle after ``reg_ack`` falls is legal, and the fastest requester above raises it there.
+Its access waits, with ``reg_ack`` low, until the core's acknowledge of the previous access has fallen, and is
+then performed once.
 The core performs two accesses at least 20 ``core_clk`` cycles apart, and 30 to 32 cycles apart at the fastest
 rate above.
 A requester that breaks the handshake gets the outcomes below.
 
 * ``reg_req`` held high after ``reg_ack``: no second access is made, and ``reg_ack`` stays high until
   ``reg_req`` falls.
-* ``reg_req`` raised again in the cycle after ``reg_ack`` falls: the new access waits, with ``reg_ack`` low,
-  until the core's acknowledge of the previous access has fallen, and is then performed once.
 * ``reg_req`` lowered before ``reg_ack``: the access is performed once if ``reg_req`` was high at a ``reg_clk``
   edge at which the bridge could start it, and not otherwise, and ``reg_ack`` is then high for one ``reg_clk``
   cycle.
@@ -264,8 +269,9 @@ Register      Read         Write
 A block is dispatched only to an idle engine whose enable bit is 1.
 A frame is counted once its last word has been transferred, and the counters follow the port by 5 ``core_clk``
 cycles.
-``ITER_MAX`` counts an iteration from the cycle of its first step to the cycle of its last, stalls included, and
-stays at 65,535 if an iteration is longer.
+``ITER_MAX`` counts an iteration from the cycle of its first step to the cycle of its last, both included and
+stalls included, so an iteration of T steps without stalls counts T (``doc/spec.rst``, section 4.2).
+It stays at 65,535 if an iteration is longer.
 The engines' maxima return to the register block along the spine, so ``ITER_MAX`` follows an engine by 2 to 5
 ``core_clk`` cycles.
 ``engine_busy`` bit e is 1 from the cycle engine e is chosen until the engine has sent the last word of its frame
@@ -390,6 +396,7 @@ before the reset) or the written value (performed again after it).
 
 ``reg_ack`` closes as the table of section 7.1 gives, and the bridge's registers (request, acknowledge hold,
 ``reg_rdata`` and the acknowledge synchronizer) are reset at the following ``reg_clk`` edge.
+``reg_rdata`` reads 0 from the reset until the next acknowledge.
 The core side of the crossing is not reset, and decoding, the streams and the registers are not affected.
 An access in progress is abandoned without an acknowledge.
 The core performs it once if the bridge had raised its request, and not at all otherwise, and which of the two

@@ -33,8 +33,12 @@ and eight engines then deliver
 
 The nominal schedule needs 6 x 6,196 + about 900 = 38,100 cycles, which leaves about 9% of the iteration
 budget for bank-conflict stalls.
-The bench measures a worst iteration of 6,452 cycles (4% of stalls), 868 cycles of load and read-out, and
-1,116 Mb/s from eight engines.
+The bench measures a worst iteration of 6,452 cycles (4% of stalls), 868 cycles of load and read-out (the 772
+cycles of the load and the 96 words of the read-out), and 1,116 Mb/s from eight engines.
+A one-iteration 6,144-bit block takes 7,359 cycles from its first beat taken to its last word out, so 907 cycles
+lie outside its iteration.
+The iteration figure holds for K = 6,144 with the coefficients of 3GPP TS 36.212, Table 5.1.3-3, and other
+coefficients and block sizes can stall more.
 
 1.2 Engine Count
 ----------------
@@ -455,8 +459,8 @@ While it loads, the engine writes every channel word and initializes the extrins
 The engine runs the number of iterations given by the descriptor (1 to 15), each of T steps (section 4.2).
 QPP addresses follow pi(j) = (f1 j + f2 j^2) mod K, generated incrementally as pi(j + 1) = pi(j) + d(j) and
 d(j + 1) = d(j) + 2 f2, both mod K, with pi(0) = 0 and d(0) = (f1 + f2) mod K.
-The engine's iteration length in cycles, from the cycle of step 0 to the cycle of step T - 1, stalls included,
-is tracked as a running maximum that the register ``ITER_MAX`` reports.
+The engine's iteration length in cycles is tracked as a running maximum that the register ``ITER_MAX`` reports,
+counted as ``doc/interface.rst`` section 6.2 gives.
 
 7.3 Read-out and Errors
 -----------------------

@@ -40,8 +40,8 @@ The table gives the specification's targets against run R54 (commit d8cb88a) unl
 | Target | Specification | Engine (R54) | Top (R54) | Source |
 |---|---|---|---|---|
 | Sustained throughput, 8 engines, 6,144-bit blocks | at least 1,000 Mb/s | | 1,116 Mb/s | bench `test=workload` |
-| Full iteration of a 6,144-bit block | at most 6,800 cycles | 6,452 cycles | | bench |
-| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles | | bench |
+| Full iteration of a 6,144-bit block | at most 6,800 cycles | 6,452 cycles with the coefficients of TS 36.212 Table 5.1.3-3 (other coefficients and block sizes can stall more) | | bench |
+| Load and read-out of a 6,144-bit block | at most 2,000 cycles | 868 cycles (772 of load, 96 words of read-out); 907 cycles outside the iteration of a one-iteration block | | bench |
 | Line and branch coverage | at least 90% | 99.14% / 98.45% | 99.37% / 98.47% | coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 17 | **24** / 16 | mutants |
 | Setup WNS, func SS / TT / FF | not negative | +133.6 / +406.1 / +439.8 ps | +4.0 / +172.6 / +225.9 ps | slack |
