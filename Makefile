@@ -14,9 +14,9 @@ PYTHON  ?= python3
 SIGNOFF_CPUS := $(shell n=$$(nproc); echo 0-$$(( n < 8 ? n - 1 : 7 )))
 SIGNOFF ?= taskset -c $(SIGNOFF_CPUS) signoff
 
-.PHONY: all cases model bench fourstate ci ci-checks signoff
+.PHONY: all cases model bench fourstate fourstate-decode ci ci-checks signoff
 
-all: bench fourstate engine-flow cluster-flow views
+all: bench fourstate fourstate-decode engine-flow cluster-flow views
 
 # ------------------------------------------------------------
 # Reference model and vectors
@@ -37,6 +37,12 @@ bench:
 fourstate:
 	bash scripts/fourstate.sh
 
+# Decodes the case 'short' in a four-state simulator and judges every bit of
+# every output word. A two-state simulator (the bench, the mutants) gives an
+# undriven net 0, so a value that no driver sets shows only here.
+fourstate-decode:
+	bash scripts/fourstate.sh --decode --case short
+
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
@@ -44,7 +50,8 @@ ci:
 	bash .ci/run
 
 # Every level from the netlist to GDS and views, then the sign-off command,
-# the four-state reset check of the RTL and the project's own checks on the
+# the four-state reset and decode checks of the RTL and the project's own
+# checks on the
 # routed levels. The engine's sign-off runs beside the top's layout under
 # make -j2. A failing check stops nothing after it, so the whole picture is
 # printed, and make fails at the end if any of them failed.
@@ -68,15 +75,15 @@ signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@status=0; \
 	$(MAKE) -j2 signoff-engine signoff-cluster || status=1; \
-	$(MAKE) -k -j4 --output-sync=target fourstate scan-checks layout-checks || status=1; \
+	$(MAKE) -k -j4 --output-sync=target fourstate fourstate-decode scan-checks layout-checks || status=1; \
 	for level in engine cluster; do \
 	  [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
 	done; \
 	exit $$status
 
-# Function checks at both levels, the engine through placement with its
-# floorplan check, and the early sign-off checks of both levels. The
-# function checks of the two levels run one after the other, beside the
+# Function checks at both levels and the four-state decode check, the
+# engine through placement with its floorplan check, and the early sign-off
+# checks of both levels. The function checks run one after the other, beside the
 # layout group (make -j2): each level's mutant proofs take many gigabytes,
 # and with both levels' mutants beside the engine's placement a CI run was
 # killed for memory (commit 210e0b3, after 883 s). The early runs keep their
@@ -89,6 +96,7 @@ ci-checks:
 ci-function:
 	$(MAKE) ci-cluster-function
 	$(MAKE) ci-engine-function
+	$(MAKE) fourstate-decode
 
 ci-engine-function:
 	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench,coverage,mutants

@@ -1,14 +1,24 @@
 #!/usr/bin/env bash
 # ============================================================
-# fourstate.sh  Four-state reset simulation of the cluster
+# fourstate.sh  Four-state simulations of the cluster in Icarus Verilog
 # ============================================================
-# Run "scripts/fourstate.sh --skip-core-reset" to see the check fail on a cluster whose core reset is never applied.
+# Two benches, each run on its own:
+#   scripts/fourstate.sh            reset check (tb/fourstate_tb.sv): control outputs known from reset on
+#   scripts/fourstate.sh --decode   decode check (tb/fourstate_decode_tb.sv): the words of every frame of a
+#                                   case of tests/cases known and as expected (--case NAME, default short)
+# --rtl DIR builds from another copy of rtl/ (macros in DIR/macros), for a run on a changed design.
+# Run "scripts/fourstate.sh --skip-core-reset" to see the reset check fail on a cluster whose core reset is
+# never applied.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${FOURSTATE_WORK:-$root/build/fourstate}
 limit=${FOURSTATE_TIMEOUT:-120}
 defines=()
+bench=fourstate_tb
+check=fourstate
+case_name=short
+rtl=$root/rtl
+plusargs=()
 
 # ------------------------------------------------------------
 # Options
@@ -19,12 +29,42 @@ while [ $# -gt 0 ]; do
       defines+=(-DFOURSTATE_SKIP_CORE_RESET)
       shift
       ;;
+    --decode)
+      bench=fourstate_decode_tb
+      check=fourstate-decode
+      shift
+      ;;
+    --case)
+      [ $# -ge 2 ] || { echo "FAIL fourstate: --case needs a name"; exit 2; }
+      case_name=$2
+      shift 2
+      ;;
+    --rtl)
+      [ $# -ge 2 ] || { echo "FAIL fourstate: --rtl needs a folder"; exit 2; }
+      rtl=$(cd "$2" && pwd)
+      shift 2
+      ;;
     *)
       echo "FAIL fourstate: unknown option $1"
       exit 2
       ;;
   esac
 done
+
+if [ "$bench" = fourstate_decode_tb ]; then
+  work=${FOURSTATE_WORK:-$root/build/fourstate_decode}
+  plusargs+=("+case=$case_name")
+  if [ ! -f "$root/tests/cases/$case_name.info" ]; then
+    echo "FAIL $check: no case $case_name in tests/cases"
+    exit 1
+  fi
+else
+  work=${FOURSTATE_WORK:-$root/build/fourstate}
+fi
+if [ ! -d "$rtl/macros" ] || ! ls "$rtl"/*.sv > /dev/null 2>&1; then
+  echo "FAIL $check: no RTL in $rtl"
+  exit 1
+fi
 
 mkdir -p "$work"
 
@@ -35,7 +75,7 @@ mkdir -p "$work"
 # to a copy of its model in the work directory.
 kit_seq="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 if [ ! -f "$kit_seq" ]; then
-  echo "FAIL fourstate: missing $kit_seq"
+  echo "FAIL $check: missing $kit_seq"
   exit 1
 fi
 {
@@ -49,12 +89,12 @@ fi
 # ------------------------------------------------------------
 # Build
 # ------------------------------------------------------------
-rm -f "$work/fourstate.vvp"
-if ! timeout "$limit" iverilog -g2012 -s fourstate_tb -o "$work/fourstate.vvp" "${defines[@]}" \
-    "$work/icg_lvt.v" "$root"/rtl/macros/*.sv "$root"/rtl/*.sv "$root/tb/fourstate_tb.sv" \
+rm -f "$work/$bench.vvp"
+if ! timeout "$limit" iverilog -g2012 -s "$bench" -o "$work/$bench.vvp" "${defines[@]}" \
+    "$work/icg_lvt.v" "$rtl"/macros/*.sv "$rtl"/*.sv "$root/tb/$bench.sv" \
     > "$work/build.log" 2>&1; then
   grep -v 'sorry: constant selects' "$work/build.log" | tail -20 || true
-  echo "FAIL fourstate: build failed or timed out, see $work/build.log"
+  echo "FAIL $check: build failed or timed out, see $work/build.log"
   exit 1
 fi
 
@@ -62,14 +102,14 @@ fi
 # Run
 # ------------------------------------------------------------
 status=0
-timeout "$limit" vvp -n "$work/fourstate.vvp" > "$work/run.log" 2>&1 || status=$?
-grep -E '^fourstate_tb:|^(PASS|FAIL) ' "$work/run.log" || true
+(cd "$root" && timeout "$limit" vvp -n "$work/$bench.vvp" "${plusargs[@]}") > "$work/run.log" 2>&1 || status=$?
+grep -E "^$bench:|^(PASS|FAIL) " "$work/run.log" || true
 
 if [ "$status" -eq 124 ]; then
-  echo "FAIL fourstate: run timed out after $limit s"
+  echo "FAIL $check: run timed out after $limit s"
   exit 1
 fi
-if [ "$status" -ne 0 ] || ! grep -q '^PASS fourstate' "$work/run.log"; then
-  grep -q '^FAIL fourstate' "$work/run.log" || echo "FAIL fourstate: run ended without a verdict, see $work/run.log"
+if [ "$status" -ne 0 ] || ! grep -q "^PASS $check:" "$work/run.log"; then
+  grep -q "^FAIL $check:" "$work/run.log" || echo "FAIL $check: run ended without a verdict, see $work/run.log"
   exit 1
 fi
