@@ -38,6 +38,8 @@ record figures, tdec_cluster
 project scan and layout checks              pass but for the flat clock (740.2 ps at SS, 122.0 ps skew at FF)
                                             and the trunk-layer count of the rule report (308 and 3,322 shapes)
 ``scripts/fourstate.sh``, RTL of d8cb88a    PASS: control outputs known in 130 core and 28 register samples
+``scripts/fourstate.sh --decode``, RTL of    PASS: case short, 18 frames of 22 words, every bit known and as
+d8cb88a                                     expected
 ==========================================  ==================================================================
 
 3. Figures
@@ -122,15 +124,15 @@ hold cells                  engine 2,882, top 2,144 (R54)    three fifths of the
                                                              margins of 10 to 15 ps                                   4 top
 ==========================  ===============================  =======================================================  ========
 
-The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``fifteenth_pass.rst``), and the figures of
+The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``sixteenth_pass.rst``), and the figures of
 this release in ``runs/twelfth_pass.rst``.
 
 6. Reproducing the Release
 ==========================
 
 From a clean checkout with an empty ``build/``, ``make signoff`` rebuilds both levels to GDS and the views, runs
-``signoff run`` on both levels, the four-state reset check and the project's scan and layout checks, and ends with a
-failure status while a miss remains.
+``signoff run`` on both levels, the four-state reset and decode checks and the project's scan and layout checks, and
+ends with a failure status while a miss remains.
 The release bars are then applied by ``signoff run signoff/tdec_engine.toml --release`` and
 ``signoff run signoff/tdec_cluster.toml --release``, each with a ``--out`` folder of its own so that the sign-off
 reports stay in place.

@@ -20,7 +20,8 @@ The top's sign-off ends in SIGNOFF OPEN: every check passes but `mutants` (24 of
 `record` (R21's figures; renewed from R54's layout after the run).
 With the record renewed, its release run (`signoff run --release`) fails on `mutants` alone (29 passed).
 Among the project's own checks, the flat clock and the rule report's trunk-layer count fail, and the four-state
-reset check passes on the release RTL (`runs/fifteenth_pass.rst`).
+reset check passes on the release RTL (`runs/fifteenth_pass.rst`), as does the four-state decode check, which CI
+runs (`runs/sixteenth_pass.rst`).
 Every miss stands in `signoff/pending` with its figure, and `doc/release.rst` section 5 gives each with its best
 figure and cause.
 After the release, the thirteenth pass (`runs/thirteenth_pass.rst`, runs R55 to R61) made aimed attempts on the
@@ -59,7 +60,8 @@ The table gives the specification's targets against run R54 (commit d8cb88a) unl
 | Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
 | Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
 | Placed cells | | 37,152 | 15,772 (top logic) | `make slvt-share` |
-| Hold cells (named hold*) | hundreds a level | **2,882** (1,319 tree, 162 global routing, 1,401 ECO), 1,731 on scan-in pins | **2,144** (1,645 tree, 114 global routing, 385 ECO), 1,229 on flop data pins | `make hold-cells` |
+| Hold cells (named hold*) | hundreds a level | **2,882** (1,319 tree, 162 global routing, 1,401 ECO), 1,731 on scan-in pins | **2,144** (1,645 tree, 114 global routing, 385 ECO), 1,229 on flop data pins | `make fourstate`, `make fourstate-decode` | the four-state reset check, and the four-state decode of the case `short` (`scripts/fourstate.sh`) |
+| `make hold-cells` |
 | Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 384 longest, flushed in 544 cycles | `make scan-checks` |
 | Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | **308 shapes** (135.8 um), 0, 0 | **3,322 shapes** (544.1 um), 0, 0 | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
@@ -130,8 +132,11 @@ Python 3 with NumPy. `make model` also needs Debian's `rumur` package.
 
     bash .ci/run
 
-It runs the function checks of both levels with coverage and mutants, the engine flow through placement with its
-floorplan check, and the early sign-off checks of both levels.
+It runs the function checks of both levels with coverage and mutants, the four-state decode check, the engine
+flow through placement with its floorplan check, and the early sign-off checks of both levels.
+The bench and the mutant check run in Verilator, which gives an undriven net the value 0; the four-state decode
+check (`make fourstate-decode`) decodes the case `short` in Icarus Verilog and requires every bit of every output
+word known and as expected, so a value that no driver sets fails it (`runs/sixteenth_pass.rst`).
 The two levels' function checks run one after the other, beside the layout group (`make -j2`), and the `signoff`
 command runs on the first eight processors (`taskset`): each of the cluster's mutant proofs grows past 3 GB,
 and with all fifteen processors, or with both levels' mutants at once, the proofs outgrew the machine's 47 GB
@@ -149,9 +154,10 @@ beside it.
 
 | Target | Result |
 |---|---|
-| `make` | bench, four-state check, both levels from synthesis to GDS, and the hand-off views |
+| `make` | bench, four-state reset and decode checks, both levels from synthesis to GDS, and the hand-off views |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/views/` |
-| `make signoff` | both levels to GDS and the hand-off views, then `signoff run` on both levels (bench included), the four-state check and the scan and layout checks |
+| `make signoff` | both levels to GDS and the hand-off views, then `signoff run` on both levels (bench included), the four-state reset and decode checks and the scan and layout checks |
+| `make fourstate`, `make fourstate-decode` | the four-state reset check, and the four-state decode of the case `short` (`scripts/fourstate.sh`) |
 | `make hold-cells` | the hold cells of both routed levels, by the pins they serve |
 | `make engine-place`, `make cluster-place` | one level through placement; `-cts`, `-groute`, `-route`, `-eco`, `-final` for later stages |
 
