@@ -79,6 +79,10 @@ A case name with no ``.info`` file gave ``FAIL fourstate-decode: no case nosuch 
 The reset check (``make fourstate``) gave its lines of ``fifteenth_pass.rst`` again, and its
 ``--skip-core-reset`` run failed on 517 samples as before.
 
+``bash .ci/run`` from a clean clone of commit 570e9e7, with an empty HOME and alone on the machine, passed in
+1,613 s (19:02:40 to 19:29:33 UTC); its last step printed the PASS line above, and the cluster's mutant check took
+1,282 s with the same 24 of 30 caught.
+
 Limits
 ======
 

@@ -67,7 +67,7 @@ The table gives the specification's targets against run R54 (commit d8cb88a) unl
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup +4.1 ps (func SS), +251.9 ps (func FF); hold +19.8 / +3.9 ps (func and shift, SS / FF) | | `make flat-timing` |
 | Power at TT, workload | | 149.4 mW | 1,207 mW | power |
-| CI time | about 20 minutes | **2,024 s** for `.ci/run` from a clean clone of commit cf9b109 with an empty HOME, alone on the machine (the cluster's mutants 1,620 s of it); 1,178 s for commit 58dbbdd the same way; 1,326 s in CI for the landing of commit d8cb88a | | `.ci/run` |
+| CI time | about 20 minutes | **1,613 s** for `.ci/run` from a clean clone of commit 570e9e7 with an empty HOME, alone on the machine (the cluster's mutants 1,282 s of it, the four-state decode check about 6 s); 2,024 s for commit cf9b109 the same way; 1,178 s for commit 58dbbdd the same way; 1,326 s in CI for the landing of commit d8cb88a | | `.ci/run` |
 
 Figures in bold miss their target.
 Timing and power rest on the SRAM macros' views, which exist at the typical corner only, so they are estimates.
@@ -146,6 +146,8 @@ HOME in 1,328 s on this machine, alone on it; a clean clone of commit 1183eca wi
 1,272 s, beside the engine layout of run R62, and one of commit 58dbbdd in 1,178 s, alone on the machine.
 A clean clone of commit cf9b109 passed it in 2,024 s, alone on the machine, its cluster mutant check taking 1,620 s
 against 954 s in the run of 1183eca, with the same six survivors; the cause of the longer run was not traced.
+A clean clone of commit 570e9e7, the first with the four-state decode check, passed it in 1,613 s, alone on the
+machine, with the same six survivors (cluster mutants 1,282 s).
 A clean clone of commit aca28cd passed it in 1,569 s
 on this machine, with an empty HOME, peaking at 34 GB in use (five-second samples), while a top routing ran
 beside it.
