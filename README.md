@@ -60,8 +60,7 @@ The table gives the specification's targets against run R54 (commit d8cb88a) unl
 | Engine utilization | 52% within 2 points | 53.6% | | `make utilization` |
 | Outline | engine square, at most 30,000 um2; top 2:1, at most 275,000 um2 | 172.80 um square, 29,860 um2 | 737.28 x 368.64 um, 271,791 um2, 2:1 | goals, `make outline` |
 | Placed cells | | 37,152 | 15,772 (top logic) | `make slvt-share` |
-| Hold cells (named hold*) | hundreds a level | **2,882** (1,319 tree, 162 global routing, 1,401 ECO), 1,731 on scan-in pins | **2,144** (1,645 tree, 114 global routing, 385 ECO), 1,229 on flop data pins | `make fourstate`, `make fourstate-decode` | the four-state reset check, and the four-state decode of the case `short` (`scripts/fourstate.sh`) |
-| `make hold-cells` |
+| Hold cells (named hold*) | hundreds a level | **2,882** (1,319 tree, 162 global routing, 1,401 ECO), 1,731 on scan-in pins | **2,144** (1,645 tree, 114 global routing, 385 ECO), 1,229 on flop data pins | `make hold-cells` |
 | Scan chains | at most 400 flops, flushed | 16 chains, 384 longest, flushed in 544 cycles | 138 chains, 384 longest, flushed in 544 cycles | `make scan-checks` |
 | Rule report: trunks off layers, padding, reserved M7 | 0, 0, 0 | **308 shapes** (135.8 um), 0, 0 | **3,322 shapes** (544.1 um), 0, 0 | `make rule-report-*` |
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
