@@ -34,14 +34,27 @@ bench:
 	$(SIGNOFF) run signoff/tdec_engine.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/tdec_cluster.toml --only lock,design,bench
 
+# Both four-state checks run in a build of each engine count that the
+# specification accepts; every build runs, and a target fails if any fails.
+FOURSTATE_ENGINES := 8 7 6
+
 fourstate:
-	bash scripts/fourstate.sh
+	@status=0; \
+	for engines in $(FOURSTATE_ENGINES); do \
+	  bash scripts/fourstate.sh --engines $$engines || status=1; \
+	done; \
+	exit $$status
 
 # Decodes the case 'short' in a four-state simulator and judges every bit of
-# every output word. A two-state simulator (the bench, the mutants) gives an
-# undriven net 0, so a value that no driver sets shows only here.
+# every output word and of every register read. A two-state simulator (the
+# bench, the mutants) gives an undriven net 0, so a value that no driver sets
+# shows only here.
 fourstate-decode:
-	bash scripts/fourstate.sh --decode --case short
+	@status=0; \
+	for engines in $(FOURSTATE_ENGINES); do \
+	  bash scripts/fourstate.sh --decode --case short --engines $$engines || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------
 # Continuous integration
@@ -87,11 +100,18 @@ signoff:
 # layout group (make -j2): each level's mutant proofs take many gigabytes,
 # and with both levels' mutants beside the engine's placement a CI run was
 # killed for memory (commit 210e0b3, after 883 s). The early runs keep their
-# reports apart from the function checks'.
-.PHONY: ci-function ci-engine-function ci-cluster-function ci-layout
+# reports apart from the function checks'. The top's planted faults
+# (signoff/tdec_cluster.toml) run last, alone, because the sign-off command
+# copies the project with its build folder for each of them, and no other
+# target may be writing that folder then.
+.PHONY: ci-function ci-engine-function ci-cluster-function ci-layout ci-faults
 
 ci-checks:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) ci-faults
+
+ci-faults:
+	$(SIGNOFF) run signoff/tdec_cluster.toml --only faults --out build/signoff/faults_cluster
 
 ci-function:
 	$(MAKE) ci-cluster-function

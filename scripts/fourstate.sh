@@ -2,10 +2,11 @@
 # ============================================================
 # fourstate.sh  Four-state simulations of the cluster in Icarus Verilog
 # ============================================================
-# Two benches, each run on its own:
+# Two benches, each run on its own, on a cluster of --engines N engines (6, 7 or 8, default 8):
 #   scripts/fourstate.sh            reset check (tb/fourstate_tb.sv): control outputs known from reset on
 #   scripts/fourstate.sh --decode   decode check (tb/fourstate_decode_tb.sv): the words of every frame of a
-#                                   case of tests/cases known and as expected (--case NAME, default short)
+#                                   case of tests/cases and every register read known and as expected
+#                                   (--case NAME, default short)
 # --rtl DIR builds from another copy of rtl/ (macros in DIR/macros), for a run on a changed design.
 # Run "scripts/fourstate.sh --skip-core-reset" to see the reset check fail on a cluster whose core reset is
 # never applied.
@@ -17,6 +18,7 @@ defines=()
 bench=fourstate_tb
 check=fourstate
 case_name=short
+engines=8
 rtl=$root/rtl
 plusargs=()
 
@@ -39,6 +41,11 @@ while [ $# -gt 0 ]; do
       case_name=$2
       shift 2
       ;;
+    --engines)
+      [ $# -ge 2 ] || { echo "FAIL fourstate: --engines needs a count"; exit 2; }
+      engines=$2
+      shift 2
+      ;;
     --rtl)
       [ $# -ge 2 ] || { echo "FAIL fourstate: --rtl needs a folder"; exit 2; }
       rtl=$(cd "$2" && pwd)
@@ -51,15 +58,20 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+case "$engines" in
+  6|7|8) ;;
+  *) echo "FAIL $check: NUM_ENGINES $engines is not 6, 7 or 8"; exit 2 ;;
+esac
+defines+=(-P "$bench.NUM_ENGINES=$engines")
 if [ "$bench" = fourstate_decode_tb ]; then
-  work=${FOURSTATE_WORK:-$root/build/fourstate_decode}
+  work=${FOURSTATE_WORK:-$root/build/fourstate_decode/engines_$engines}
   plusargs+=("+case=$case_name")
   if [ ! -f "$root/tests/cases/$case_name.info" ]; then
     echo "FAIL $check: no case $case_name in tests/cases"
     exit 1
   fi
 else
-  work=${FOURSTATE_WORK:-$root/build/fourstate}
+  work=${FOURSTATE_WORK:-$root/build/fourstate/engines_$engines}
 fi
 if [ ! -d "$rtl/macros" ] || ! ls "$rtl"/*.sv > /dev/null 2>&1; then
   echo "FAIL $check: no RTL in $rtl"

@@ -128,3 +128,32 @@ reason = "the register map's writable fields are bits 7:0 (interface.rst 6.2); u
 what   = "unread_input"
 names  = ["s_axis_cb_tdata[120]", "s_axis_cb_tdata[121]", "s_axis_cb_tdata[122]", "s_axis_cb_tdata[123]", "s_axis_cb_tdata[124]", "s_axis_cb_tdata[125]", "s_axis_cb_tdata[126]", "s_axis_cb_tdata[127]"]
 reason = "a codeblock beat carries its eight 15-bit triples in bits 119:0 (interface.rst 2); bits 127:120 hold no data and are not read"
+
+# ------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------
+# Undriven values, which only a four-state simulation shows: the bench and
+# the mutants run in Verilator, which gives an undriven bit 0. Each fault
+# removes one constant driver, and make fourstate-decode, which decodes the
+# case 'short' in Icarus Verilog at eight, seven and six engines and reads
+# every register, must fail on it. The three spine faults lie in the empty
+# engine slots, which only a six- or seven-engine build generates.
+[[fault]]
+patch   = "tests/cases/faults/engine_load_e2.patch"
+command = "make fourstate-decode"
+says    = "FAIL fourstate-decode"
+
+[[fault]]
+patch   = "tests/cases/faults/spine_empty_hd_valid.patch"
+command = "make fourstate-decode"
+says    = "FAIL fourstate-decode"
+
+[[fault]]
+patch   = "tests/cases/faults/spine_empty_word.patch"
+command = "make fourstate-decode"
+says    = "FAIL fourstate-decode"
+
+[[fault]]
+patch   = "tests/cases/faults/spine_empty_iter_max.patch"
+command = "make fourstate-decode"
+says    = "FAIL fourstate-decode"

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module fourstate_tb;
+module fourstate_tb #(
+  parameter int NUM_ENGINES = 8
+);
 
   // ============================================================
   // Schedule
@@ -24,6 +26,7 @@ module fourstate_tb;
   // at falling edges, so no sample races a clock edge in zero-delay code.
   localparam real DRIVE_DELAY   = CORE_PERIOD / 4.0;
   localparam real ASSERT_SAMPLE = 0.1;
+  localparam int  SCAN_BITS     = 16 * NUM_ENGINES + 10;
 
   // ============================================================
   // Ports and design
@@ -43,9 +46,11 @@ module fourstate_tb;
   logic [15:0]  m_axis_hd_tuser;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
-  logic [137:0] scan_out;
+  logic [SCAN_BITS-1:0] scan_out;
 
-  tdec_cluster dut (
+  tdec_cluster #(
+    .NUM_ENGINES        (NUM_ENGINES)
+  ) dut (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .reg_clk            (reg_clk),
@@ -72,7 +77,7 @@ module fourstate_tb;
     .reg_rdata          (reg_rdata),
     .scan_en            (1'b0),
     .test_mode          (1'b0),
-    .scan_in            (138'd0),
+    .scan_in            ({SCAN_BITS{1'b0}}),
     .scan_out           (scan_out)
   );
 
@@ -196,12 +201,12 @@ module fourstate_tb;
     #(DRIVE_DELAY);
 
     if (failures == 0) begin
-      $display("PASS fourstate: control outputs known in %0d core and %0d register samples from reset on",
-               core_samples, reg_samples);
+      $display("PASS fourstate: %0d engines, control outputs known in %0d core and %0d register samples from reset on",
+               NUM_ENGINES, core_samples, reg_samples);
       $finish;
     end
-    $display("FAIL fourstate: %0d unknown or wrong control output samples in %0d core and %0d register samples",
-             failures, core_samples, reg_samples);
+    $display("FAIL fourstate: %0d engines, %0d unknown or wrong control output samples in %0d core and %0d register samples",
+             NUM_ENGINES, failures, core_samples, reg_samples);
     $fatal(1, "fourstate_tb: check failed");
   end
 
