@@ -487,6 +487,7 @@ module fourstate_decode_tb #(
   initial begin
     int cycles;
     int still_limit;
+    int still;
 
     void'($value$plusargs("case=%s", case_name));
     read_case();
@@ -521,11 +522,12 @@ module fourstate_decode_tb #(
       @(posedge core_clk);
       cycles++;
     end
+    still = core_cycle - last_move;
     repeat (64) @(negedge core_clk);
 
     if (frames_done < block_count) begin
       report($sformatf("%0d of %0d frames arrived in %0d cycles, the last %0d of them with no port moving",
-                       frames_done, block_count, cycles, core_cycle - last_move));
+                       frames_done, block_count, cycles, still));
     end
     check_registers(1'b1);
     if (frame_length != 0) begin
