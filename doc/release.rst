@@ -37,9 +37,10 @@ record figures, tdec_cluster
 ``signoff run --release``, tdec_cluster     SIGNOFF FAIL: 29 passed; failed: mutants (24 of 30 caught, bar 26)
 project scan and layout checks              pass but for the flat clock (740.2 ps at SS, 122.0 ps skew at FF)
                                             and the trunk-layer count of the rule report (308 and 3,322 shapes)
-``scripts/fourstate.sh``, RTL of d8cb88a    PASS: control outputs known in 130 core and 28 register samples
-``scripts/fourstate.sh --decode``, RTL of    PASS: case short, 18 frames of 22 words, every bit known and as
-d8cb88a                                     expected
+``make fourstate``, RTL of d8cb88a          PASS at 8, 7 and 6 engines: control outputs known in 130 core and
+                                            28 register samples
+``make fourstate-decode``, RTL of d8cb88a   PASS at 8, 7 and 6 engines: case short, 18 frames of 22 words and
+                                            two reads of every register, every bit known and as expected
 ==========================================  ==================================================================
 
 3. Figures
@@ -124,7 +125,7 @@ hold cells                  engine 2,882, top 2,144 (R54)    three fifths of the
                                                              margins of 10 to 15 ps                                   4 top
 ==========================  ===============================  =======================================================  ========
 
-The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``sixteenth_pass.rst``), and the figures of
+The records of each attempt are in ``runs/`` (``third_pass.rst`` to ``seventeenth_pass.rst``), and the figures of
 this release in ``runs/twelfth_pass.rst``.
 
 6. Reproducing the Release
@@ -133,6 +134,7 @@ this release in ``runs/twelfth_pass.rst``.
 From a clean checkout with an empty ``build/``, ``make signoff`` rebuilds both levels to GDS and the views, runs
 ``signoff run`` on both levels, the four-state reset and decode checks and the project's scan and layout checks, and
 ends with a failure status while a miss remains.
+The top's sign-off includes its planted faults (check ``faults``), which runs R54 and R62 predate.
 The release bars are then applied by ``signoff run signoff/tdec_engine.toml --release`` and
 ``signoff run signoff/tdec_cluster.toml --release``, each with a ``--out`` folder of its own so that the sign-off
 reports stay in place.

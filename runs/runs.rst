@@ -227,4 +227,5 @@ stages and figures, its hold figure is the worst over both modes and corners, an
 R54 at both levels (``fourteenth_pass.rst``).
 The four-state reset check of release 1.0's RTL, which neither R54 nor R62 ran, is recorded in
 ``fifteenth_pass.rst``.
-The four-state decode check, written after both, ran on the same RTL (``sixteenth_pass.rst``).
+The four-state decode check, written after both, ran on the same RTL (``sixteenth_pass.rst``), and both
+four-state checks ran again at eight, seven and six engines (``seventeenth_pass.rst``).

@@ -20,8 +20,8 @@ The top's sign-off ends in SIGNOFF OPEN: every check passes but `mutants` (24 of
 `record` (R21's figures; renewed from R54's layout after the run).
 With the record renewed, its release run (`signoff run --release`) fails on `mutants` alone (29 passed).
 Among the project's own checks, the flat clock and the rule report's trunk-layer count fail, and the four-state
-reset check passes on the release RTL (`runs/fifteenth_pass.rst`), as does the four-state decode check, which CI
-runs (`runs/sixteenth_pass.rst`).
+reset and decode checks pass on the release RTL in builds of eight, seven and six engines
+(`runs/seventeenth_pass.rst`); CI runs the decode check and the faults planted for it.
 Every miss stands in `signoff/pending` with its figure, and `doc/release.rst` section 5 gives each with its best
 figure and cause.
 After the release, the thirteenth pass (`runs/thirteenth_pass.rst`, runs R55 to R61) made aimed attempts on the
@@ -66,7 +66,7 @@ The table gives the specification's targets against run R54 (commit d8cb88a) unl
 | Reserved M7 tracks open in the top's LEF | every fourth track | | 2,880 of 2,880 | `make lef-reserved-tracks` |
 | Flat timing, setup / hold | not negative | whole hierarchy: setup +4.1 ps (func SS), +251.9 ps (func FF); hold +19.8 / +3.9 ps (func and shift, SS / FF) | | `make flat-timing` |
 | Power at TT, workload | | 149.4 mW | 1,207 mW | power |
-| CI time | about 20 minutes | **1,613 s** for `.ci/run` from a clean clone of commit 570e9e7 with an empty HOME, alone on the machine (the cluster's mutants 1,282 s of it, the four-state decode check about 6 s); 2,024 s for commit cf9b109 the same way; 1,178 s for commit 58dbbdd the same way; 1,326 s in CI for the landing of commit d8cb88a | | `.ci/run` |
+| CI time | about 20 minutes | **1,578 s** for `.ci/run` from a clean clone of commit 0c9b493 with an empty HOME, alone on the machine (the cluster's mutants 1,128 s of it, the four-state decode check at three engine counts about 23 s, the planted faults 104 s); 1,613 s for commit 570e9e7 the same way; 2,024 s for commit cf9b109 the same way; 1,178 s for commit 58dbbdd the same way; 1,326 s in CI for the landing of commit d8cb88a | | `.ci/run` |
 
 Figures in bold miss their target.
 Timing and power rest on the SRAM macros' views, which exist at the typical corner only, so they are estimates.
@@ -103,6 +103,8 @@ Open, with the largest first:
   (`signoff/pending`); the command did not try them for differences that no output uses (the design is too
   large).
 - Hold cells in the thousands at each level: three fifths of the engine's feed scan-in pins.
+- Six- and seven-engine builds are simulated only by the four-state checks, on the case `short` with register
+  reads: the bench's runs, coverage and mutants build eight engines (`runs/seventeenth_pass.rst`).
 - DRC is judged by the command on a sample of windows (65 of 324 for the engine, 548 of 2,738 for the top); the
   windows not drawn were not checked.
 
@@ -132,10 +134,18 @@ Python 3 with NumPy. `make model` also needs Debian's `rumur` package.
     bash .ci/run
 
 It runs the function checks of both levels with coverage and mutants, the four-state decode check, the engine
-flow through placement with its floorplan check, and the early sign-off checks of both levels.
-The bench and the mutant check run in Verilator, which gives an undriven net the value 0; the four-state decode
-check (`make fourstate-decode`) decodes the case `short` in Icarus Verilog and requires every bit of every output
-word known and as expected, so a value that no driver sets fails it (`runs/sixteenth_pass.rst`).
+flow through placement with its floorplan check, the early sign-off checks of both levels, and last the top's
+planted faults.
+The bench and the mutant check run in Verilator, which gives an undriven net the value 0, and build eight engines
+only.
+The four-state decode check (`make fourstate-decode`) decodes the case `short` in Icarus Verilog in builds of
+eight, seven and six engines, and reads every register after reset and after the case; every bit of every output
+word and register read must be known and as expected.
+A value that no driver sets therefore fails it where it reaches an output word of that case or a register read
+(`runs/seventeenth_pass.rst`).
+The planted faults (`signoff/tdec_cluster.toml`, `tests/cases/faults/`) remove four such drivers, three of them
+in logic that only a six- or seven-engine build generates, and the sign-off command requires the decode check to
+fail on each.
 The two levels' function checks run one after the other, beside the layout group (`make -j2`), and the `signoff`
 command runs on the first eight processors (`taskset`): each of the cluster's mutant proofs grows past 3 GB,
 and with all fifteen processors, or with both levels' mutants at once, the proofs outgrew the machine's 47 GB
@@ -147,6 +157,8 @@ A clean clone of commit cf9b109 passed it in 2,024 s, alone on the machine, its 
 against 954 s in the run of 1183eca, with the same six survivors; the cause of the longer run was not traced.
 A clean clone of commit 570e9e7, the first with the four-state decode check, passed it in 1,613 s, alone on the
 machine, with the same six survivors (cluster mutants 1,282 s).
+A clean clone of commit 0c9b493, the first with the decode check at three engine counts and the planted faults,
+passed it in 1,578 s, alone on the machine, with the same six survivors (cluster mutants 1,128 s, faults 104 s).
 A clean clone of commit aca28cd passed it in 1,569 s
 on this machine, with an empty HOME, peaking at 34 GB in use (five-second samples), while a top routing ran
 beside it.
@@ -158,7 +170,8 @@ beside it.
 | `make` | bench, four-state reset and decode checks, both levels from synthesis to GDS, and the hand-off views |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/views/` |
 | `make signoff` | both levels to GDS and the hand-off views, then `signoff run` on both levels (bench included), the four-state reset and decode checks and the scan and layout checks |
-| `make fourstate`, `make fourstate-decode` | the four-state reset check, and the four-state decode of the case `short` (`scripts/fourstate.sh`) |
+| `make fourstate`, `make fourstate-decode` | the four-state reset check, and the four-state decode of the case `short` with register reads, each at 8, 7 and 6 engines (`scripts/fourstate.sh`) |
+| `make ci-faults` | the top's planted faults (`signoff run --only faults`), each of which the four-state decode check must catch |
 | `make hold-cells` | the hold cells of both routed levels, by the pins they serve |
 | `make engine-place`, `make cluster-place` | one level through placement; `-cts`, `-groute`, `-route`, `-eco`, `-final` for later stages |
 
